@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 72000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+fakeram_256x64 = 1.8
+fakeregfile_128x64 = 1.4
+fakeregfile_64x64 = 0.9
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
