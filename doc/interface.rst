@@ -1,0 +1,233 @@
+Plumbago-BSD interface
+======================
+
+Plumbago-BSD takes compressed streams of the appliance's block-sort format on an
+AXI4-Stream input and returns the decompressed bytes on an AXI4-Stream output.
+An AXI4-Lite register bus gives status, error counters and an interrupt. This
+page gives what is seen at the ports and registers, enough to verify the block
+from outside.
+
+
+Ports
+-----
+
+==================  =====  =========  ======================================================
+Port                Width  Clock      Function
+==================  =====  =========  ======================================================
+``clk``             1                 core clock, 1.05 GHz
+``axil_clk``        1                 register bus clock, ``clk`` divided by 2, rising edges
+                                      aligned with every other rising edge of ``clk``
+``rst_n``           1      clk        core reset, active low
+``axil_rst_n``      1      axil_clk   register bus reset, active low
+``s_axis_tdata``    64     clk        compressed data, byte 0 in bits 7:0 is the earliest
+``s_axis_tkeep``    8      clk        valid bytes, all ones except on the last beat of a packet
+``s_axis_tlast``    1      clk        last beat of a stream
+``s_axis_tvalid``   1      clk
+``s_axis_tready``   1      clk
+``m_axis_tdata``    64     clk        decompressed data, byte 0 in bits 7:0 is the earliest
+``m_axis_tkeep``    8      clk        valid bytes, low bytes first, all ones except on the
+                                      last beat of a packet
+``m_axis_tlast``    1      clk        last beat of a stream's output
+``m_axis_tvalid``   1      clk
+``m_axis_tready``   1      clk
+``s_axil_*``               axil_clk   AXI4-Lite slave, 12-bit addresses, 32-bit data, no
+                                      protection signals
+``irq``             1      axil_clk   level, high while an enabled interrupt status bit is set
+``scan_en``         1                 scan shift enable, 0 in functional mode
+``scan_mode``       1                 scan mode, 0 in functional mode
+``scan_in``         32                scan chain inputs
+``scan_out``        32                scan chain outputs
+==================  =====  =========  ======================================================
+
+The register bus ports are ``s_axil_awaddr`` (12), ``s_axil_awvalid``,
+``s_axil_awready``, ``s_axil_wdata`` (32), ``s_axil_wstrb`` (4), ``s_axil_wvalid``,
+``s_axil_wready``, ``s_axil_bresp`` (2), ``s_axil_bvalid``, ``s_axil_bready``,
+``s_axil_araddr`` (12), ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_rdata`` (32),
+``s_axil_rresp`` (2), ``s_axil_rvalid`` and ``s_axil_rready``.
+
+
+Stream format
+-------------
+
+Each input packet holds exactly one stream in bzip2's bitstream layout. The
+stream starts with the bytes ``BZh`` and a digit from ``1`` to ``9`` (the digit is
+not used). Blocks follow, each starting with the 48-bit block marker
+0x314159265359, and the stream ends with the 48-bit end marker 0x177245385090, the
+32-bit combined CRC and 0 to 7 pad bits. Bits are taken from each byte most
+significant bit first. The block-sort format differs from bzip2 only in its
+limits:
+
+* the sorted block (the block after the first run-length stage) holds at most
+  4,096 symbols, so ``origPtr`` is below 4,096,
+* code lengths are 1 to 17 bits,
+* randomised blocks are refused,
+* a block has at most 128 selectors.
+
+Each input packet gives exactly one output packet. The output bytes of all blocks
+of a stream are packed into 64-bit words across block boundaries, so only the
+last beat of a packet has a partial ``m_axis_tkeep``. A stream that gives no
+bytes (because it is empty or fails before its first block) gives one beat with
+``m_axis_tkeep`` of zero and ``m_axis_tlast`` set.
+
+Output order follows input order. Streams may follow each other back to back,
+and the block keeps accepting input while earlier streams are still being
+decompressed.
+
+
+Markers and blocks
+------------------
+
+bzip2 does not escape its markers, so the 48-bit block marker can also appear
+inside coded data. Every place where it appears is a candidate. A candidate is
+dispatched to a lane only if the header after it holds a randomised bit of 0, an
+``origPtr`` below 4,096 and a non-zero 16-bit symbol map, and the packet holds all
+121 bits from the marker's first bit on.
+
+The first block must start at stream bit 32. Each block that decodes gives the
+bit just after its end-of-block code, and the next block must start exactly
+there. A candidate that starts before that bit lies inside the block and is
+discarded (``CANDIDATES_DISCARDED``). A candidate that starts after it shows that a
+block is missing. The end marker must start where the last block ended and,
+together with its CRC and pad, end exactly at the packet's last byte.
+
+For example, a stream whose second block holds a chance copy of the marker at
+stream bit 9,000 gives a candidate there. If its header fields pass, a lane
+decodes from bit 9,000 as well, but the second block ends at bit 12,345, so the
+candidate is discarded and the block that starts at bit 12,345 is kept.
+
+
+Errors
+------
+
+A stream fails on the first of these errors. The bytes of blocks before the
+failure have been sent already. Nothing more of the stream is sent, and its output
+packet is closed with ``m_axis_tlast`` once the input packet has ended. The next
+stream is decoded normally.
+
+===============================================  =================  =========================
+Error                                            Counter            Stream
+===============================================  =================  =========================
+stream does not start with ``BZh`` and a digit   ``FORMAT_ERRORS``  fails
+a block is missing (candidate after the          ``FORMAT_ERRORS``  fails
+expected start, or none at it)
+end marker missing or not at the expected bit,   ``FORMAT_ERRORS``  fails
+or not ending at the packet's last byte
+block fails to decode (header field out of       ``DECODE_ERRORS``  fails
+range, code that matches no symbol, too many
+symbols, ``origPtr`` not below the block length,
+input ends before the end-of-block code)
+block CRC differs from the computed CRC          ``BLOCK_CRC_ERRORS``  goes on, bytes are sent
+combined CRC differs                             ``STREAM_CRC_ERRORS`` ends failed
+===============================================  =================  =========================
+
+The block CRC is computed over the block's final output bytes (CRC-32, polynomial
+0x04C11DB7, most significant bit first, initial value all ones, result inverted).
+The combined CRC is built from the computed block CRCs by rotating left by one bit
+and XOR-ing each block CRC in. Exactly one of ``STREAMS_OK`` and ``STREAMS_FAILED``
+counts each packet. A stream ends as failed after any error in the table,
+including a CRC mismatch.
+
+
+Registers
+---------
+
+Every register is 32 bits wide. A read of an address that is not listed returns
+zero and a write there is ignored. Every response is OKAY. Writes use only the
+byte lanes that ``s_axil_wstrb`` enables.
+
+=======  ======================  ======  ====================================================
+Offset   Name                    Access  Contents
+=======  ======================  ======  ====================================================
+0x000    ``ID``                  RO      0x50425344
+0x004    ``CONFIG``              RO      bits 3:0 lane count, bits 31:16 largest sorted
+                                         block (4,096)
+0x008    ``STATUS``              RO      bit 0 busy (a stream is in progress anywhere in the
+                                         block), bits 15:8 lanes busy, one bit a lane
+0x00C    ``IRQ_STATUS``          W1C     bit 0 stream ended OK, bit 1 stream failed,
+                                         bit 2 block CRC error, bit 3 stream CRC error,
+                                         bit 4 decode error, bit 5 format error
+0x010    ``IRQ_ENABLE``          RW      bits 5:0 enable the status bits of the same number
+0x020    ``STREAMS_OK``          RO      streams that ended without error
+0x024    ``STREAMS_FAILED``      RO      streams that ended with an error
+0x028    ``BLOCKS_OK``           RO      blocks sent with a matching block CRC
+0x02C    ``BLOCK_CRC_ERRORS``    RO      blocks sent with a block CRC mismatch
+0x030    ``STREAM_CRC_ERRORS``   RO      streams with a combined CRC mismatch
+0x034    ``DECODE_ERRORS``       RO      blocks that failed to decode
+0x038    ``FORMAT_ERRORS``       RO      stream header, missing block and end marker errors
+0x03C    ``CANDIDATES_DISCARDED`` RO     marker candidates that lay inside a block
+0x040    ``BYTES_OUT``           RO      output bytes, modulo 2^32
+=======  ======================  ======  ====================================================
+
+The counters count up by one for each event, wrap at 2^32, and are cleared only by
+the core reset. ``IRQ_STATUS`` bits are set by the events above and cleared by
+writing a one. When an event sets a bit in the same core clock cycle as a write
+clears it, the bit stays set. ``irq`` is registered on ``axil_clk`` and is high while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+The read and write channels are independent. The block takes one read and one
+write at a time. A write's address and data may arrive in either order, and
+``s_axil_bvalid`` follows once both have been taken. When a read and a write to
+the same register are taken in the same ``axil_clk`` cycle, the read returns the
+value from before the write. A counter read and a counted event in the same cycle
+give the value from before the event.
+
+
+Resets
+------
+
+Each clock domain has its own reset. Both are sampled on their own clock, for
+assertion as well as release, so they need not be synchronous to it.
+
+============  ==============  ===============================================================
+Reset         Minimum length  Clears
+============  ==============  ===============================================================
+``rst_n``     16 ``clk``      the input and output streams, every lane, the counters and
+              cycles          ``IRQ_STATUS``
+``axil_rst_n``  8 ``axil_clk``  the register bus state and ``IRQ_ENABLE``
+              cycles
+============  ==============  ===============================================================
+
+A core reset alone discards every stream in progress, including a partly sent
+output packet, which then ends without ``m_axis_tlast``. The register bus keeps
+working during it and reads the counters as zero. A register bus reset alone drops
+a transaction in progress without a response and leaves decoding untouched.
+
+Let edge 0 be the first rising edge of the reset's clock at which its reset input
+is sampled low. The ports behave as follows:
+
+* At edges 0 and 1 the ports still work. A beat taken then is lost, because the
+  logic behind the port is cleared.
+* From just after edge 1 the ready and valid outputs of the reset's domain are
+  low (``s_axis_tready`` and ``m_axis_tvalid`` for ``rst_n``; ``s_axil_awready``,
+  ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` for
+  ``axil_rst_n``), so no transfer completes while the logic resets.
+* Let edge R be the first rising edge at which the reset input is sampled high.
+  The outputs stay low until just after edge R+2, and a transfer can first
+  complete at edge R+3.
+
+``irq`` is gated like the ready outputs, so it is low from just after edge 1 of
+``axil_rst_n``. A core reset clears ``IRQ_STATUS`` at edge 3, and ``irq`` follows at
+the next rising edge of ``axil_clk``. The lanes come out of reset
+two ``clk`` cycles after the rest of the core domain and are ready for their first
+block 4 cycles later, well within the time that the first block's header takes
+to arrive.
+
+
+Scan
+----
+
+In scan mode (``scan_mode`` high) the register bus flops are clocked by ``clk``, so
+every chain shifts on ``clk`` while ``scan_en`` is high. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]`` through one chain of lane ``i/4`` and a share of
+the top's flops. ``scan_out`` carries no meaning in functional mode.
+
+
+Throughput
+----------
+
+The block sustains about 2.5 sorted-block bytes per ``clk`` cycle on text-like data
+with eight lanes, which is at least 312.5 bytes per 1,000 cycles for each lane.
+The sustained workload is text-like data in at least 64 full blocks of 4,096
+sorted symbols, measured from the first input beat to the last output beat,
+with the output always ready. Incompressible data is slower and is reported
+as its own figure.

@@ -1,0 +1,239 @@
+Plumbago-BSD specification
+==========================
+
+Plumbago-BSD is the block-sort decompressor of the archival storage appliance
+controller. It takes compressed streams in bzip2's bitstream layout on a 64-bit
+AXI4-Stream, checks every block CRC and the combined stream CRC, and returns the
+decompressed bytes on a second 64-bit AXI4-Stream. It is one hard block in ASAP7
+at 1.05 GHz with about 320,000 cells and 112 SRAM macros.
+
+The top level scans the input for block markers, deals whole blocks to eight
+lanes in turn and merges their output back in block order. Each lane is one
+hardened partition that decodes a whole block by itself, and the same lane layout
+is placed eight times. What is seen at the ports and registers is given in
+*Plumbago-BSD interface*. The lane's units and memories are given in *Lane design*.
+
+
+Levels and sizes
+----------------
+
+========  ============  ===========================  ===============================
+Level     Module        Sign-off configuration       Planned size
+========  ============  ===========================  ===============================
+lane      ``lane``      signoff/lane.toml            36,000 cells, 14 macros
+top       ``plumbago``  signoff/plumbago.toml        30,000 cells and 8 lanes
+========  ============  ===========================  ===============================
+
+``NUM_LANES`` on ``plumbago`` sizes the design (8; 5 to 8 are allowed). The lane has
+no parameter that the top overrides. Eight lanes give 8 x 36,000 + 30,000, about
+320,000 cells, and 8 x 14 = 112 macros.
+
+
+Data flow
+---------
+
+A compressed stream arrives as one input packet. The input path turns each 64-bit
+beat around so that the earliest stream bit is bit 63, and the scanner compares all
+64 bit offsets of each word with both 48-bit markers (111 bits at a time: the last
+47 bits of the previous word and the new word). bzip2 does not escape its markers,
+so each hit is only a candidate. A block candidate is kept only if the header
+after it holds (randomised bit 0, ``origPtr`` below 4,096, a non-zero symbol map).
+
+The dispatcher gives each kept candidate to the next free lane, together with
+its start bit, and sends every word of the stream over the input spine to each
+lane that still needs it. A lane needs words from its block's start until it has
+decoded the end-of-block code, so a word near a block boundary reaches the lane
+that ends there and the lane that starts there. Each lane returns one credit for
+each word that leaves its input buffer.
+
+Each lane reports the stream bit just after its end-of-block code. The resolver
+keeps the bit at which the next block must start. A candidate that starts before
+it lies inside a block and is cancelled, one that starts there is kept, and one
+that starts after it shows a missing block. Kept blocks and stream ends go to the
+merger in order as merge records.
+
+The merger grants one lane at a time, in block order. Only the granted lane sends,
+so the lanes share a pipelined AND-OR output bus along the spine. The merger packs
+bytes across block boundaries, builds the combined CRC from the lanes' block CRCs,
+and checks it at the stream end. A two-entry skid buffer drives ``m_axis``.
+
+For example, take a stream of three blocks A, B and C on an idle block. A goes to
+lane 0 at bit 32. While lane 0 decodes A, the scanner finds B's marker and B goes
+to lane 1, then C to lane 2. Lane 0 reports that A ends at bit 20,145, which is
+where B starts, so B is kept. The merger grants lane 0, then lane 1 once A's last
+word has arrived, and so on.
+
+
+Dispatch rules
+--------------
+
+These rules came out of the protocol model of dispatch, credits and merge (see
+*Protocol model* below) and of the plan review.
+
+* A lane takes a new block only when its front end is idle and the resolver has
+  settled its previous block, so a lane's end report is never overwritten.
+* A word is popped from the dispatcher's queue only when every lane that needs it
+  has taken it and every candidate in it has a lane. A lane takes the word when it
+  has a credit.
+* If a candidate finds no free lane while the oldest unresolved lane has taken the
+  candidate's word, holds no unread words and still needs more bits, that lane's
+  block runs past the candidate, so the candidate is discarded. Without this rule
+  eight lanes busy inside one long block would wait for each other.
+* A stream fails on its first error, and the resolver then cancels every later
+  candidate of that stream. The stream's end record always reaches the merger,
+  which closes the output packet.
+* The merger grants the next block only after the last word of the previous one
+  has arrived and its credits have been sent back. A grant sets the lane's output
+  credits to 8, and a lane ignores credits while it has no grant.
+
+
+Lane schedule
+-------------
+
+The lane runs each block through receive, tables, decode, vector build, chase and
+drain (*Lane design*, section Phases). The front end takes the next block as soon
+as the last one has passed its end-of-block code, but the next block's words wait
+in the input buffer until the chase ends, and its tables wait until the drain ends.
+
+===============  =============================  ==================================
+Phase            Cycles, full text-like block    Rate
+===============  =============================  ==================================
+receive          about 300, under the tables     one word a cycle
+tables           800 (1,600 for six full
+                 alphabets)
+decode           2,500 to 3,200                 one Huffman symbol a cycle, runs
+                                                written 8 symbols a cycle
+running sums     about 70
+vector build     2,400 to 2,700                 several slots a cycle for runs
+chase            4,096                          one symbol a cycle
+drain            about 100 beyond the chase     4 sorted symbols a cycle in, up to
+                                                8 bytes a cycle out
+===============  =============================  ==================================
+
+That is about 10,500 cycles a block. Eight lanes then sustain about 3.1 sorted
+bytes a cycle, above the required 2.5 (312.5 bytes per 1,000 cycles for each
+lane). The merger is not the limit: it takes one lane word a cycle, so a block of
+about 4,500 output bytes needs about 570 cycles plus the handover, well inside the
+1,310 cycles a block that eight lanes leave it.
+
+
+Clocks and modes
+----------------
+
+=============  =================================  ========  ======
+SDC clock      Source                             Period    Modes
+=============  =================================  ========  ======
+``core_clk``   port ``clk``                       952 ps    func
+``axil_clk``   port ``axil_clk``, generated from  1,904 ps  func
+               ``clk`` divided by 2
+``scan_clk``   port ``clk``                       10 ns     shift
+=============  =================================  ========  ======
+
+``axil_clk`` is made by the controller's clock generator and reaches the block
+beside ``clk``. The SDC declares it as a generated clock on its port with a source
+latency window of 0 to 40 ps, which is the divider's delay that the integration
+notes give. Paths between the two clocks are ordinary synchronous paths. The
+``axil_clk`` tree is balanced to the core tree's latency at the register file
+within 30 ps. In ``shift`` a clock mux moves the register bus flops onto ``clk``, so
+one scan clock shifts every chain. Only ``scan_mode`` is held by case analysis in
+``shift``, and ``scan_en`` stays a timed input, so the flow repairs hold on the
+gated registers as sign-off times them.
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. Setup is signed
+off at SS (0.63 V, 100 C) and hold at every corner, with 5% OCV on cells and nets
+and 10% on the SRAMs, which have one timing view.
+
+
+Timing budgets
+--------------
+
+================================  ==========================================
+Path                              Budget at SS with OCV and uncertainty
+================================  ==========================================
+pointer chase (loop two)          SRAM read 240 ps, then slot and bank select
+                                  and the row address to all eight banks,
+                                  bank setup 50 ps: about 550 ps of logic
+                                  and wire. All nine 128x64 banks hang on one
+                                  clock leaf within 20 ps, and no hold cell
+                                  sits inside the loop.
+Huffman length decode (loop one)  window shift, 17 limit compares, priority
+                                  encode, bit pointer add: about 850 ps
+``m_axis_tready`` to skid flops   302 ps
+``s_axis_*`` to the input slice   542 ps (427 ps after the input pins move)
+register bus ports                about 1,000 ps
+lane ports                        registered on both sides, 250 ps inside
+                                  the lane each way, the rest for the spine
+================================  ==========================================
+
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1. The lanes stand in two rows of four, and a
+horizontal spine between the rows holds all of the top's logic. Lanes in the
+north row are mirrored about the x axis, so every lane's pin edge faces the
+spine. Plain channels between lanes in a row are at most 12 um wide.
+
+The lane outline follows from its pointer banks. Every bank pin is on the macro's
+left edge on M4, so banks can face the chase logic only from the east and the
+west. We put two facing stacks of four banks (4 x 33.6 = 134.4 um) on either side
+of the chase logic, which needs a lane at least 145 um tall. With about 36,000
+cells of about 0.16 um2, 2,500 hold buffers and 5,805 um2 of macros, a lane at
+62% utilization is about 19,500 um2, so about 145 by 135 um. Four lanes and three
+channels then take about 576 um, and two lane rows and the spine about 320 um,
+which gives a die of about 600 by 320 um (1.9:1, inside 10% of 2:1). The first
+synthesis and placement set the final figures, which the run records give.
+
+======================================  ========================  ==================
+Block                                   Place                     Reason
+======================================  ========================  ==================
+input slice, scanner, dispatcher        west end of the spine     the 75 input pins
+                                                                  are on the north
+                                                                  edge above the
+                                                                  west lane
+merger, ``m_axis`` skid buffer          middle of the spine,      ``m_axis_tready``
+                                        above the output pins     has about 300 ps
+register file, reset synchronizers      east end of the spine     beside the register
+                                                                  bus and scan pins
+clock roots                             middle of the spine       ``clk`` and
+                                                                  ``axil_clk`` enter
+                                                                  side by side on the
+                                                                  north edge
+======================================  ========================  ==================
+
+Inside a lane the pin edge (north) is split into an input half and an output
+half. The eight pointer banks stand on both sides of the chase logic with their
+pin edges facing it, and the counts bank and the 256x64 pair sit next to them. The
+256x128 sits between the decoder and the drain logic. The SRAMs are clocked from
+the register tree, and hold padding for a shared macro input goes once, on its
+own leg.
+
+Lanes route on M2 to M6 and the top on M2 to M7. M7 runs north to south, so the
+top's nets cross a lane only on M7 and only in that direction. M8 and M9 carry the
+top's power grid. The lane's grid reaches M6 with its supply pins on M6, and the
+top joins it from M7.
+
+
+Power, IR drop and scan
+-----------------------
+
+The static IR drop limit of 3% a rail is shared out as 1% for the lane and 2% for
+the top, since their drops add. The SRAM powers used for IR analysis are 3.0 mW
+(256x128), 1.8 mW (256x64), 1.4 mW (128x64) and 0.9 mW (64x64). SLVT cells stay at
+or under 32% of all cells.
+
+Scan is full. Every functional flop is swapped for a scan flop after the
+floorplan and stitched by location after a first global placement. Each lane has
+four chains, and top chain ``i`` runs through chain ``i % 4`` of lane ``i / 4`` and a
+share of the top's flops. Clock gates take ``scan_en`` as their test enable, and
+the register clock mux takes ``scan_mode``.
+
+
+Protocol model
+--------------
+
+The dispatch, credit and in-order merge protocol is model-checked in Murphi
+(``make model``) with two lanes, three blocks and two credits, including a chance
+marker candidate, a lane error and a reset in mid-block. The model checks block
+order, data, credit counts and deadlock. Its results are in
+*Plumbago-BSD protocol model*.
