@@ -75,10 +75,15 @@ These rules came out of the protocol model of dispatch, credits and merge (see
 * A word is popped from the dispatcher's queue only when every lane that needs it
   has taken it and every candidate in it has a lane. A lane takes the word when it
   has a credit.
-* If a candidate finds no free lane while the oldest unresolved lane has taken the
-  candidate's word, holds no unread words and still needs more bits, that lane's
+* If a candidate finds no free lane while the oldest unresolved candidate is a
+  kept block (it starts where the next block must start) and its lane has taken
+  the candidate's word, holds no unread words and still needs more bits, that
   block runs past the candidate, so the candidate is discarded. Without this rule
   eight lanes busy inside one long block would wait for each other.
+* A lane that is given a block in a word that it has already taken as a listener
+  gets that word again, with its start mark. A lane drops every word that
+  arrives while it has no block, and the link keeps order, so late words of an
+  ended or cancelled block never reach the next one.
 * A stream fails on its first error, and the resolver then cancels every later
   candidate of that stream. The stream's end record always reaches the merger,
   which closes the output packet.
