@@ -1,0 +1,130 @@
+Plumbago-BSD design review
+==========================
+
+The plan was given with the requirements to reviewers who had no part in it. They
+worked concrete cases through it and reported the faults that they could show.
+A second reading of the plan against the requirements added cases S1 to S5. The
+table gives each failing case, its severity, what was changed, and the test or run
+that covers it. Bench runs are the top-level bench's plusargs runs
+(``tb/plumbago_tb.sv``), and flow runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 48-bit marker pattern inside coded data splits a valid block or ends a
+       stream early, since bzip2 does not escape markers.
+     - high
+     - Every hit is a candidate. Block candidates are filtered by the header
+       fields, lanes report where their block ends, and the resolver keeps only a
+       candidate that starts there. The end marker must end the packet.
+     - bench run ``chance`` (markers at word offsets 0 and 63, across a word, two
+       header-passing patterns in one block); protocol model
+   * - R2
+     - With phases in series and 800 cycles for tables, a lane misses the
+       throughput limit, and below eight lanes 2,500 bytes a kcycle is out of
+       reach.
+     - high
+     - The drain reads behind the chase, running sums end the decode, runs are
+       written as consecutive slots, tables are budgeted for a full alphabet, and
+       the limit is per lane over a defined workload.
+     - bench run ``workload`` (``FIGURE block_bytes_per_kcycle``, ``FIGURE lanes``)
+       and run ``incompressible`` (listed figure)
+   * - R3
+     - A port accepts one beat on the edge at which the logic behind it resets,
+       and the beat is lost.
+     - high
+     - Resets are sampled on their own clock for assertion and release, and every
+       port's ready or valid is gated by the stage ahead of the logic's reset. The
+       interface gives the exact cycles and minimum lengths.
+     - bench runs ``reset_core``, ``reset_axil``, ``reset_both``
+   * - R4
+     - Hold repair on the banks' shared read address lands inside the chase loop,
+       and the banks' clocks spread by up to 165 ps.
+     - medium
+     - The ring's address gets its hold delay on its own leg ahead of the one 2:1
+       mux, loop nets are kept out of hold repair, and all nine banks hang on one
+       clock leaf within 20 ps.
+     - placed and routed timing of the chase loop at SS and FF, with its cell list,
+       in the lane run records
+   * - R5
+     - A 135 um lane cannot hold two stacks of four pointer banks (134.4 um) with
+       halos and port registers.
+     - medium
+     - The lane outline is derived from the bank stacks (at least 145 um tall),
+       and the die is sized to stay within 10% of 2:1.
+     - floorplan check in CI (``scripts/check_floorplan``): lane and die outlines,
+       aspect ratio, halos
+   * - R6
+     - ``axil_clk`` entered beside the register file about 250 ps ahead of the core
+       tree there, and hold on AXI-to-core paths failed at FF.
+     - medium
+     - ``axil_clk`` enters beside ``clk``, its tree is balanced to the core tree at
+       the register file within 30 ps, and the SDC carries the divider's delay as
+       a source latency window.
+     - flat timing of core to register bus paths at SS and FF, and the skew of the
+       two trees at the register file, in the top run records
+   * - R7
+     - Five hold buffers on each of 1,866 macro inputs (9,330 cells) are missing
+       from the cell budget.
+     - medium
+     - SRAMs are clocked from the register tree, shared nets are padded once,
+       constant masks are tied, and the lane budget carries 2,500 hold buffers.
+     - placed cell count of each level, hold buffers counted, in the run table
+   * - R8
+     - With ``scan_en`` held at 1 in ``shift``, the flow times no rising edge through
+       the clock gates and repairs no hold there, while sign-off does.
+     - medium
+     - Only ``scan_mode`` is held by case analysis in ``shift``, and ``scan_en`` stays
+       a timed input.
+     - ``shift`` hold at FF from the flow compared with sign-off's, both levels
+   * - S1
+     - The drain rate was not stated. A drain of one symbol a cycle holds the
+       merger for about 4,096 cycles a block, which gives 125 bytes a kcycle for
+       each lane against 312.5.
+     - high
+     - The drain takes four sorted symbols a cycle through run expansion, CRC-32
+       and packing, and the merger takes one lane word a cycle, about 570 cycles
+       for a text-like block.
+     - back end unit bench (last word 11 cycles after the chase); bench run
+       ``workload``
+   * - S2
+     - A damaged end marker leaves the output packet open, and the next good
+       stream is discarded and checked against the wrong CRC.
+     - high
+     - Every input packet gives an end record to the merger, which always closes
+       the output packet, counts the error and starts the next stream afresh.
+     - bench run ``errors`` (a damaged end marker followed by a good stream)
+   * - S3
+     - Credits left over from an earlier block let a lane send out of turn on the
+       shared output bus.
+     - high
+     - The merger sends a grant for each block, which sets the lane's credits;
+       a lane ignores credits without a grant, and the next grant waits for the
+       last word and the credits of the previous block.
+     - back end unit bench (stray credits before the grant); protocol model
+       (one lane sends at a time)
+   * - S4
+     - After a block that fails to decode, the merger cannot tell which block
+       comes next, and model, lane and merger may each choose differently.
+     - medium
+     - A block that fails, or a missing block, fails the stream. The rest of the
+       stream is dropped, its packet is closed at the end of the input packet, and
+       one error is counted. The model follows the same rule.
+     - bench run ``errors`` (a code that matches nothing, a truncated stream); the
+       reference model
+   * - S5
+     - One segment of lookahead cannot decode a valid block that holds two
+       header-passing marker patterns, and one word may be needed by three lanes.
+     - high
+     - A lane takes words from its start until it has decoded its end code. Words
+       go to every lane that needs them (a sent mask at the dispatcher), and
+       candidates inside a kept block are cancelled as soon as it ends.
+     - bench run ``chance`` (a block with two header-passing patterns); protocol
+       model
