@@ -1,0 +1,38 @@
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+patience = 3
+
+[files]
+synth = "build/lane/1_synth.v"
+def = "build/lane/7_final.def"
+gds = "build/lane/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/lane/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
