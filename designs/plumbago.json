@@ -75,13 +75,15 @@
     "plusargs": [
       "+test=workload",
       "+test=incompressible",
-      "+test=stalls",
+      "+test=stalls +seed=1",
       "+test=chance",
       "+test=errors",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_axil",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=back_to_back",
+      "+test=stalls +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,35 @@
+# Plumbago-BSD: sources, checks and the physical flow of both levels
+
+SHELL := /bin/bash
+ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include flow/flow.mk
+
+PYTHON ?= python3
+export PYTHONDONTWRITEBYTECODE := 1
+
+.PHONY: all ci model test-model cases signoff clean
+
+all: flow-place
+
+# Reference model and encoder
+test-model:
+	$(PYTHON) -m unittest discover -s model -t .
+
+cases:
+	$(PYTHON) tests/cases/make_cases.py
+
+# Protocol model, outside CI
+MODEL_BUILD := $(BUILD_ROOT)/model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	rumur --deadlock-detection off --output $(MODEL_BUILD)/dispatch.c model/murphi/dispatch.m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/dispatch $(MODEL_BUILD)/dispatch.c -lpthread
+	timeout 300 $(MODEL_BUILD)/dispatch --threads 2 | grep -v 'thread [0-9]*:'
+
+# What CI runs on every landing
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD_ROOT)/*
