@@ -45,6 +45,7 @@ module byte_packer (
   logic [3:0]   held_count;
   logic         stream_open;
   logic [31:0]  combined_crc;
+  logic         block_error_seen;
 
   logic [63:0]  held_bytes;
   logic [63:0]  valid_bytes;
@@ -112,6 +113,14 @@ module byte_packer (
       combined_crc <= {combined_crc[30:0], combined_crc[31]} ^ word_crc;
   end
 
+  // A block CRC mismatch lets the stream go on but ends it as failed
+  always_ff @(posedge clk) begin
+    if (!reset_n || take_flush)
+      block_error_seen <= 1'b0;
+    else if (take_word && word_last && !word_crc_ok)
+      block_error_seen <= 1'b1;
+  end
+
   // Events
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -122,8 +131,8 @@ module byte_packer (
       event_stream_crc_error <= 1'b0;
       event_bytes            <= '0;
     end else begin
-      event_stream_ok        <= take_flush && flush_stream_ok && crc_match;
-      event_stream_failed    <= take_flush && !(flush_stream_ok && crc_match);
+      event_stream_ok        <= take_flush && flush_stream_ok && crc_match && !block_error_seen;
+      event_stream_failed    <= take_flush && !(flush_stream_ok && crc_match && !block_error_seen);
       event_block_ok         <= take_word && word_last && word_crc_ok;
       event_block_crc_error  <= take_word && word_last && !word_crc_ok;
       event_stream_crc_error <= take_flush && flush_stream_ok && !crc_match;

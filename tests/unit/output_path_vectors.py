@@ -109,8 +109,11 @@ def main():
         stream_ok = stream["fail"] != "format"
         stream_crc = combined if stream["fail"] != "crc" else combined ^ 0x00010000
         records.append((stream_id, 1, 0, int(stream_ok), stream_crc, 0, 0))
-        if stream_ok and stream_crc == combined:
+        blocks_ok = all(crc_ok for _, crc_ok in stream["blocks"])
+        if stream_ok and stream_crc == combined and blocks_ok:
             events.append((stream_id, 3))
+        elif stream_ok and stream_crc == combined:
+            events.append((stream_id, 4))
         elif stream_ok:
             events.append((stream_id, 5))
         else:
