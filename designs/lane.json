@@ -47,6 +47,7 @@
       "rtl/common/reset_sync.sv",
       "rtl/common/sram_256x128.sv",
       "rtl/common/sram_256x64.sv",
+      "rtl/top/axis_output_buffer.sv",
       "rtl/top/axis_skid.sv",
       "rtl/top/block_dispatcher.sv",
       "rtl/top/block_merger.sv",

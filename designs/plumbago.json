@@ -24,6 +24,7 @@
     "rtl/lane/symbol_counts.sv",
     "rtl/lane/table_builder.sv",
     "rtl/lane/vector_builder.sv",
+    "rtl/top/axis_output_buffer.sv",
     "rtl/top/axis_skid.sv",
     "rtl/top/block_dispatcher.sv",
     "rtl/top/block_merger.sv",

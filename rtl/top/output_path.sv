@@ -161,7 +161,7 @@ module output_path #(
   // m_axis_tready goes straight into the skid buffer. A beat it pops while the
   // valid is gated off is never seen outside, but that only happens at edges at
   // which the core is in reset or about to be, so the word is discarded anyway.
-  axis_skid #(
+  axis_output_buffer #(
     .WIDTH (64 + 8 + 1)
   ) u_output_skid (
     .clk       (clk),

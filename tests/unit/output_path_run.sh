@@ -12,7 +12,7 @@ python3 "$root/tests/unit/output_path_vectors.py" "$build/vectors" --seed "$seed
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
   --top-module output_path_tb -Mdir "$build/output_path_tb" \
   "$root/rtl/common/reset_sync.sv" \
-  "$root/rtl/top/axis_skid.sv" \
+  "$root/rtl/top/axis_output_buffer.sv" \
   "$root/rtl/top/output_spine.sv" \
   "$root/rtl/top/block_merger.sv" \
   "$root/rtl/top/byte_packer.sv" \
