@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 4_place
+load_constraints func
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
+run_hook cts
+
+# The kit prices clock wires at 51 ohm/um, while the tree is routed on M5 with 19
+set_wire_rc -clock -layer M5
+# The tree builder stops at a clock mux built from gates and leaves the net
+# behind it unbuffered. Where the constraints name such a mux (the top's
+# register bus clock), every tree is listed: the clock ports, the mux output
+# and the outputs of the clock gates, whose nets are built only if listed.
+if {[info exists register_clock_mux]} {
+  set roots [lmap clock [all_clocks] {get_full_name [get_nets -of_objects [get_property $clock sources]]}]
+  lappend roots [get_full_name [get_nets -of_objects [get_pins -of_objects $register_clock_mux -filter "direction == output"]]]
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    lappend roots [get_full_name [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  }
+  clock_tree_synthesis {*}$cts_options -clk_nets [lsort -unique $roots]
+} else {
+  clock_tree_synthesis {*}$cts_options
+}
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+load_constraints func
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 5_cts func
+report_clock_skew > $build/reports/5_cts_skew.rpt
+save_stage 5_cts

@@ -1,0 +1,140 @@
+# Physical flow for both levels, included by the top Makefile.
+# Each stage reruns only when the content of its inputs changes: a stage's
+# .hash file holds the digest of everything it reads and is rewritten only
+# when that digest differs, so dates alone never start a stage.
+
+FLOW_DIR  := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR  := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+include $(ROOT_DIR)/tools/tools.mk
+
+THREADS      ?= 4
+BUILD_ROOT   ?= $(ROOT_DIR)/build
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF_DIR  ?= /opt/signoff
+
+export THREADS PLATFORM_DIR
+
+# Libraries
+VT_KINDS := LVT SLVT
+CELL_LIBS_SS := $(foreach vt,$(VT_KINDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MEMORIES    := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MEMORY_LIBS := $(foreach m,$(MEMORIES),$(LIB_DIR)/$(m).lib)
+
+# Flops without a scan twin, negative-edge and asynchronous flops, latches and
+# the scan flops themselves (swapped in after the floorplan) stay out of synthesis.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDF* DHL* DLL* \
+  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+STAGES := synth floorplan pdn place cts route final
+STAGE_SCRIPTS := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_stitch.tcl
+
+hash_of = cat $(1) | sha256sum | cut -d' ' -f1
+
+# Stamp: rewrite $@ only when the digest of the listed files changes
+define update_hash
+	@mkdir -p $(dir $@)
+	@$(call hash_of,$(1)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include $(FLOW_DIR)/lane/config.mk
+include $(FLOW_DIR)/plumbago/config.mk
+
+# Rules of one level: $(1) is the level's folder name, $(2) its top module
+define level_rules
+$(1)_BUILD := $(BUILD_ROOT)/$(1)
+$(1)_ENV = LEVEL=$(1) DESIGN=$(2) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+  LEVEL_BUILD=$(abspath $(BUILD_ROOT)/$(1)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
+
+$$($(1)_BUILD)/synth.hash: FORCE $$($(1)_BLOCK_LIBS)
+	$$(call update_hash,$$($(1)_RTL) $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/config.mk $(TOOLS_DIR)/synth.tcl)
+
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.hash
+	@mkdir -p $$($(1)_BUILD)/reports $$($(1)_BUILD)/logs
+	@echo synthesis of $(1)
+	@THREADS=$(THREADS) DESIGN=$(2) SYNTH_EFFORT=medium SDC_HELPER_DIR=$(SIGNOFF_DIR) \
+	  SYNTH_SDC=$(FLOW_DIR)/$(1)/func.sdc REPORT_DIR=$$($(1)_BUILD)/reports NETLIST=$$@.tmp \
+	  DONT_USE="$(DONT_USE)" LIB_FILES="$(CELL_LIBS_SS)" MACRO_LIB_FILES="$(MEMORY_LIBS)" \
+	  BLOCK_LIB_FILES="$$($(1)_BLOCK_LIBS)" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	  $(SYNTH_RUN) > $$($(1)_BUILD)/logs/1_synth.log 2>&1
+	mv $$@.tmp $$@
+
+$$($(1)_BUILD)/floorplan.hash: FORCE $$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS)
+	$$(call update_hash,$$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS) $(STAGE_SCRIPTS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/*.tcl))
+
+$$($(1)_BUILD)/pdn.hash: FORCE $$($(1)_BUILD)/2_floorplan.odb
+	$$(call update_hash,$$($(1)_BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(1)/pdn.tcl)
+
+$$($(1)_BUILD)/place.hash: FORCE $$($(1)_BUILD)/3_pdn.odb
+	$$(call update_hash,$$($(1)_BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc)
+
+$$($(1)_BUILD)/cts.hash: FORCE $$($(1)_BUILD)/4_place.odb
+	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc)
+
+$$($(1)_BUILD)/route.hash: FORCE $$($(1)_BUILD)/5_cts.odb
+	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/func.sdc)
+
+$$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.hash
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/floorplan.tcl > $$($(1)_BUILD)/logs/2_floorplan.log 2>&1
+
+$$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/pdn.hash
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/pdn.tcl > $$($(1)_BUILD)/logs/3_pdn.log 2>&1
+
+$$($(1)_BUILD)/4_place.odb: $$($(1)_BUILD)/place.hash
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/place.tcl > $$($(1)_BUILD)/logs/4_place.log 2>&1
+
+$$($(1)_BUILD)/5_cts.odb: $$($(1)_BUILD)/cts.hash
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/cts.tcl > $$($(1)_BUILD)/logs/5_cts.log 2>&1
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=5_cts $(PNR_RUN) $(abspath $(FLOW_DIR))/hold_shift.tcl > $$($(1)_BUILD)/logs/5_cts_shift.log 2>&1
+
+$$($(1)_BUILD)/6_route.odb: $$($(1)_BUILD)/route.hash
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/route.tcl > $$($(1)_BUILD)/logs/6_route.log 2>&1
+
+# Timing of a saved stage in the other mode, in a session of its own
+$$($(1)_BUILD)/reports/%_shift.rpt: $$($(1)_BUILD)/%.odb $(FLOW_DIR)/$(1)/shift.sdc $(FLOW_DIR)/report.tcl
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=$$* MODE=shift $(PNR_RUN) $(abspath $(FLOW_DIR))/report.tcl > $$($(1)_BUILD)/logs/$$*_shift.log 2>&1
+
+# Pictures from the DEF, since the viewer can't read the router's database
+$$($(1)_BUILD)/images/%.png: $$($(1)_BUILD)/%.odb $(FLOW_DIR)/image.tcl
+	@mkdir -p $$(dir $$@)
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=$$* $(VIEWER_RUN) $(abspath $(FLOW_DIR))/image.tcl > $$($(1)_BUILD)/logs/$$*_image.log 2>&1
+
+$(1)-synth: $$($(1)_BUILD)/1_synth.v
+$(1)-floorplan: $$($(1)_BUILD)/2_floorplan.odb
+$(1)-pdn: $$($(1)_BUILD)/3_pdn.odb
+$(1)-place: $$($(1)_BUILD)/4_place.odb $$($(1)_BUILD)/reports/4_place_shift.rpt
+$(1)-cts: $$($(1)_BUILD)/5_cts.odb
+$(1)-route: $$($(1)_BUILD)/6_route.odb
+$(1)-images: $$(foreach s,2_floorplan 3_pdn 4_place,$$($(1)_BUILD)/images/$$(s).png)
+$(1)-check: $$($(1)_BUILD)/2_floorplan.odb $$($(1)_BUILD)/4_place.odb
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=2_floorplan $(VIEWER_RUN) scripts/check_floorplan.tcl
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=4_place $(VIEWER_RUN) scripts/check_floorplan.tcl
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-images $(1)-check
+endef
+
+$(eval $(call level_rules,lane,lane))
+$(eval $(call level_rules,plumbago,plumbago))
+
+# The top reads the lane's abstract and timing view, written from the lane's
+# latest stage in its own session (one corner a session).
+LANE_VIEW_STAGE ?= 5_cts
+$(BUILD_ROOT)/lane/views/lane.lef $(BUILD_ROOT)/lane/views/lane_ss.lib &: $(BUILD_ROOT)/lane/$(LANE_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/lane/func.sdc
+	@mkdir -p $(BUILD_ROOT)/lane/views
+	cd $(ROOT_DIR) && $(lane_ENV) STAGE=$(LANE_VIEW_STAGE) $(PNR_RUN) $(abspath $(FLOW_DIR))/views.tcl > $(BUILD_ROOT)/lane/logs/views.log 2>&1
+
+lane-views: $(BUILD_ROOT)/lane/views/lane.lef
+.PHONY: lane-views
+
+flow-place: lane-place plumbago-place
+.PHONY: flow-place

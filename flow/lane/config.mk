@@ -1,0 +1,5 @@
+# Lane sources and blocks
+lane_RTL := $(sort $(wildcard $(ROOT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(ROOT_DIR)/rtl/lane/*.sv))
+lane_BLACKBOXES :=
+lane_BLOCK_LEFS :=
+lane_BLOCK_LIBS :=

@@ -1,0 +1,29 @@
+source $::env(FLOW_DIR)/common.tcl
+
+load_design 3_pdn
+load_constraints func
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
+run_hook place
+
+# First placement, then the scan chains by location
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+source $flow_dir/scan_stitch.tcl
+
+# Buffer trees, legalization and setup repair. The functional mode holds the
+# scan enable at 0, and the repair leaves constant nets alone, so the case is
+# lifted while the buffer trees are built and the scan enable gets its tree too.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_place func
+save_stage 4_place

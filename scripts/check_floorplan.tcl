@@ -1,0 +1,227 @@
+# Floorplan check of one level: run in openroad with the flow's environment
+# (LEVEL, DESIGN, FLOW_DIR, LEVEL_BUILD, PLATFORM_DIR, BLOCK_LEFS), STAGE
+# naming the saved stage and CHECK_DEF optionally naming another DEF.
+# Exits with 1 on the first summary that lists a miss.
+
+source $::env(FLOW_DIR)/common.tcl
+
+set stage $::env(STAGE)
+set def_file $build/$stage.def
+if {[info exists ::env(CHECK_DEF)]} {
+  set def_file $::env(CHECK_DEF)
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_x0 [expr {[$die xMin] / $dbu}]
+set die_y0 [expr {[$die yMin] / $dbu}]
+set die_x1 [expr {[$die xMax] / $dbu}]
+set die_y1 [expr {[$die yMax] / $dbu}]
+set misses {}
+set passes 0
+
+proc expect {condition message} {
+  global misses passes
+  if {[uplevel 1 [list expr $condition]]} {
+    incr passes
+  } else {
+    lappend misses $message
+  }
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+proc pin_center {bterm} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc pin_side {bterm} {
+  global die_x0 die_y0 die_x1 die_y1
+  lassign [pin_center $bterm] x y
+  set gaps [list [expr {$die_y1 - $y}] north [expr {$y - $die_y0}] south [expr {$die_x1 - $x}] east [expr {$x - $die_x0}] west]
+  set best [lsort -real -stride 2 -index 0 $gaps]
+  return [lindex $best 1]
+}
+
+# Macros and their pin edges (every macro pin sits on the master's west edge)
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+proc pin_edge {inst} {
+  switch [$inst getOrient] {
+    R0 - MX { return west }
+    MY - R180 { return east }
+    default { return other }
+  }
+}
+
+# Routing layers
+set top_layer [lindex [split $max_layer -] end]
+expect {$top_layer eq [dict get {lane M6 plumbago M7} $level]} "routing: top layer is $top_layer"
+
+# Scan: every scan flop's SI is driven, and every scan output port has a driver
+set open_inputs 0
+set scan_flops 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && [$net getFirstOutput] eq "NULL")} {
+      incr open_inputs
+    }
+  }
+}
+set undriven_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[string match "${scan_out_port}*" [$bterm getName]]} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      incr undriven_outputs
+    }
+  }
+}
+if {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
+  expect {$scan_flops > 0 && $open_inputs == 0} "scan: $open_inputs of $scan_flops scan flops have an open scan input"
+  expect {$undriven_outputs == 0} "scan: $undriven_outputs scan outputs are not driven"
+}
+
+# Keep-outs: no cell within the halo of a macro
+set intruders 0
+if {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
+  lassign $row_halo halo_x halo_y
+  foreach macro $macros {
+    lassign [box_of $macro] mx0 my0 mx1 my1
+    foreach inst $cells {
+      lassign [box_of $inst] x0 y0 x1 y1
+      if {$x1 > $mx0 - $halo_x + 0.01 && $x0 < $mx1 + $halo_x - 0.01 && $y1 > $my0 - $halo_y + 0.01 && $y0 < $my1 + $halo_y - 0.01} {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+          incr intruders
+        }
+      }
+    }
+  }
+  expect {$intruders == 0} "keep-out: $intruders cells within the macro halo"
+}
+
+if {$level eq "lane"} {
+  # Utilization at the start, cells, taps and macros over the core
+  if {$stage eq "2_floorplan" || $stage eq "3_pdn"} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+    set utilization [expr {$area / $core_area}]
+    expect {abs($utilization - 0.62) <= 0.015} [format "utilization: %.1f%% at the start, not 62%%" [expr {100 * $utilization}]]
+  }
+
+  # Pins: all on the north edge, the input link west of the status and output link
+  set middle [expr {($die_x0 + $die_x1) / 2.0}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lassign [pin_center $bterm] x y
+    expect {[pin_side $bterm] eq "north"} "pins: $name is on the [pin_side $bterm] edge"
+    if {[string match in_* $name]} {
+      expect {$x < $middle} "pins: input $name lies in the east half"
+    } elseif {[string match out_* $name] || [string match status_* $name]} {
+      expect {$x > $middle} "pins: output $name lies in the west half"
+    }
+  }
+
+  # Pointer banks: two stacks of four whose pin edges face each other
+  set banks [lmap inst $macros {expr {[string match *pointer_bank* [$inst getName]] ? $inst : [continue]}}]
+  expect {[llength $banks] == 8} "macros: [llength $banks] pointer banks"
+  set centers [lmap bank $banks {lassign [box_of $bank] x0 y0 x1 y1; expr {($x0 + $x1) / 2}}]
+  set stack_middle [expr {([tcl::mathfunc::min {*}$centers] + [tcl::mathfunc::max {*}$centers]) / 2}]
+  foreach bank $banks center $centers {
+    set wanted [expr {$center < $stack_middle ? "east" : "west"}]
+    expect {[pin_edge $bank] eq $wanted} "macros: [$bank getName] has its pins to the [pin_edge $bank], not toward the chase logic"
+  }
+  set west_count [llength [lmap c $centers {expr {$c < $stack_middle ? 1 : [continue]}}]]
+  expect {$west_count == 4} "macros: $west_count pointer banks in the west stack"
+
+  # Every macro's pin edge faces open core, not the die edge or another macro
+  foreach macro $macros {
+    lassign [box_of $macro] x0 y0 x1 y1
+    set edge [pin_edge $macro]
+    set probe [expr {$edge eq "west" ? $x0 - 1.0 : $x1 + 1.0}]
+    set blocked [expr {$probe < $die_x0 || $probe > $die_x1}]
+    foreach other $macros {
+      if {$other eq $macro} continue
+      lassign [box_of $other] ox0 oy0 ox1 oy1
+      if {$probe > $ox0 && $probe < $ox1 && $y1 > $oy0 + 0.5 && $y0 < $oy1 - 0.5} {
+        set blocked 1
+      }
+    }
+    expect {$edge ne "other" && !$blocked} "macros: pin edge of [$macro getName] ($edge) is blocked"
+  }
+} else {
+  # Outline about twice as wide as tall
+  set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+  expect {abs($aspect - 2.0) <= 0.2} [format "outline: aspect ratio %.2f" $aspect]
+
+  # Lanes: two rows, the north one mirrored about the x axis, narrow channels
+  set lanes [lmap inst $macros {expr {[[$inst getMaster] getName] eq $block_master ? $inst : [continue]}}]
+  expect {[llength $lanes] >= 5 && [llength $lanes] <= 8} "lanes: [llength $lanes] instances of $block_master"
+  set die_middle_y [expr {($die_y0 + $die_y1) / 2.0}]
+  set rows {north {} south {}}
+  foreach lane $lanes {
+    lassign [box_of $lane] x0 y0 x1 y1
+    set row [expr {$y0 > $die_middle_y ? "north" : "south"}]
+    dict lappend rows $row [list $x0 $x1]
+    set wanted [expr {$row eq "north" ? "MX" : "R0"}]
+    expect {[$lane getOrient] eq $wanted} "lanes: [$lane getName] in the $row row is [$lane getOrient]"
+  }
+  dict for {row spans} $rows {
+    set spans [lsort -real -index 0 $spans]
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      set channel [expr {[lindex $spans $i 0] - [lindex $spans [expr {$i - 1}] 1]}]
+      expect {$channel >= 0 && $channel <= 12.0} [format "lanes: channel of %.2f um in the %s row" $channel $row]
+    }
+  }
+
+  # Pins by group
+  set west_lane [lindex [lsort -real -index 0 [dict get $rows north]] 0]
+  set middle [expr {($die_x0 + $die_x1) / 2.0}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lassign [pin_center $bterm] x y
+    set side [pin_side $bterm]
+    if {[string match s_axis_* $name]} {
+      expect {$side eq "north" && $x >= [lindex $west_lane 0] && $x <= [lindex $west_lane 1]} "pins: $name is not above the west lane"
+    } elseif {$name in {clk axil_clk}} {
+      expect {$side eq "north" && abs($x - $middle) <= 10.0} "pins: $name is not at the middle of the north edge"
+    } elseif {[string match m_axis_* $name]} {
+      expect {$side eq "south" && abs($x - $middle) <= 80.0} "pins: $name is not at the middle of the south edge"
+    } else {
+      expect {$side eq "east"} "pins: $name is on the $side edge"
+    }
+  }
+}
+
+foreach miss [lsort -unique $misses] {
+  puts "MISS $miss"
+}
+puts "check_floorplan $level $stage: $passes passed, [llength $misses] failed"
+if {[llength $misses]} {
+  exit 1
+}
