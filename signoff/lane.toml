@@ -36,3 +36,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Lane port budgets: 250 ps inside the lane each way, the rest of the period for the spine
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.702]
+output_ns = [0.0, 0.702]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

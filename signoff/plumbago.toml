@@ -48,3 +48,29 @@ scheme = "synchroniser"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "each reset is sampled on its own clock for assertion and release by a two-stage synchronizer"
+
+# Budgets of the ports that the specification leaves to the design
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.476]
+
+[[timing.port]]
+name = ["axil_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.952]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+optional = true
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
