@@ -35,8 +35,8 @@ Port                Width  Clock      Function
 ``irq``             1      axil_clk   level, high while an enabled interrupt status bit is set
 ``scan_en``         1                 scan shift enable, 0 in functional mode
 ``scan_mode``       1                 scan mode, 0 in functional mode
-``scan_in``         32                scan chain inputs
-``scan_out``        32                scan chain outputs
+``scan_in``         28                scan chain inputs (four for each lane)
+``scan_out``        28                scan chain outputs
 ==================  =====  =========  ======================================================
 
 The register bus ports are ``s_axil_awaddr`` (12), ``s_axil_awvalid``,
@@ -225,8 +225,8 @@ the top's flops. ``scan_out`` carries no meaning in functional mode.
 Throughput
 ----------
 
-The block sustains about 2.5 sorted-block bytes per ``clk`` cycle on text-like data
-with eight lanes, which is at least 312.5 bytes per 1,000 cycles for each lane.
+The block sustains at least 312.5 sorted-block bytes per 1,000 ``clk`` cycles
+for each lane on text-like data (2,188 with seven lanes).
 The sustained workload is text-like data in at least 64 full blocks of 4,096
 sorted symbols, measured from the first input beat to the last output beat,
 with the output always ready. Incompressible data is slower and is reported

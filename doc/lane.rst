@@ -5,7 +5,7 @@ A lane decodes one block of the block-sort format at a time. It takes the
 compressed block off the input link, decodes its Huffman data, undoes the
 move-to-front and zero-run coding, inverts the sort with a pointer chase and
 sends the expanded bytes with their CRC-32 to the merger. The same lane layout is
-placed eight times, and it has no parameter that the top overrides.
+placed once for each lane, and it has no parameter that the top overrides.
 
 All lane ports are registered inside the lane. The lane resets synchronously on a
 registered copy of ``rst_n``, so it comes out of reset two cycles after the top.

@@ -5,12 +5,13 @@ Plumbago-BSD is the block-sort decompressor of the archival storage appliance
 controller. It takes compressed streams in bzip2's bitstream layout on a 64-bit
 AXI4-Stream, checks every block CRC and the combined stream CRC, and returns the
 decompressed bytes on a second 64-bit AXI4-Stream. It is one hard block in ASAP7
-at 1.05 GHz with about 320,000 cells and 112 SRAM macros.
+at 1.05 GHz. The plan was about 320,000 cells and 112 SRAM macros in eight
+lanes; the first synthesis set seven lanes (section Levels and sizes).
 
-The top level scans the input for block markers, deals whole blocks to eight
-lanes in turn and merges their output back in block order. Each lane is one
-hardened partition that decodes a whole block by itself, and the same lane layout
-is placed eight times. What is seen at the ports and registers is given in
+The top level scans the input for block markers, deals whole blocks to the lanes
+in turn and merges their output back in block order. Each lane is one hardened
+partition that decodes a whole block by itself, and the same lane layout is
+placed once for each lane. What is seen at the ports and registers is given in
 *Plumbago-BSD interface*. The lane's units and memories are given in *Lane design*.
 
 
@@ -24,9 +25,16 @@ lane      ``lane``      signoff/lane.toml            36,000 cells, 14 macros
 top       ``plumbago``  signoff/plumbago.toml        30,000 cells and 8 lanes
 ========  ============  ===========================  ===============================
 
-``NUM_LANES`` on ``plumbago`` sizes the design (8; 5 to 8 are allowed). The lane has
-no parameter that the top overrides. Eight lanes give 8 x 36,000 + 30,000, about
-320,000 cells, and 8 x 14 = 112 macros.
+``NUM_LANES`` on ``plumbago`` sizes the design (5 to 8 are allowed). The lane has
+no parameter that the top overrides. The plan was eight lanes of 36,000 cells and
+a top of 30,000, about 320,000 cells and 112 macros. The first synthesis and
+placement gave a lane of 43,574 placed cells (taps aside) and a top of 25,453, so
+eight lanes would place about 374,000 cells, seven about 330,500 and six about
+287,000. We set ``NUM_LANES`` to 7, which comes nearest 320,000, with 98 macros.
+The lane is larger than planned mainly because every scan flop of the kit has only
+an inverted output (8,700 inverters a lane) and because the Huffman tables, the
+code lengths and the move-to-front list are kept in 7,500 flops. The run records
+give the counts.
 
 
 Data flow
@@ -79,7 +87,7 @@ These rules came out of the protocol model of dispatch, credits and merge (see
   kept block (it starts where the next block must start) and its lane has taken
   the candidate's word, holds no unread words and still needs more bits, that
   block runs past the candidate, so the candidate is discarded. Without this rule
-  eight lanes busy inside one long block would wait for each other.
+  every lane busy inside one long block would wait for the others.
 * A lane that is given a block in a word that it has already taken as a listener
   gets that word again, with its start mark. A lane drops every word that
   arrives while it has no block, and the link keeps order, so late words of an
@@ -115,11 +123,10 @@ drain            about 100 beyond the chase     4 sorted symbols a cycle in, up 
                                                 8 bytes a cycle out
 ===============  =============================  ==================================
 
-That is about 10,500 cycles a block. Eight lanes then sustain about 3.1 sorted
-bytes a cycle, above the required 2.5 (312.5 bytes per 1,000 cycles for each
-lane). The merger is not the limit: it takes one lane word a cycle, so a block of
-about 4,500 output bytes needs about 570 cycles plus the handover, well inside the
-1,310 cycles a block that eight lanes leave it.
+That is about 10,500 cycles a block, or about 390 sorted bytes per 1,000 cycles
+for each lane, above the required 312.5. The merger is not the limit: it takes one
+lane word a cycle, so a block of about 4,500 output bytes needs about 570 cycles
+plus the handover, well inside the 1,500 cycles a block that seven lanes leave it.
 
 
 Clocks and modes
@@ -174,8 +181,10 @@ lane ports                        registered on both sides, 250 ps inside
 Floorplan
 ---------
 
-The die is a rectangle of about 2:1. The lanes stand in two rows of four, and a
-horizontal spine between the rows holds all of the top's logic. Lanes in the
+The die is a rectangle of about 2:1. The lanes stand in two rows in four columns
+(four lanes in the north row and three in the south row at seven lanes, so the
+south-east place stays empty), and a horizontal spine between the rows holds all
+of the top's logic. Lanes in the
 north row are mirrored about the x axis, so every lane's pin edge faces the
 spine. Plain channels between lanes in a row are at most 12 um wide.
 

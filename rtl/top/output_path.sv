@@ -161,6 +161,8 @@ module output_path #(
   // m_axis_tready goes straight into the skid buffer. A beat it pops while the
   // valid is gated off is never seen outside, but that only happens at edges at
   // which the core is in reset or about to be, so the word is discarded anyway.
+  logic skid_last;
+
   axis_output_buffer #(
     .WIDTH (64 + 8 + 1)
   ) u_output_skid (
@@ -171,10 +173,13 @@ module output_path #(
     .in_data   ({packed_last, packed_keep, packed_data}),
     .out_valid (skid_valid),
     .out_ready (m_axis_tready),
-    .out_data  ({m_axis_tlast, m_axis_tkeep, m_axis_tdata})
+    .out_data  ({skid_last, m_axis_tkeep, m_axis_tdata})
   );
 
   assign m_axis_tvalid = skid_valid && early_reset_n && reset_n;
+
+  // The buffer's entries have no reset, so tlast is masked until a beat is held
+  assign m_axis_tlast = skid_last && skid_valid;
 
   assign busy = spine_busy || merger_busy || packer_busy || skid_valid;
 

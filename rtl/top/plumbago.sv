@@ -3,7 +3,7 @@
 // the output path grants the lanes in block order and packs their bytes onto
 // m_axis, and the register file reports counts and interrupts on axil_clk.
 module plumbago #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 7
 ) (
   input  logic                   clk,
   input  logic                   axil_clk,
