@@ -33,3 +33,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
+
+include tools/checks.mk

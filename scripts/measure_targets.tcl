@@ -1,0 +1,393 @@
+# Floorplan, cell and clock targets that sign-off does not judge, for one level and stage
+
+source $::env(FLOW_DIR)/common.tcl
+
+set stage $::env(STAGE)
+set out_dir $::env(CHECKS_BUILD)
+file mkdir $out_dir
+# The stage's database, or a DEF given in TARGETS_DEF
+set layout $build/$stage.odb
+if {[info exists ::env(TARGETS_DEF)] && $::env(TARGETS_DEF) ne ""} {
+  set layout $::env(TARGETS_DEF)
+}
+if {![file exists $layout]} {
+  puts "TARGETS FAIL $level: $layout is missing"
+  exit 1
+}
+if {[file extension $layout] eq ".def"} {
+  read_def $layout
+} else {
+  read_db $layout
+}
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set figures {}
+set misses {}
+
+proc figure {name value {format %s}} {
+  global figures
+  set text [format $format $value]
+  lappend figures "FIGURE $name $text"
+  puts "FIGURE $name $text"
+}
+
+proc miss {message} {
+  global misses
+  lappend misses $message
+}
+
+proc area_of {master} {
+  global dbu
+  expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}
+}
+
+proc box_um {box} {
+  global dbu
+  list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
+# Cells, macros and thresholds
+set cell_count 0
+set slvt_count 0
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock]} {
+    if {[$master getName] eq "lane"} {
+      lappend blocks $inst
+    } else {
+      lappend macros $inst
+      set macro_area [expr {$macro_area + [area_of $master]}]
+    }
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt_count
+  }
+  set cell_area [expr {$cell_area + [area_of $master]}]
+}
+figure ${level}_cells $cell_count
+figure ${level}_macros [llength $macros]
+figure ${level}_slvt_pct [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0}] %.1f
+if {$cell_count == 0} {
+  miss "no placed cells in $layout"
+}
+
+# Outline
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set aspect [expr {$die_width / $die_height}]
+figure ${level}_die_um [format "%.2f x %.2f" $die_width $die_height]
+figure ${level}_aspect $aspect %.3f
+
+# Pin edges
+proc pin_edge {bterm} {
+  global die_x0 die_y0 die_x1 die_y1
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    return none
+  }
+  lassign [box_um [[lindex $pins 0] getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set gaps [list [expr {$die_y1 - $y}] north [expr {$y - $die_y0}] south [expr {$die_x1 - $x}] east [expr {$x - $die_x0}] west]
+  lindex [lsort -real -stride 2 -index 0 $gaps] 1
+}
+
+proc pin_x {bterm} {
+  lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+  expr {($x0 + $x1) / 2}
+}
+
+# Each group: name, port patterns, edge, and the span along that edge in um
+proc check_pin_group {group patterns edge low high} {
+  global block level
+  set total 0
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit} continue
+    incr total
+    set side [pin_edge $bterm]
+    if {$side eq $edge} {
+      if {$edge in {north south}} {
+        set along [pin_x $bterm]
+      } else {
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+        set along [expr {($y0 + $y1) / 2}]
+      }
+      if {$along >= $low - 0.01 && $along <= $high + 0.01} {
+        incr placed
+      }
+    }
+  }
+  figure ${level}_pins_${group} "$placed/$total $edge"
+  if {$total == 0} {
+    miss "pins: no port matches group $group"
+  } elseif {$placed != $total} {
+    miss "pins: [expr {$total - $placed}] of $total $group pins are off the $edge edge span [format %.1f-%.1f $low $high]"
+  }
+}
+
+if {$level eq "lane"} {
+  # Utilization of the lane core, fillers and taps left out
+  set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  if {$core_area <= 0} {
+    set core_area [expr {$die_width * $die_height}]
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  figure lane_utilization_pct $utilization %.1f
+  if {$utilization > 100.0 * $place_density} {
+    miss [format "lane utilization %.1f%% is above the placement density of %.0f%%" $utilization [expr {100.0 * $place_density}]]
+  }
+  if {[llength $macros] != 14} {
+    miss "lane holds [llength $macros] macros, not 14"
+  }
+
+  # Pin edges: the north edge only, the input link west of the output link
+  set third [expr {$die_width / 3.0}]
+  check_pin_group input {in_*} north $die_x0 [expr {$die_x0 + 1.4 * $third}]
+  check_pin_group middle {clk rst_n scan_*} north [expr {$die_x0 + 1.4 * $third}] [expr {$die_x0 + 1.6 * $third}]
+  check_pin_group output {out_* status_*} north [expr {$die_x0 + 1.6 * $third}] $die_x1
+} else {
+  # Lanes and the channels between the lanes of a row
+  set rows {}
+  foreach lane $blocks {
+    lassign [box_um [$lane getBBox]] x0 y0 x1 y1
+    dict lappend rows [format %.2f $y0] [list $x0 $x1]
+  }
+  figure plumbago_lanes [llength $blocks]
+  set widest 0.0
+  set narrowest 1e9
+  dict for {y spans} $rows {
+    set spans [lsort -real -index 0 $spans]
+    for {set k 1} {$k < [llength $spans]} {incr k} {
+      set gap [expr {[lindex $spans $k 0] - [lindex $spans [expr {$k - 1}] 1]}]
+      set widest [expr {max($widest, $gap)}]
+      set narrowest [expr {min($narrowest, $gap)}]
+    }
+  }
+  if {$narrowest > $widest} {
+    miss "channels: no two lanes share a row"
+  } else {
+    figure plumbago_channel_min_um $narrowest %.2f
+    figure plumbago_channel_max_um $widest %.2f
+    if {$widest > 12.0} {
+      miss [format "channels: %.2f um between lanes, above 12 um" $widest]
+    }
+    if {$narrowest < 0.0} {
+      miss [format "channels: lanes overlap by %.2f um" [expr {-$narrowest}]]
+    }
+  }
+  if {abs($aspect - 2.0) > 0.2} {
+    miss [format "aspect ratio %.3f is not within 10%% of 2:1" $aspect]
+  }
+
+  # Pin edges: input stream above the west lane, clocks and output stream in the middle
+  set west_lane_x1 $die_x0
+  foreach lane $blocks {
+    lassign [box_um [$lane getBBox]] x0 y0 x1 y1
+    if {$x0 < $die_x0 + $die_margin + 1.0} {
+      set west_lane_x1 [expr {max($west_lane_x1, $x1)}]
+    }
+  }
+  set middle [expr {($die_x0 + $die_x1) / 2}]
+  set lane_width [expr {$west_lane_x1 - $die_x0 - $die_margin}]
+  check_pin_group stream_in {s_axis_*} north $die_x0 $west_lane_x1
+  check_pin_group clocks {clk axil_clk} north [expr {$middle - 2}] [expr {$middle + 2}]
+  check_pin_group stream_out {m_axis_*} south [expr {$middle - 0.5 * $lane_width}] [expr {$middle + 0.5 * $lane_width}]
+  check_pin_group register_bus {s_axil_* irq} east $die_y0 $die_y1
+  check_pin_group scan_reset {scan_* rst_n axil_rst_n} east $die_y0 $die_y1
+
+  # Whole design, with the lane counts from its own run of this check
+  set lane_report $out_dir/targets_lane.rpt
+  if {![file exists $lane_report]} {
+    miss "the lane figures ($lane_report) are missing: run the lane first"
+  } else {
+    set channel [open $lane_report]
+    set lane_text [read $channel]
+    close $channel
+    if {![regexp {FIGURE lane_cells (\d+)} $lane_text -> lane_cells]
+        || ![regexp {FIGURE lane_macros (\d+)} $lane_text -> lane_macros]
+        || ![regexp {FIGURE lane_slvt_pct ([\d.]+)} $lane_text -> lane_slvt]} {
+      miss "the lane figures in $lane_report can't be read"
+    } else {
+      set lanes [llength $blocks]
+      set all_cells [expr {$cell_count + $lanes * $lane_cells}]
+      set all_macros [expr {[llength $macros] + $lanes * $lane_macros}]
+      set all_slvt [expr {($slvt_count + $lanes * $lane_cells * $lane_slvt / 100.0) / $all_cells * 100.0}]
+      figure all_levels_cells $all_cells
+      figure all_levels_macros $all_macros
+      figure all_levels_slvt_pct $all_slvt %.1f
+      # About 320,000 cells is taken as within 10%. The macro count follows the
+      # lane count (112 at eight lanes, 14 a lane), which may be 5 to 8.
+      figure lanes $lanes
+      if {$all_cells > 352000 || $all_cells < 288000} {
+        miss "cells: $all_cells placed in all levels, not within 10% of 320000"
+      }
+      if {$lanes < 5 || $lanes > 8} {
+        miss "lanes: $lanes, outside 5 to 8"
+      }
+      if {$all_macros != 14 * $lanes} {
+        miss "macros: $all_macros in all levels, not 14 for each of $lanes lanes"
+      }
+      if {$all_slvt > 32.0} {
+        miss [format "SLVT: %.1f%% of all cells, above 32%%" $all_slvt]
+      }
+    }
+  }
+}
+if {$slvt_count > 0.32 * $cell_count} {
+  miss [format "SLVT: %.1f%% of the $level cells, above 32%%" [expr {100.0 * $slvt_count / $cell_count}]]
+}
+
+# Clock latency and skew, once a tree is built
+set buffers [llength [get_cells -quiet clkbuf_*]]
+if {$buffers == 0} {
+  puts "TARGETS $level: no clock tree at $stage, latency and skew not measured"
+} else {
+  set ::clock_tree_built 1
+  load_constraints func
+  set_propagated_clock [all_clocks]
+  if {[file exists $build/$stage.spef]} {
+    read_spef $build/$stage.spef
+  } else {
+    puts "TARGETS $level: no $stage.spef, clock wires estimated from the placement"
+    estimate_parasitics -placement
+  }
+
+  proc latency_of {pins} {
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} continue
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      return {}
+    }
+    list $low $high [expr {$sum / $count}] $count
+  }
+
+  # Register clock pins of each clock, lanes left out. Registers behind the
+  # register bus clock mux are listed under both clocks, so each register is
+  # kept under the clock with the fewest registers, which is the one that
+  # reaches it in func.
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    set registers [get_cells -quiet -filter "ref_name != lane" [all_registers -clock $clock -edge_triggered]]
+    dict set clock_pins [get_name $clock] [get_pins -quiet -of_objects $registers -filter "is_clock"]
+  }
+  set owner {}
+  foreach name [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::clock_pins $a]] - [llength [dict get $::clock_pins $b]]}}}} [dict keys $clock_pins]] {
+    foreach pin [dict get $clock_pins $name] {
+      set key [get_full_name $pin]
+      if {![dict exists $owner $key]} {
+        dict set owner $key $name
+      }
+    }
+  }
+  proc pins_of {name {pattern *}} {
+    global clock_pins owner
+    set kept {}
+    foreach pin [dict get $clock_pins $name] {
+      set key [get_full_name $pin]
+      if {[dict get $owner $key] eq $name && [string match $pattern $key]} {
+        lappend kept $pin
+      }
+    }
+    return $kept
+  }
+
+  foreach name [dict keys $clock_pins] {
+    set latency [latency_of [pins_of $name]]
+    if {![llength $latency]} {
+      miss "clock $name reaches no register clock pin"
+      continue
+    }
+    lassign $latency low high mean count
+    figure ${level}_${name}_insertion_ps [format "%.1f %.1f %.1f" $low $mean $high]
+    figure ${level}_${name}_skew_ps [expr {$high - $low}] %.1f
+  }
+
+  if {[llength $blocks]} {
+    set lane_pins {}
+    foreach lane $blocks {
+      foreach pin [get_pins -quiet -of_objects [get_cells -quiet [$lane getName]]] {
+        if {[get_property $pin lib_pin_name] eq "clk"} {
+          lappend lane_pins $pin
+        }
+      }
+    }
+    set latency [latency_of $lane_pins]
+    if {[llength $latency]} {
+      lassign $latency low high mean count
+      figure plumbago_lane_clock_pins_ps [format "%.1f %.1f %.1f" $low $mean $high]
+    }
+  }
+
+  if {$level eq "lane"} {
+    # The nine 128x64 banks on one leaf
+    set banks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] -filter "is_clock"]
+    set latency [latency_of $banks]
+    if {[llength $latency]} {
+      lassign $latency low high mean count
+      figure lane_bank_clock_spread_ps [expr {$high - $low}] %.1f
+      if {$high - $low > 20.0} {
+        miss [format "clock: the 128x64 banks' clock arrivals spread over %.1f ps, above 20 ps" [expr {$high - $low}]]
+      }
+    } else {
+      miss "clock: no arrival at the 128x64 banks"
+    }
+  } else {
+    # Both trees at the register file
+    set core [latency_of [pins_of core_clk u_register_file*]]
+    set axil [latency_of [pins_of axil_clk u_register_file*]]
+    if {[llength $core] && [llength $axil]} {
+      set offset [expr {[lindex $axil 2] - [lindex $core 2]}]
+      figure plumbago_register_file_tree_offset_ps $offset %.1f
+      if {abs($offset) > 30.0} {
+        miss [format "clock: axil_clk is %.1f ps off the core tree at the register file, above 30 ps" $offset]
+      }
+    } else {
+      miss "clock: the register file has no registers on both clocks"
+    }
+  }
+}
+
+set channel [open $out_dir/targets_$level.rpt w]
+puts $channel [join $figures \n]
+close $channel
+
+foreach message $misses {
+  puts "TARGETS MISS $level: $message"
+}
+if {[llength $misses]} {
+  puts "TARGETS FAIL $level $stage: [llength $misses] targets missed"
+  exit 1
+}
+puts "TARGETS PASS $level $stage"
+exit 0

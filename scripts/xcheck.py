@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Four-state reset check of the top's control outputs, on the synthesized netlist and on the RTL."""
+
+import argparse
+import os
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from scan_shift import ROOT, CheckError, run_simulation, write_cell_models  # noqa: E402
+
+TESTBENCH = ROOT / "scripts" / "xcheck_tb.sv"
+
+
+def rtl_files(levels):
+    files = sorted((ROOT / "rtl" / "common").glob("*.sv"))
+    for level in levels:
+        files.extend(sorted((ROOT / "rtl" / level).glob("*.sv")))
+    return files
+
+
+def check(name, folder, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    for path in files:
+        if not Path(path).exists():
+            raise CheckError(f"{name}: {path} is missing")
+    log = folder / "sim.log"
+    code = run_simulation(folder, list(files) + [TESTBENCH], "xcheck_tb", log)
+    text = log.read_text()
+    results = re.findall(r"XCHECK output (\S+) unknown_cycles (\d+) first_edge (-?\d+)", text)
+    if code != 0 or "XCHECK done" not in text or len(results) != 9:
+        print(text[-3000:])
+        raise CheckError(f"{name}: the simulation did not finish (exit {code}), see {log}")
+    failures = []
+    for output, cycles, first in results:
+        if int(cycles):
+            failures.append(f"{name}: {output} unknown in {cycles} cycles, first after edge {first}")
+    print(f"XCHECK {name}: {re.search(r'XCHECK done (.*)', text).group(1)}, "
+          f"{sum(int(cycles) for _, cycles, _ in results)} unknown samples")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-netlist", help="the top's synthesized netlist")
+    parser.add_argument("--lane-netlist", help="the lane's synthesized netlist, empty for none")
+    parser.add_argument("--lane-rtl", action="store_true", help="simulate the lanes as RTL under the top's netlist")
+    parser.add_argument("--runs", default="netlist,rtl", help="netlist, rtl or both")
+    parser.add_argument("--out", help="output folder")
+    args = parser.parse_args()
+
+    build = Path(os.environ.get("BUILD_ROOT", ROOT / "build"))
+    folder = Path(args.out or build / "checks" / "xcheck")
+    folder.mkdir(parents=True, exist_ok=True)
+    top_netlist = Path(args.top_netlist or build / "plumbago" / "1_synth.v")
+    lane_netlist = build / "lane" / "1_synth.v" if args.lane_netlist is None else args.lane_netlist
+    runs = args.runs.split(",")
+
+    failures = []
+    try:
+        if "netlist" in runs:
+            files = write_cell_models(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), folder)
+            if args.lane_rtl:
+                files.extend(rtl_files(["lane"]))
+                print(f"XCHECK netlist: {top_netlist} with the lanes as RTL")
+            elif not lane_netlist:
+                print(f"XCHECK netlist: {top_netlist} alone")
+            else:
+                files.append(Path(lane_netlist))
+                print(f"XCHECK netlist: {top_netlist} with lanes from {lane_netlist}")
+            files.append(top_netlist)
+            failures += check("netlist", folder / "netlist", files)
+        if "rtl" in runs:
+            files = rtl_files(["lane", "top"])
+            files.extend(sorted((ROOT / "sim" / "cells").glob("*.v")))
+            files.extend(sorted((ROOT / "sim" / "macros").glob("*.v")))
+            failures += check("rtl", folder / "rtl", files)
+    except CheckError as error:
+        print(f"XCHECK FAIL {error}")
+        return 1
+
+    for failure in failures:
+        print(f"XCHECK FAIL {failure}")
+    if failures:
+        return 1
+    print(f"XCHECK PASS {' and '.join(runs)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

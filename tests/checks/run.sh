@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Each check on its bad input: it must exit non-zero and name the fault.
+# Run through make (check-bad-inputs), which gives SIM_RUN, PNR_RUN and the paths.
+
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+here=$root/tests/checks
+out=${CHECKS_BUILD:-$root/build/checks}/bad
+mkdir -p "$out"
+passed=0
+failed=0
+
+# expect NAME PATTERN COMMAND...: COMMAND must fail and print PATTERN
+expect() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q -- "$pattern" "$log"; then
+    echo "ok   $name: $(grep -m1 -- "$pattern" "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, no '$pattern' in $log"
+    failed=$((failed + 1))
+  fi
+}
+
+cd "$root"
+
+# Scan shift
+expect scan_broken_chain "chain 1 (2 flops) shifted" \
+  python3 scripts/scan_shift.py --level lane --chains 2 --netlist lane="$here/scan_broken_lane.v" --out "$out/scan_broken"
+expect scan_no_chains "has no scan chains" \
+  python3 scripts/scan_shift.py --level lane --netlist lane="$here/scan_no_chains.v" --out "$out/scan_none"
+expect scan_missing_netlist "is missing" \
+  python3 scripts/scan_shift.py --level lane --netlist lane="$here/absent.v" --out "$out/scan_missing"
+
+# Four-state reset check
+expect xcheck_unreset_irq "irq unknown" \
+  python3 scripts/xcheck.py --runs netlist --top-netlist "$here/xcheck_unreset_top.v" --lane-netlist "" --out "$out/xcheck"
+
+# Flat timing: a path into the lane that misses setup, and a missing lane netlist
+flat_env=(env LEVEL=plumbago DESIGN=plumbago FLOW_DIR="$here/flat" LEVEL_BUILD="$here/flat/plumbago"
+  LANE_BUILD="$here/flat/lane" TOP_STAGE=4_place MODE=func CHECKS_BUILD="$out/flat" THREADS=1)
+mkdir -p "$out/flat"
+expect flat_setup_into_lane "FLAT FAIL: setup in func at slow" \
+  "${flat_env[@]}" LANE_STAGE=4_place $PNR_RUN scripts/flat_timing.tcl
+expect flat_missing_lane "FLAT FAIL: .* is missing" \
+  "${flat_env[@]}" LANE_STAGE=6_route $PNR_RUN scripts/flat_timing.tcl
+
+# Targets: macros, pin edge and SLVT share of a two-cell lane
+mkdir -p "$out/targets/lane"
+expect targets_bad_lane "TARGETS FAIL lane" \
+  env LEVEL=lane DESIGN=lane LEVEL_BUILD="$out/targets/lane" BLOCK_LEFS= BLOCK_LIBS= STAGE=4_place \
+  TARGETS_DEF="$here/targets_bad_lane.def" CHECKS_BUILD="$out/targets" THREADS=1 \
+  $PNR_RUN scripts/measure_targets.tcl
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
