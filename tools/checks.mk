@@ -1,0 +1,49 @@
+# Simulator and router invocations of the project's own short checks (scripts/).
+# Included by the top Makefile after flow/flow.mk, whose level environments it uses.
+
+CHECKS_BUILD := $(BUILD_ROOT)/checks
+PYTHON ?= python3
+
+# Four-state simulation with the kit's cell models, specify blocks off
+CHECK_SIM_RUN = poppy sim -nospecify --threads $(THREADS)
+
+# Latest saved stage of a level, or the one given as STAGE
+CHECK_STAGE_ORDER := 7_final 6_route 5_cts 4_place
+check_stage = $(or $(STAGE),$(firstword $(foreach s,$(CHECK_STAGE_ORDER),$(if $(wildcard $(BUILD_ROOT)/$(1)/$(s).odb),$(s)))),4_place)
+
+CHECK_ENV = BUILD_ROOT=$(abspath $(BUILD_ROOT)) PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))
+
+check-scan-lane check-scan-plumbago: check-scan-%:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/scan_shift.py --level $* \
+	  2>&1 | tee $(CHECKS_BUILD)/scan_$*.log; exit $${PIPESTATUS[0]}
+
+check-xcheck:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py \
+	  2>&1 | tee $(CHECKS_BUILD)/xcheck.log; exit $${PIPESTATUS[0]}
+
+check-targets-lane check-targets-plumbago: check-targets-%:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(ROOT_DIR) && $($*_ENV) $(CHECK_ENV) STAGE=$(call check_stage,$*) \
+	  $(PNR_RUN) $(ROOT_DIR)/scripts/measure_targets.tcl 2>&1 | tee $(CHECKS_BUILD)/targets_$*.log; exit $${PIPESTATUS[0]}
+check-targets-plumbago: check-targets-lane
+
+# Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
+check-flat-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(plumbago_ENV) $(CHECK_ENV) LANE_BUILD=$(abspath $(BUILD_ROOT)/lane) MODE=$$mode \
+	    TOP_STAGE=$(call check_stage,plumbago) LANE_STAGE=$(call check_stage,lane) \
+	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1) || status=1; \
+	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
+	done; exit $$status
+
+# Each check on its bad input in tests/checks, where it must fail
+check-bad-inputs:
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	  bash $(ROOT_DIR)/tests/checks/run.sh
+
+checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-flat-timing
+.PHONY: check-scan-lane check-scan-plumbago check-xcheck check-targets-lane check-targets-plumbago \
+  check-flat-timing check-bad-inputs checks
