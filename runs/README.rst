@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that landed figures. Timing is at SS
+(0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup
+uncertainty; before routing the wires are estimated. The RTL of each run is the
+commit named, or the one before it where the run came first. Records of the runs
+that decided something are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router violations
+     - Cells, area
+   * - 1
+     - lane
+     - 85b7ad3
+     - synthesis
+     - -35 (ideal clock)
+     - -452
+     -
+     -
+     -
+     - 41,918 cells, 12,275 um2
+   * - 1
+     - top, 8 lanes
+     - 85b7ad3
+     - synthesis
+     - -590 (ideal clock)
+     - -44,788
+     -
+     -
+     -
+     - 22,918 cells
+   * - 2
+     - lane
+     - 03acf7d
+     - placement
+     - +49.3
+     - 0
+     - -8.1
+     -
+     -
+     - 47,292 (43,574 without taps)
+   * - 2
+     - top, 8 lanes
+     - 03acf7d
+     - placement
+     - -12.1
+     - -851
+     - -46.3
+     -
+     -
+     - 26,261 (25,453 without taps)
+   * - 3
+     - lane
+     - 03acf7d
+     - clock tree
+     - +27.3
+     - 0
+     - +5.0
+     -
+     -
+     - 48,249
+   * - 3
+     - top, 8 lanes
+     - 03acf7d
+     - clock tree
+     - -65.8
+     - -9,045
+     - +9.1
+     -
+     -
+     - 26,919
+   * - 4
+     - lane
+     - 03acf7d
+     - detailed routing, failed
+     - +5.1 (global route)
+     - 0
+     - +1.8
+     - none
+     - 29
+     - 48,465
