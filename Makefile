@@ -31,6 +31,14 @@ model:
 ci:
 	bash scripts/ci.sh
 
+# Every level from a clean checkout to GDS, a whole sign-off run of each (one at a
+# time), and the project's own checks. Runs outside CI; its failures are the next work.
+signoff:
+	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final
+	-signoff run signoff/lane.toml
+	-signoff run signoff/plumbago.toml
+	$(MAKE) THREADS=$(THREADS) checks
+
 clean:
 	rm -rf $(BUILD_ROOT)/*
 
