@@ -53,3 +53,8 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "declared so that the lane's LEF and RTL agree with the top's scan ports; the lane has no clock mux or test logic that reads it"
