@@ -14,7 +14,7 @@ all: flow-place
 
 # Reference model and encoder
 test-model:
-	$(PYTHON) -m unittest discover -s model -t .
+	$(PYTHON) -m unittest discover -s model
 
 cases:
 	$(PYTHON) tests/cases/make_cases.py

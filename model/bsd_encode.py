@@ -362,14 +362,33 @@ def plant_table():
     return lengths
 
 
+def whole_block_bits(rng):
+    """A complete block of one to three bytes, from its marker to its end-of-block code."""
+    data = bytes(rng.choice(PLANT_BYTES) for _ in range(rng.randint(1, 3)))
+    [(block, source)] = first_stage(data, MAX_BLOCK)
+    orig_ptr, used, tables, selectors, symbols = block_parts(block, 2)
+    writer = BitWriter()
+    write_block_header(writer, block_crc(source), orig_ptr, used, tables, selectors)
+    write_symbols(writer, tables, selectors, symbols)
+    return writer.bits()
+
+
 def plant_bits(kind, rng):
     """The bits to plant: a marker and, for block markers, the header that follows.
 
-    Each failing kind breaks exactly one field of the dispatch check.
+    Each failing kind breaks exactly one field of the dispatch check. A "near-N"
+    kind is the block marker with its bit N (0 is the least significant) inverted,
+    followed by a header that would pass. A "whole" kind is a complete small block.
     """
     if kind == "end":
         return format(END_MARKER, "048b")
-    marker = format(BLOCK_MARKER, "048b") + format(rng.getrandbits(32), "032b")
+    if kind == "whole":
+        return whole_block_bits(rng)
+    pattern = BLOCK_MARKER
+    if kind.startswith("near-"):
+        pattern ^= 1 << int(kind[5:])
+        kind = "block-pass"
+    marker = format(pattern, "048b") + format(rng.getrandbits(32), "032b")
     low_pointer = "0" * 12 + format(rng.getrandbits(12), "012b")
     high_pointer = format(rng.randrange(1 << 12, 1 << 24), "024b")
     symbol_map = format(rng.randrange(1, 1 << 16), "016b")
@@ -420,10 +439,12 @@ def planted_block(plants, block_start, rng, tail_symbols=40):
     other_table = limited_lengths([1] * len(lengths))
     planted = [(kind, offset, plant_bits(kind, rng)) for kind, offset in plants]
 
+    ending_groups = (tail_symbols + GROUP_SIZE) // GROUP_SIZE
     group_count = 2
     for _ in range(8):
         writer = BitWriter()
-        write_block_header(writer, 0, 0, used, [lengths, other_table], [0] * (group_count - 1) + [1])
+        write_block_header(writer, 0, 0, used, [lengths, other_table],
+                           [0] * (group_count - 1) + [1] * ending_groups)
         position = block_start + writer.size
         symbols = []
         for kind, offset, bits in planted:
@@ -450,11 +471,11 @@ def planted_block(plants, block_start, rng, tail_symbols=40):
     else:
         raise RuntimeError("plant layout does not settle")
 
-    # Free symbols fill the crafting groups and the last group, which uses the
+    # Free symbols fill the crafting groups and the last groups, which use the
     # other table. We keep only a block whose links form one cycle, so that the
     # decoded bytes sort back to this same block.
     free = GROUP_SIZE * (group_count - 1) - len(symbols)
-    selectors = [0] * (group_count - 1) + [1]
+    selectors = [0] * (group_count - 1) + [1] * ending_groups
     for _ in range(20000):
         filling = [rng.choice(filler) for _ in range(free)]
         ending = [rng.randrange(2, PLANT_SYMBOLS + 1) for _ in range(tail_symbols)]
@@ -488,9 +509,11 @@ def single_cycle(block):
     return steps == len(block)
 
 
-def encode_planted(head, plants, tail=b"", block_limit=MAX_BLOCK, table_count=None, seed=1, level=1):
+def encode_planted(head, plants, tail=b"", block_limit=MAX_BLOCK, table_count=None, seed=1, level=1,
+                   tail_symbols=40):
     """Stream of head, one crafted block carrying the plants, then tail.
 
+    The crafted block ends with tail_symbols free symbols after its plants.
     Returns the stream and the bytes it decodes to.
     """
     rng = random.Random(seed)
@@ -498,7 +521,8 @@ def encode_planted(head, plants, tail=b"", block_limit=MAX_BLOCK, table_count=No
     write_stream_header(writer, level)
     combined = encode_blocks(writer, head, block_limit, table_count, False, 0)
 
-    block, orig_ptr, used, tables, selectors, symbols = planted_block(plants, writer.size, rng)
+    block, orig_ptr, used, tables, selectors, symbols = planted_block(plants, writer.size, rng,
+                                                                      tail_symbols)
     output = bytes(expand_runs(unsort(block, orig_ptr)))
     crc = block_crc(output)
     write_block_header(writer, crc, orig_ptr, used, tables, selectors)

@@ -169,6 +169,7 @@ class Block:
         self.used = []
         self.table_count_at = None
         self.table_count = None
+        self.mtf_positions = set()
         self.longest_code = None
         self.data_at = None
         self.sorted_block = None
@@ -217,6 +218,7 @@ def decode_block(bits, start):
             index += 1
             if index >= table_count:
                 raise DecodeError(SELECTOR, reader.position)
+        block.mtf_positions.add(index)
         table = recent.pop(index)
         recent.insert(0, table)
         selectors.append(table)

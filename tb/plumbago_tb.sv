@@ -12,6 +12,7 @@ module plumbago_tb;
   localparam int BusTimeout = 4000;
   localparam int CoreResetCycles = 16;
   localparam int AxilResetCycles = 8;
+  localparam int LaneOwedMargin = 32;
 
   localparam logic [11:0] AddrId = 12'h000;
   localparam logic [11:0] AddrConfig = 12'h004;
@@ -490,6 +491,7 @@ module plumbago_tb;
   bit input_pause = 1'b0;
   bit input_abort = 1'b0;
   bit input_paused = 1'b0;
+  bit input_done = 1'b0;
   int input_index = 0;
 
   task automatic drive_beat(input logic [79:0] beat);
@@ -501,6 +503,7 @@ module plumbago_tb;
 
   task automatic send_input(input int first, input int count, input int generation);
     input_index = first;
+    input_done = 1'b0;
     while (input_index < first + count && !input_abort && generation == play_generation) begin
       if (input_pause) begin
         s_axis_tvalid <= 1'b0;
@@ -517,7 +520,10 @@ module plumbago_tb;
       do @(clk_tick); while (!s_axis_tready_q && !input_abort && generation == play_generation);
       if (!input_abort && generation == play_generation) input_index++;
     end
-    if (generation == play_generation) s_axis_tvalid <= 1'b0;
+    if (generation == play_generation) begin
+      s_axis_tvalid <= 1'b0;
+      input_done = input_index >= first + count;
+    end
   endtask
 
   // Register bus master
@@ -783,7 +789,11 @@ module plumbago_tb;
 
   // STATUS poller
   // Busy must show while an input packet is open or output is still owed;
-  // a margin of 16 cycles on each side covers the register path.
+  // a margin of 16 cycles on each side covers the register path. Once every
+  // input beat has been taken, output still owed beyond what the top's
+  // pipeline can hold must sit in a lane, so some lane must show busy. A lane
+  // can drop busy for a few cycles while it hands a block from one phase to
+  // the next, so only two such polls in a row are an error.
   bit poll_enable = 1'b0;
   logic [7:0] lanes_seen = '0;
   int busy_polls = 0;
@@ -792,15 +802,25 @@ module plumbago_tb;
     logic [31:0] status;
     bit owed_before;
     bit owed_after;
+    bit input_ended;
+    int lanes_idle_polls = 0;
     while (poll_enable) begin
       repeat (24 + random_below(16)) @(axil_tick);
       if (!poll_enable) break;
       owed_before = in_taken > 0 && out_index < out_end && out_open &&
                     clk_edge - first_in_edge > 16;
+      input_ended = input_done;
       axil_read(AddrStatus, status);
       owed_after = out_index < out_end && out_open;
       if (owed_before && owed_after && !status[0])
         bench_error($sformatf("STATUS %h not busy while output is owed", status));
+      if (input_ended && owed_after && out_end - out_index > LaneOwedMargin && status[15:8] == 0)
+        lanes_idle_polls++;
+      else
+        lanes_idle_polls = 0;
+      if (lanes_idle_polls == 2)
+        bench_error($sformatf("STATUS %h shows no lane busy in two polls with %0d output beats owed",
+                              status, out_end - out_index));
       if (lane_count > 0 && lane_count < 8 && (status[15:8] >> lane_count) != 0)
         bench_error($sformatf("STATUS %h shows a lane above the lane count", status));
       if (status[15:8] != 0 && !status[0])
@@ -866,12 +886,16 @@ module plumbago_tb;
     read_config();
     run_cases('{"small"}, "small");
     run_cases('{"tables"}, "tables");
+    run_cases('{"selectors"}, "selectors");
+    if (seed == 7) run_cases('{"starved_selectors"}, "starved_selectors");
   endtask
 
   task automatic test_chance();
     start_run(32, 16);
     read_config();
     run_cases('{"chance_markers"}, "chance_markers");
+    run_cases('{"near_markers"}, "near_markers");
+    run_cases('{"chance_blocks"}, "chance_blocks");
   endtask
 
   task automatic test_back_to_back();
@@ -879,7 +903,8 @@ module plumbago_tb;
     start_run(32, 16);
     read_config();
     axil_write(AddrIrqEnable, 32'h3F);
-    run_cases('{"small", "errors", "chance_markers", "tables"}, "back_to_back");
+    run_cases('{"small", "errors", "chance_markers", "tables", "truncated", "chance_blocks"},
+              "back_to_back");
   endtask
 
   // Error run
@@ -889,6 +914,7 @@ module plumbago_tb;
     read_config();
     axil_write(AddrIrqEnable, 32'h3F);
     run_cases('{"errors"}, "errors");
+    run_cases('{"truncated"}, "truncated");
     if (expected_irq == 0) bench_error("errors: case sets no IRQ_STATUS bit");
     if (irq_q !== 1'b1) bench_error("errors: irq_q low with status and enable set");
 
@@ -1201,6 +1227,40 @@ module plumbago_tb;
     wait_core_ready();
     check_counters("counters after asynchronous reset");
     run_cases('{"small"}, "small after asynchronous reset");
+
+    // resets while lanes parse headers and code lengths
+    reset_in_headers(4, 12);
+    reset_in_headers(2, 30);
+    reset_in_headers(0, 4);
+  endtask
+
+  // A stream of the tables case is given `beats` input beats, then the core
+  // reset falls. The lane of that stream is then inside its header or its
+  // code lengths, and lanes of earlier streams are further on.
+  task automatic reset_in_headers(input int stream, input int beats);
+    int first = 0;
+    clear_cases();
+    load_case("tables");
+    for (int k = 0; k < stream; k++) first = packet_end(first, 1'b0);
+    fork
+      play_loaded($sformatf("tables until a reset in stream %0d", stream));
+    join_none
+    wait (out_open == 1'b1);
+    while (input_index < first + beats && out_open) @(clk_tick);
+    $display("reset_core: core reset at input beat %0d, stream %0d header", input_index, stream);
+    rst_n <= 1'b0;
+    @(clk_tick);
+    @(clk_tick);
+    out_open <= 1'b0;
+    input_abort = 1'b1;
+    s_axis_tvalid <= 1'b0;
+    repeat (CoreResetCycles - 2) @(clk_tick);
+    rst_n <= 1'b1;
+    for (int k = 0; k < CounterCount; k++) expected_counts[k] = '0;
+    expected_irq = '0;
+    wait_core_ready();
+    check_counters($sformatf("counters after reset in stream %0d header", stream));
+    run_cases('{"selectors"}, $sformatf("selectors after reset in stream %0d header", stream));
   endtask
 
   // Register bus reset in traffic

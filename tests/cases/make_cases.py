@@ -15,6 +15,7 @@ import bsd_model  # noqa: E402
 
 SEED = 20240611
 FULL_BLOCK = bsd_model.MAX_BLOCK
+GROUP_SIZE = bsd_model.GROUP_SIZE
 
 
 # English-like text
@@ -195,6 +196,172 @@ def errors(text):
     return case
 
 
+def truncated(rng):
+    """Single-block streams cut inside the header, the tables or the coded data.
+
+    Sixteen streams in a row give every lane of eight one short and one long cut
+    whatever lane the case starts on. The sizes are link words from the block's
+    first word, so the long cuts put the lane's last word 256 or more words past
+    its block start.
+    """
+    case = Case("truncated")
+    short = [6, 20, 45, 90, 130, 170, 200, 250]
+    long = [260, 300, 340, 380, 420, 450, 480, 500]
+    for words in short + long:
+        data = bytes(rng.getrandbits(8) for _ in range(FULL_BLOCK - 96))
+        stream = bsd_encode.encode(data)
+        assert 8 * words < len(stream) - 16
+        case.add(stream[:8 * words], ("decode", bsd_model.TRUNCATED))
+    return case
+
+
+def near_mapping(offset, rotation):
+    """Marker bit inverted at a word offset; rotation 0 puts bit 18 at offset 31."""
+    step, shift = ((5, 7), (11, 29))[rotation]
+    return (step * offset + shift) % 48
+
+
+def near_markers(text):
+    """Copies of the block marker with one bit inverted, at every word offset.
+
+    Each copy is followed by a header that passes the dispatch check, so none
+    of them may start a candidate. Two rotations put 128 different pairs of
+    offset and bit into eight crafted blocks.
+    """
+    case = Case("near_markers")
+    case.near = []
+    for rotation in range(2):
+        for first in range(0, 64, 16):
+            plants = [(f"near-{near_mapping(offset, rotation)}", offset)
+                      for offset in range(first, first + 16)]
+            stream, output = bsd_encode.encode_planted(
+                text.text(300), plants, text.text(200), block_limit=1024,
+                seed=SEED + 100 + 4 * rotation + first // 16)
+            case.add(stream, source=output)
+            case.near.append(plants)
+    return case
+
+
+def chance_blocks(text):
+    """Chance candidates that decode as complete small blocks inside a long block.
+
+    The lane of each candidate reaches a valid end-of-block code early and hands
+    the garbage block to its middle and back end before the long block ends and
+    the candidate is cancelled. The long blocks end 150, 600 and 2,500 symbols
+    after the plants, so the cancel finds the garbage block in different phases,
+    and the ten short blocks after each one reuse every lane.
+    """
+    case = Case("chance_blocks")
+    for index, tail_symbols in enumerate((150, 600, 2500)):
+        stream, output = bsd_encode.encode_planted(
+            text.text(400), [("whole", 5), ("whole", 40)], text.text(3000), block_limit=300,
+            seed=SEED + 200 + index, tail_symbols=tail_symbols)
+        case.add(stream, source=output)
+    return case
+
+
+def selectors(text, rng):
+    """Blocks of five and six tables whose selectors use every move-to-front position."""
+    case = Case("selectors")
+    counts = (6, 5, 6)
+    for _ in range(2):
+        data = text.text(6 * 1500)
+        case.add(selector_stream(data, rng, counts, 1500), source=data)
+    return case
+
+
+def selector_stream(data, rng, counts, limit):
+    writer = bsd_encode.BitWriter()
+    bsd_encode.write_stream_header(writer, 1)
+    combined = 0
+    for index, (block, source) in enumerate(bsd_encode.first_stage(data, limit)):
+        combined = write_selector_block(writer, block, source, rng, counts[index % len(counts)],
+                                        combined)
+    bsd_encode.write_stream_end(writer, combined)
+    return writer.to_bytes()
+
+
+def write_selector_block(writer, block, source, rng, count, combined, deep_only=False):
+    """Write one block whose selectors are chosen by move-to-front position.
+
+    Every position below count is used, or with deep_only only the last three.
+    """
+    last, orig_ptr = bsd_encode.sort_block(block)
+    used = sorted(set(block))
+    symbols = bsd_encode.mtf_symbols(last, used)
+    group_count = -(-len(symbols) // GROUP_SIZE)
+    if deep_only:
+        positions = [rng.randrange(count - 3, count) for _ in range(group_count)]
+    else:
+        positions = [group % count for group in range(group_count)]
+        rng.shuffle(positions)
+    recent = list(range(count))
+    chosen = []
+    for position in positions:
+        table = recent.pop(position)
+        recent.insert(0, table)
+        chosen.append(table)
+    tables = []
+    for table in range(count):
+        frequencies = [0] * (len(used) + 2)
+        for group, selector in enumerate(chosen):
+            if selector == table:
+                for symbol in symbols[GROUP_SIZE * group:GROUP_SIZE * (group + 1)]:
+                    frequencies[symbol] += 1
+        tables.append(bsd_encode.limited_lengths(frequencies))
+    crc = bsd_model.block_crc(source)
+    bsd_encode.write_block_header(writer, crc, orig_ptr, used, tables, chosen)
+    bsd_encode.write_symbols(writer, tables, chosen, symbols)
+    return bsd_model.combine_crc(combined, crc)
+
+
+def starved_selectors(text, rng):
+    """Lanes that run out of input words while they parse selectors.
+
+    Each round has nine blocks: a full block with six tables, seven blocks of a
+    few bytes and a medium block. The medium block goes to the lane of the full
+    block while that lane's middle and back end still hold the full block, so
+    its words fill the lane's input buffer and stop the input spine about 64
+    words after the medium block's start. The next round's full block, on the
+    next lane, starts 55 or 57 words after the medium block and so meets that
+    stop inside its selectors. Eight rounds move each role over every lane.
+    """
+    case = Case("starved_selectors")
+    writer = bsd_encode.BitWriter()
+    bsd_encode.write_stream_header(writer, 1)
+    combined = 0
+    output = b""
+    for round_index in range(8):
+        full = text.text(FULL_BLOCK - 40)
+        [(block, source)] = bsd_encode.first_stage(full, FULL_BLOCK)
+        combined = write_selector_block(writer, block, source, rng, 6, combined, deep_only=True)
+        output += source
+        for _ in range(7):
+            tiny = text.text(rng.randint(1, 3))
+            combined = encode_block(writer, tiny, combined)
+            output += tiny
+        target = 64 * (55 if round_index % 2 else 57)
+        size = 600
+        while True:
+            trial = bsd_encode.BitWriter()
+            medium = text.text(size)
+            encode_block(trial, medium, 0)
+            if trial.size >= target - 40:
+                break
+            size += 20
+        start = writer.size
+        combined = encode_block(writer, medium, combined)
+        assert writer.size - start <= FULL_BLOCK * 8
+        output += medium
+    bsd_encode.write_stream_end(writer, combined)
+    case.add(writer.to_bytes(), source=output)
+    return case
+
+
+def encode_block(writer, data, combined):
+    return bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+
+
 def bad_code_stream(data):
     """One block whose first table has a free 17-or-fewer-bit code, sent as its first code."""
     [(block, source)] = bsd_encode.first_stage(data, FULL_BLOCK)
@@ -271,6 +438,35 @@ def check_case(case, model):
         assert counters["candidates_discarded"] == 2
     if case.name == "errors":
         assert counters["streams_ok"] == 2
+    if case.name == "truncated":
+        assert counters["decode_errors"] == len(case.packets)
+        assert counters["blocks_ok"] == 0
+    if case.name == "near_markers":
+        check_near(case, model)
+    if case.name == "chance_blocks":
+        assert counters["candidates_discarded"] == 2 * len(case.packets)
+        assert all(len(result.blocks) >= 11 for result in model.results)
+    if case.name == "selectors":
+        check_selectors(blocks)
+    if case.name == "starved_selectors":
+        assert len(blocks) == 8 * 9
+        assert all(block.table_count == 6 for block in blocks[::9])
+
+
+def check_near(case, model):
+    assert model.counters["candidates_discarded"] == 0
+    for packet, plants in zip(case.packets, case.near):
+        bits = bsd_model.bit_string(packet)
+        for kind, offset in plants:
+            pattern = bsd_model.BLOCK_MARKER ^ (1 << int(kind[5:]))
+            assert any(found % 64 == offset for found in marker_offsets(bits, pattern)), (kind, offset)
+
+
+def check_selectors(blocks):
+    assert len(blocks) >= 8
+    for block in blocks:
+        assert block.table_count in (5, 6)
+        assert block.mtf_positions == set(range(block.table_count)), block.mtf_positions
 
 
 def check_markers(case, model):
@@ -329,6 +525,18 @@ def main(arguments):
         errors(text),
         incompressible(rng),
         workload(text),
+    ]
+
+    # Cases added later draw from their own generators, so the cases above keep
+    # their contents.
+    text = TextSource(SEED + 1)
+    rng = random.Random(SEED + 1)
+    cases += [
+        truncated(rng),
+        near_markers(text),
+        chance_blocks(text),
+        selectors(text, rng),
+        starved_selectors(text, rng),
     ]
 
     header = ["case", "in", "out"] + list(bsd_model.COUNTER_NAMES) + ["symbols"]
