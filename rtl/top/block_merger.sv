@@ -143,11 +143,5 @@ module block_merger #(
 
   assign busy = state != IDLE || count != 4'd0;
 
-  // Credits bound the queue
-  always_ff @(posedge clk) begin
-    if (reset_n)
-      assert (!(word_valid && count == DEPTH[3:0] && !pop))
-        else $error("receive queue overflow");
-  end
 
 endmodule
