@@ -23,7 +23,9 @@ read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check
+file delete -force $::env(STAGES_DIR)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(STAGES_DIR)
 
 # Results
 set reports $::env(REPORT_DIR)

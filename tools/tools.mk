@@ -17,5 +17,8 @@ PNR_RUN = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
 # Pictures and checks that need the open viewer (it can't read the router's .odb, so DEF)
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER_TOOL) -no_splash -threads $(THREADS) -exit
 
+# GDS merge: a KLayout script, settings as -rd pairs
+GDS_RUN = $(GDS_TOOL) -zz
+
 # Stage hooks: commands of the router's own, sourced by flow/common.tcl when present
 export FLOW_HOOK_DIR := $(abspath $(TOOLS_DIR)/hooks)
