@@ -22,18 +22,45 @@ foreach block_lef $::env(BLOCK_LEFS) {
   read_lef $block_lef
 }
 
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Timing corners: ss alone unless CORNERS names more (ss, tt, ff). Memories
+# have one view, which serves every corner. A block's view of a corner ends in
+# _CORNER.lib.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "ss"}]
+set corner_codes {ss SS tt TT ff FF}
+
+proc corner_libs {corner} {
+  global lib_dir memory_masters corner_codes
+  set code [dict get $corner_codes $corner]
+  set files {}
+  foreach vt {LVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  foreach memory $memory_masters {
+    lappend files $lib_dir/$memory.lib
+  }
+  foreach block_lib $::env(BLOCK_LIBS) {
+    if {[string match *_$corner.lib $block_lib]} {
+      lappend files $block_lib
+    }
+  }
+  return $files
 }
-foreach memory $memory_masters {
-  read_liberty $lib_dir/$memory.lib
-}
-foreach block_lib $::env(BLOCK_LIBS) {
-  read_liberty $block_lib
+
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libs $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  foreach file [corner_libs $corners] {
+    read_liberty $file
+  }
 }
 
 source $flow_dir/$level/settings.tcl
@@ -74,31 +101,37 @@ proc run_hook {name} {
 }
 
 proc report_stage {stage mode} {
-  global build
-  set file $build/reports/${stage}_$mode.rpt
-  set wns [worst_slack -max]
-  set tns [total_negative_slack -max]
-  set hold [worst_slack -min]
-  set out [open $file w]
-  puts $out "stage $stage mode $mode"
-  puts $out [format "setup_wns_ps %.1f" $wns]
-  puts $out [format "setup_tns_ps %.1f" $tns]
-  puts $out [format "hold_wns_ps %.1f" $hold]
+  global build corners
   set slvt [llength [get_cells -quiet -filter "ref_name =~ *_ASAP7_75t_SL" *]]
   set cells [llength [get_cells *]]
-  puts $out "cells $cells"
-  puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
-  close $out
-  global loops
-  if {[info exists loops]} {
-    foreach {loop pattern} $loops {
-      set ends [get_cells -quiet $pattern]
-      if {[llength $ends]} {
-        report_checks -path_delay max -to $ends -digits 1 -fields {fanout} > $build/reports/${stage}_${mode}_$loop.rpt
+  foreach corner $corners {
+    set name ${stage}_$mode
+    if {[llength $corners] > 1 || $corner ne "ss"} {
+      append name _$corner
+    }
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set wns [worst_slack {*}$options -max]
+    set tns [total_negative_slack {*}$options -max]
+    set hold [worst_slack {*}$options -min]
+    set out [open $build/reports/$name.rpt w]
+    puts $out "stage $stage mode $mode corner $corner"
+    puts $out [format "setup_wns_ps %.1f" $wns]
+    puts $out [format "setup_tns_ps %.1f" $tns]
+    puts $out [format "hold_wns_ps %.1f" $hold]
+    puts $out "cells $cells"
+    puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+    close $out
+    global loops
+    if {[info exists loops]} {
+      foreach {loop pattern} $loops {
+        set ends [get_cells -quiet $pattern]
+        if {[llength $ends]} {
+          report_checks {*}$options -path_delay max -to $ends -digits 1 -fields {fanout} > $build/reports/${name}_$loop.rpt
+        }
       }
     }
+    report_checks {*}$options -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/${name}_setup_paths.rpt
+    report_checks {*}$options -path_delay min -group_path_count 5 -digits 1 > $build/reports/${name}_hold_paths.rpt
+    puts "$stage $mode $corner: WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps, hold WNS [format %.1f $hold] ps"
   }
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_${mode}_setup_paths.rpt
-  report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/${stage}_${mode}_hold_paths.rpt
-  puts "$stage $mode: WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps, hold WNS [format %.1f $hold] ps"
 }

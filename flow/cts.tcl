@@ -24,6 +24,17 @@ if {[info exists register_clock_mux]} {
 }
 set_propagated_clock [all_clocks]
 
+# Cells at the root of the register bus tree, which is short and otherwise
+# reaches the register file ahead of the core tree
+if {[info exists register_clock_mux] && [info exists register_tree_delay]} {
+  set root [get_nets -of_objects [get_pins -of_objects $register_clock_mux -filter "direction == output"]]
+  set index 0
+  foreach cell $register_tree_delay {
+    set_dont_touch [insert_buffer -buffer_cell $cell -net $root -buffer_name register_tree_delay$index -net_name register_tree$index]
+    incr index
+  }
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 load_constraints func

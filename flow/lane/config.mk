@@ -3,3 +3,4 @@ lane_RTL := $(sort $(wildcard $(ROOT_DIR)/rtl/common/*.sv)) $(sort $(wildcard $(
 lane_BLACKBOXES :=
 lane_BLOCK_LEFS :=
 lane_BLOCK_LIBS :=
+lane_BLOCK_GDS :=

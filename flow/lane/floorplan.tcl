@@ -111,34 +111,85 @@ set store_x [expr {$store_x + [clear_of_straps [expr {$store_x + $store_width}]]
 set buffer_top [expr {$north_edge - $north_band}]
 set east_column_x [expr {$east_edge - $buffer_width}]
 
+# A memory's pins are 24 nm squares on its edge on M4, reached by a short M4
+# stub and a via up to M5 just outside the memory. That via needs an M5 track
+# 18 nm outside the pin edge. Nearer, its M4 landing crowds the memory's own
+# supply bars (hundreds of spacing faults with the pin centred on a track);
+# on the edge itself, as for the mirrored west stack at a site position, the
+# router stacked the vias of neighbouring pins on one track (cut spacing and
+# end-of-line faults). Every memory is therefore moved up and right, by less
+# than a pitch, to put an M5 track there and its pin centres on M4 tracks.
+set pin_clearance 0.018
+
+proc track_shift {layer_name axis position} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  return [expr {($origin - $position) % $step}]
+}
+
+proc place_on_tracks {inst orient x y} {
+  global pin_clearance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set shape [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      break
+    }
+  }
+  set clearance [expr {round($pin_clearance * $dbu)}]
+  if {$orient in {MY R180}} {
+    set via_x [expr {[$master getWidth] - [$shape xMin] + $clearance}]
+  } else {
+    set via_x [expr {[$shape xMin] - $clearance}]
+  }
+  set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+  if {$orient in {MX R180}} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+  set x_dbu [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  set dx [track_shift M5 x [expr {$x_dbu + $via_x}]]
+  set dy [track_shift M4 y [expr {$y_dbu + $pin_y}]]
+
+  # Stay inside the core: take the track on the other side where needed
+  set core [$block getCoreArea]
+  set tech [[ord::get_db] getTech]
+  set pitch_x [lindex [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] 2]
+  set pitch_y [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 2]
+  if {$x_dbu + $dx + [$master getWidth] > [$core xMax]} { incr dx -$pitch_x }
+  if {$y_dbu + $dy + [$master getHeight] > [$core yMax]} { incr dy -$pitch_y }
+  place_macro -macro_name [$inst getName] -orientation $orient -exact \
+    -location [list [expr {double($x_dbu + $dx) / $dbu}] [expr {double($y_dbu + $dy) / $dbu}]]
+}
+
 # Input side: pins face east into the decoder
-place_macro -macro_name [$input_buffer getName] -orientation MY \
-  -location [list $west_edge [expr {$buffer_top - $buffer_height}]]
-place_macro -macro_name [$table_store getName] -orientation MY \
-  -location [list $west_edge $south_edge]
+place_on_tracks $input_buffer MY $west_edge [expr {$buffer_top - $buffer_height}]
+place_on_tracks $table_store MY $west_edge $south_edge
 
 # Pointer banks: banks 0 to 3 west, 4 to 7 east, both pin edges toward the chase logic
 foreach bank $pointer_banks index {0 1 2 3 4 5 6 7} {
   set row [expr {$index % 4}]
   set y [expr {$south_edge + $row * $bank_height}]
   if {$index < 4} {
-    place_macro -macro_name [$bank getName] -orientation MY -location [list $west_stack_x $y]
+    place_on_tracks $bank MY $west_stack_x $y
   } else {
-    place_macro -macro_name [$bank getName] -orientation R0 -location [list $east_stack_x $y]
+    place_on_tracks $bank R0 $east_stack_x $y
   }
 }
 
-# Block store against the east stack, pins east toward the middle logic
+# Block store against the east stack, pins east toward the middle logic. The
+# two halves stand one halo apart: abutting, the M4 stub of the upper one's
+# first pin ran into the lower one's obstruction at their common corner.
 foreach store $block_stores index {0 1} {
-  place_macro -macro_name [$store getName] -orientation MY \
-    -location [list $store_x [expr {$south_edge + $index * $store_height}]]
+  place_on_tracks $store MY $store_x [expr {$south_edge + $index * ($store_height + $macro_halo)}]
 }
 
 # Output side: pins face west into the drain and counting logic
-place_macro -macro_name [$output_buffer getName] -orientation R0 \
-  -location [list $east_column_x [expr {$buffer_top - $buffer_height}]]
-place_macro -macro_name [$counts_bank getName] -orientation R0 \
-  -location [list $east_column_x [expr {$buffer_top - $buffer_height - $macro_halo - $bank_height}]]
+place_on_tracks $output_buffer R0 $east_column_x [expr {$buffer_top - $buffer_height}]
+place_on_tracks $counts_bank R0 $east_column_x [expr {$buffer_top - $buffer_height - $macro_halo - $bank_height}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

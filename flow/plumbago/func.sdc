@@ -16,10 +16,29 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The register bus clock mux is built from gates, with a term that case
-# analysis on scan_mode can't cut, so core_clk is stopped at the mux output.
-# The mux is the one cell that the axil_clk port drives.
+# Register bus clock mux: the one cell that the axil_clk port drives, behind
+# the buffers that the clock tree puts in front of it
 set register_clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets axil_clk] -filter "direction == input"]]
+set behind_buffers 1
+while {$behind_buffers} {
+  set behind_buffers 0
+  set next {}
+  foreach cell $register_clock_mux {
+    if {[string match *BUF* [get_property $cell ref_name]]} {
+      set behind_buffers 1
+      set load_pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+      foreach pin $load_pins {
+        lappend next [get_full_name [get_cells -of_objects $pin]]
+      }
+    } else {
+      lappend next [get_full_name $cell]
+    }
+  }
+  set register_clock_mux [get_cells [lsort -unique $next]]
+}
+
+# The mux is built from gates, with a term that case analysis on scan_mode
+# can't cut, so core_clk is stopped at the mux output.
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins -of_objects $register_clock_mux -filter "direction == output"]
 
 # Derates

@@ -7,7 +7,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+# M7 straps stand between the M5 pairs. With 10.8 um against 4.32 um, an
+# offset of 2.0 put every other M7 strap 0.19 um from an M5 pair, and the
+# spine's cells under one such place could not be reached (the router found
+# no way past the supply wires there).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -5,7 +5,9 @@ set block_master lane
 set lane_channel 6.0
 set die_margin 4.05
 set row_halo [list [expr {$lane_channel / 2}] 0.54]
-set spine_utilization 0.40
+# The spine is a row of lane pin edges with all the top's logic between
+# them. At 40% it was 15.9 um tall and the router could not finish in it.
+set spine_utilization 0.32
 set aspect_target 2.0
 set aspect_tolerance 0.10
 set pin_layers {{M4 M6} M7}
@@ -25,6 +27,15 @@ set synchronizer_first_stages {u_core_reset.sample_n* u_axil_reset.sample_n*}
 # Placement
 set place_density 0.60
 set macro_halo 0.54
+
+# The core and register bus clock trees meet at the register file, whose
+# reports leave out the late source latency of axil_clk (its func.sdc window)
+set balanced_registers u_register_file.*
+set late_source_latency {axil_clk 40.0}
+
+# The register bus tree drives 70 registers and came out 31 ps ahead of the
+# core tree at the register file, against a bound of 30: one buffer at its root
+set register_tree_delay {BUFx4_ASAP7_75t_L}
 
 # Clock tree: no tree waits for another to spare hold cells, which at this
 # top chained over a hundred buffers onto the core clock

@@ -1,0 +1,3 @@
+#!/usr/bin/env bash
+# Flow gate of both levels, after the flow; options as for flow_gate.py
+exec python3 "$(dirname "$0")/flow_gate.py" "$@"
