@@ -100,7 +100,7 @@ $$($(1)_BUILD)/route.hash: FORCE $$($(1)_BUILD)/5_cts.odb
 	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl))
 
 $$($(1)_BUILD)/final.hash: FORCE $$($(1)_BUILD)/6_route.odb
-	$$(call update_hash,$$($(1)_BUILD)/6_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/layout_checks.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/final.tcl))
+	$$(call update_hash,$$($(1)_BUILD)/6_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/layout_checks.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/shift.sdc $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/final.tcl))
 
 $$($(1)_BUILD)/2_floorplan.odb: $$($(1)_BUILD)/floorplan.hash
 	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/floorplan.tcl > $$($(1)_BUILD)/logs/2_floorplan.log 2>&1

@@ -2,14 +2,18 @@
 
 create_clock -name core_clk -period 952 [get_ports clk]
 
-# axil_clk is clk divided by 2 in the clock controller. The divider's own
-# delay, 0 to 40 ps, is its source latency.
+# axil_clk is clk divided by 2 in the clock controller, whose divider delays it
+# by 0 to 40 ps. Sign-off measures a generated clock's latency itself and refuses
+# a source latency that would replace it, so the window is carried as 40 ps of
+# extra uncertainty between the two clocks, in both directions and for both checks.
 create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]
-set_clock_latency -source -early 0 [get_clocks axil_clk]
-set_clock_latency -source -late 40 [get_clocks axil_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_clock_uncertainty -setup 70 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -setup 70 -from [get_clocks axil_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks core_clk] -to [get_clocks axil_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks axil_clk] -to [get_clocks core_clk]
 
 # Scan is off: scan_mode low selects axil_clk for the register bus flops, and
 # scan_en low holds every flop on its functional input.

@@ -28,10 +28,10 @@ set synchronizer_first_stages {u_core_reset.sample_n* u_axil_reset.sample_n*}
 set place_density 0.60
 set macro_halo 0.54
 
-# The core and register bus clock trees meet at the register file, whose
-# reports leave out the late source latency of axil_clk (its func.sdc window)
+# The core and register bus clock trees meet at the register file. The SDC
+# carries the divider's window as uncertainty, so no source latency is left out.
 set balanced_registers u_register_file.*
-set late_source_latency {axil_clk 40.0}
+set late_source_latency {}
 
 # The register bus tree drives 70 registers and came out 31 ps ahead of the
 # core tree at the register file, against a bound of 30: one buffer at its root

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Checks of every landing: function checks, the flow at full size, and the
+# project's own checks of the placed and routed design. Prints 'N passed, N failed'.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final"}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Sign-off verdicts: only SIGNOFF PASS, OPEN or PARTIAL let a step pass
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
+}
+
+step model-tests make test-model
+
+# Function checks run beside the flow, one level after the other, since each
+# mutant proof can take tens of GB
+(
+  for level in plumbago lane; do
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$level > "$out/$level-function.log" 2>&1
+    echo $? > "$out/$level-function.rc"
+  done
+) &
+function_job=$!
+
+step flow make THREADS="$threads" $flow_targets
+step lane-floorplan-check make lane-check
+step plumbago-floorplan-check make plumbago-check
+step flow-gate bash scripts/flow_gate.sh
+step lane-eqcheck make lane-eqcheck
+step plumbago-eqcheck make plumbago-eqcheck
+signoff_step lane-early signoff/lane.toml --early build/lane/4_place.def --out build/signoff/ci-lane-early
+signoff_step plumbago-early signoff/plumbago.toml --early build/plumbago/4_place.def --out build/signoff/ci-plumbago-early
+
+wait "$function_job"
+for name in lane-function plumbago-function; do
+  echo "== $name"
+  if [ "$(cat "$out/$name.rc")" = 0 ] && tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL"
+  fi
+  tail -n 15 "$out/$name.log" | sed 's/^/   | /'
+done
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
