@@ -77,6 +77,36 @@ foreach lane $lanes {
   incr index
 }
 
+# A south-row place that no lane takes (seven lanes in four columns) gets no
+# rows, so it holds no cells and the top's logic stays in the spine as planned
+set block [ord::get_db_block]
+for {set column [expr {$lane_count - $columns}]} {$column < $columns} {incr column} {
+  set slot_left [expr {round(($die_margin + $column * ($lane_width + $lane_channel)) * $dbu)}]
+  set slot_right [expr {$slot_left + round($lane_width * $dbu)}]
+  set slot_top [expr {round(($south_y + $lane_height) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $slot_top || [$box xMax] <= $slot_left || [$box xMin] >= $slot_right} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$box xMin]
+    set right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$slot_left > $left} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($slot_left - $left) / $step}] $step
+    }
+    if {$right > $slot_right} {
+      set start [expr {$left + (($slot_right - $left + $step - 1) / $step) * $step}]
+      odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL [expr {($right - $start) / $step}] $step
+    }
+  }
+}
+
 # Pins: the input stream above the west lane, the clocks at the middle of the
 # north edge, the output stream at the middle of the south edge, and the
 # register bus, interrupt, scan and resets on the east edge beside the spine.
