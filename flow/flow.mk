@@ -181,4 +181,4 @@ lane-views: $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_
 
 flow-place: lane-place plumbago-place
 .PHONY: flow-place
-include $(TOOLS_DIR)/eqcheck.mk
+include $(TOOLS_DIR)/equivalence.mk

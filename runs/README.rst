@@ -90,3 +90,23 @@ that decided something are beside this file.
      - none
      - 29
      - 48,465
+   * - 5
+     - lane
+     - c971f57
+     - final stage
+     - +32.8
+     - 0
+     - +7.8 (FF)
+     - none
+     - 0
+     - 51,091 cells (7,681 hold buffers), 22,133 um2 die
+   * - 5
+     - top, 7 lanes
+     - c971f57
+     - final stage
+     - +6.4
+     - 0
+     - +7.6 (FF)
+     - none
+     - 0
+     - 26,536 cells, 621.2 x 325.6 um die

@@ -51,8 +51,8 @@ step flow make THREADS="$threads" $flow_targets
 step lane-floorplan-check make lane-check
 step plumbago-floorplan-check make plumbago-check
 step flow-gate bash scripts/flow_gate.sh
-step lane-eqcheck make lane-eqcheck
-step plumbago-eqcheck make plumbago-eqcheck
+step lane-equivalence make lane-equivalence
+step plumbago-equivalence make plumbago-equivalence
 signoff_step lane-early signoff/lane.toml --early build/lane/4_place.def --out build/signoff/ci-lane-early
 signoff_step plumbago-early signoff/plumbago.toml --early build/plumbago/4_place.def --out build/signoff/ci-plumbago-early
 

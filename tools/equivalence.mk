@@ -13,7 +13,7 @@ EQ_CELL_LIBS := $(CELL_LIBS_SS) $(MEMORY_LIBS)
 
 # $(1) level, $(2) top module, $(3) clocks, $(4) resets held for the first ticks
 define eqcheck_rules
-$(1)-eqcheck: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))
+$(1)-equivalence: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))
 	@set -e; work=$$$$(realpath $(BUILD_ROOT))/$(1)/eqcheck; rm -rf $$$$work; mkdir -p $$$$work/in; \
 	cp $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS)) $$$$work/in/ 2>/dev/null || true; \
 	block_libs="$$(addprefix in/,$$(notdir $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))))"; \
@@ -35,7 +35,7 @@ $(1)-eqcheck: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_BLOC
 	  echo "report_json: 'report.json'"; } > $$$$work/job.yaml; \
 	cd $$$$work && $(EQ_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$$$?; \
 	tail -n 5 eqcheck.log; echo "$(1) equivalence: exit $$$$status"; exit $$$$status
-.PHONY: $(1)-eqcheck
+.PHONY: $(1)-equivalence
 endef
 
 $(eval $(call eqcheck_rules,lane,lane,'clk',rst_n: 0))
