@@ -37,7 +37,8 @@ estimates.
 | Lane utilization | 62% at start | 62% at start, 66.7% final | floorplan, lane sign-off |
 | Router violations, overflow | none | 0 and 0 at both levels | final stage |
 | Register bus tree against core tree | within 30 ps at the register file | 3.6 ps | final stage |
-| Chase banks' clock | one leaf within 20 ps | 7.3 ps spread over the nine banks | measure_targets (placed lane) |
+| Flat timing across the levels | no negative slack | hold met at SS and FF; setup -17.1 ps at SS on m_axis_tready (port budget counted over all levels' registers), +6.4 ps in the top alone | check-flat-timing |
+| Chase banks' clock | one leaf within 20 ps | 9.4 ps spread over the nine banks | measure_targets (final lane) |
 | Coverage | 90% of lines and branches | 97.1% and 96.4% | lane sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 16 of 20 (lane) | lane sign-off |
 | Equivalence | final netlist equal to RTL | proved at both levels | CI (`make lane-equivalence plumbago-equivalence`) |
