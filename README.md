@@ -69,6 +69,9 @@ Open (each in `signoff/pending` with its figure):
   the fast corner (the plan carried 2,500).
 * Tables for six full 258-symbol alphabets take about 2,040 cycles against a
   budget of 1,600 (text-like blocks are within theirs).
+* Flat timing across the levels misses setup by 17.1 ps at SS on
+  ``m_axis_tready``, whose budget the flat run counts over every level's
+  registers; the top alone meets it with 6.4 ps.
 * One top-level mutant in the selector decoding survives except when a lane is
   starved at the right cycle.
 
