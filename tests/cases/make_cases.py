@@ -67,7 +67,7 @@ class TextSource:
         return "".join(parts).encode()[:size]
 
 
-# packet helpers
+# packet building
 
 def put_bits(packet, position, width, value):
     bits = bsd_model.bit_string(packet)

@@ -5,7 +5,7 @@ controller. It takes compressed streams in bzip2's bitstream layout (sorted bloc
 of at most 4,096 symbols) on a 64-bit AXI4-Stream, checks every block CRC and the
 combined stream CRC, and returns the bytes on a second 64-bit AXI4-Stream. It is
 one hard block in ASAP7 at 1.05 GHz: a top level that finds block markers and
-merges results in order, and eight copies of one hardened lane that each decode a
+merges results in order, and seven copies of one hardened lane that each decode a
 whole block.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_final.png)
