@@ -142,9 +142,10 @@ SDC clock      Source                             Period    Modes
 =============  =================================  ========  ======
 
 ``axil_clk`` is made by the controller's clock generator and reaches the block
-beside ``clk``. The SDC declares it as a generated clock on its port with a source
-latency window of 0 to 40 ps, which is the divider's delay that the integration
-notes give. Paths between the two clocks are ordinary synchronous paths. The
+beside ``clk``. The SDC declares it as a generated clock on its port. The
+divider's delay of 0 to 40 ps, which the integration notes give, is carried as
+40 ps of extra setup and hold uncertainty between the two clocks, since the
+sign-off command refuses a source latency on a generated clock. Paths between the two clocks are ordinary synchronous paths. The
 ``axil_clk`` tree is balanced to the core tree's latency at the register file
 within 30 ps. In ``shift`` a clock mux moves the register bus flops onto ``clk``, so
 one scan clock shifts every chain. Only ``scan_mode`` is held by case analysis in
