@@ -1,12 +1,16 @@
 # Stream a routed DEF to GDS with the layouts of its cells, in KLayout:
 #   klayout -zz -r merge_gds.py -rd def=D -rd out=G -rd tech=LYT -rd lefs="..." -rd gds="..." -rd allow_empty=REGEX
+import os
 import re
 import sys
 
 import pya
 
-lef_files = lefs.split()
-gds_files = gds.split()
+# The LEF/DEF reader takes relative LEF paths from the DEF's folder, where a
+# path given from the project's root finds nothing and leaves the block's
+# abstract empty (its mirrored copies then land off their places)
+lef_files = [os.path.abspath(path) for path in lefs.split()]
+gds_files = [os.path.abspath(path) for path in gds.split()]
 empty_allowed = re.compile(allow_empty) if allow_empty else None
 
 masters = set()
