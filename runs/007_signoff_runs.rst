@@ -40,8 +40,14 @@ The structure items are what the interface states (every response is OKAY, and
 no register decodes address bits 1:0 or uses data above bit 5), so they are now
 allowed with that reason. Buffering every output cost the top 50 ps of setup on
 the m_axis outputs (-49.7 ps at SS in a trial build), so only inputs are
-buffered and the six register bus outputs stay open. The GDS merge places the
-four mirrored north-row lanes with a displacement equal to their DEF location,
-148.77 um below their place; two attempts to correct the displacement in the
-merge script gave the wrong place in a trial build and were not kept. The DRC
-deck, levels, goals and record had not reported when this record was written.
+buffered and the six register bus outputs stay open.
+
+The GDS merge placed the four mirrored north-row lanes with a displacement equal
+to their DEF location, 148.77 um below their place. Two attempts to correct the
+displacement in the merge script gave the wrong place in a trial build and were
+not kept. The cause was elsewhere: KLayout's LEF/DEF reader takes relative LEF
+paths from the DEF's folder, so ``./build/lane/views/lane.lef`` was not found and
+the lane's abstract was empty. With absolute paths the lanes sit at 172.8 to
+321.57 um, and a run of ``--only lvs,drc`` then passed LVS (7 of 9 items; the
+other two only asked to remove the pending rows, which are gone). The DRC deck
+of the top had not reported when this record was written.

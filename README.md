@@ -65,8 +65,10 @@ Open (each in `signoff/pending` with its figure):
 * The design is not signed off. The top's whole sign-off run (runs/007) passed
   22 checks, including slack, gatesim, mutants, equivalence, routing and IR
   drop, and failed electrical (six register bus outputs without a buffer), LVS
-  (the GDS merge places the four mirrored lanes 148.77 um low) and structure
-  (allowed since, with the interface's reason). The lane's last whole run was
+  and structure. LVS failed because the GDS merge read the lane's abstract by a
+  relative path and placed the mirrored lanes 148.77 um low; with absolute paths
+  it passes (commit after c971f57). The structure items are allowed since, with
+  the interface's reason. The lane's last whole run was
   on the layout before input buffers were added.
 * The placed cell count is 384,173, 20% above the planned 320,000, because
   hold repair added about 7,700 buffers a lane, mostly on the SRAM inputs at
