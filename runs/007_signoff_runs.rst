@@ -49,5 +49,6 @@ not kept. The cause was elsewhere: KLayout's LEF/DEF reader takes relative LEF
 paths from the DEF's folder, so ``./build/lane/views/lane.lef`` was not found and
 the lane's abstract was empty. With absolute paths the lanes sit at 172.8 to
 321.57 um, and a run of ``--only lvs,drc`` then passed LVS (7 of 9 items; the
-other two only asked to remove the pending rows, which are gone). The DRC deck
-of the top had not reported when this record was written.
+other two only asked to remove the pending rows, which are gone), and the kit's
+DRC deck found nothing in the top's GDS (3 of 3 items, 1,029 s). Levels, goals
+and record of a whole top run have not been run since.

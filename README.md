@@ -67,7 +67,7 @@ Open (each in `signoff/pending` with its figure):
   drop, and failed electrical (six register bus outputs without a buffer), LVS
   and structure. LVS failed because the GDS merge read the lane's abstract by a
   relative path and placed the mirrored lanes 148.77 um low; with absolute paths
-  it passes (commit 5765e38). The structure items are allowed since, with
+  LVS and the DRC deck pass (commit 5765e38). The structure items are allowed since, with
   the interface's reason. The lane's last whole run was
   on the layout before input buffers were added.
 * The placed cell count is 384,173, 20% above the planned 320,000, because
