@@ -25,7 +25,7 @@ model:
 	@mkdir -p $(MODEL_BUILD)
 	rumur --deadlock-detection off --output $(MODEL_BUILD)/dispatch.c model/murphi/dispatch.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/dispatch $(MODEL_BUILD)/dispatch.c -lpthread
-	timeout 300 $(MODEL_BUILD)/dispatch --threads 2 | grep -v 'thread [0-9]*:'
+	set -o pipefail; timeout 300 $(MODEL_BUILD)/dispatch --threads 2 | grep -v 'thread [0-9]*:'
 
 # What CI runs on every landing
 ci:
@@ -33,11 +33,14 @@ ci:
 
 # Every level from a clean checkout to GDS, a whole sign-off run of each (one at a
 # time), and the project's own checks. Runs outside CI; its failures are the next work.
+# Every step runs even after a failure, and the target fails if any step did.
 signoff:
 	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final
-	-signoff run signoff/lane.toml
-	-signoff run signoff/plumbago.toml
-	$(MAKE) THREADS=$(THREADS) checks
+	status=0; \
+	signoff run signoff/lane.toml || status=1; \
+	signoff run signoff/plumbago.toml || status=1; \
+	$(MAKE) THREADS=$(THREADS) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
