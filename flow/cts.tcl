@@ -35,6 +35,16 @@ if {[info exists register_clock_mux] && [info exists register_tree_delay]} {
   }
 }
 
+# In shift the register bus flops take clk through the mux, whose clk input
+# the tree builder hangs on a leaf: the flops then lag the core's by the whole
+# register tree (160 ps at FF), and every register bus input took a chain of
+# hold cells that the functional mode then pays for in setup. The mux's clk
+# input moves to the nearby core tree net whose arrival puts the register bus
+# flops level with the core's mean.
+if {[info exists register_clock_mux]} {
+  source $flow_dir/register_clock.tcl
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 load_constraints func
@@ -42,8 +52,13 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
+source $flow_dir/scan_reorder.tcl
+
+# Estimated wires read hold 10 to 25 ps worse than extraction, so the tree
+# stage fixes only misses beyond 5 ps and the routed repair does the rest
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -5
 detailed_placement
 check_placement
 

@@ -94,7 +94,7 @@ $$($(1)_BUILD)/place.hash: FORCE $$($(1)_BUILD)/3_pdn.odb
 	$$(call update_hash,$$($(1)_BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/place.tcl))
 
 $$($(1)_BUILD)/cts.hash: FORCE $$($(1)_BUILD)/4_place.odb
-	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc $$(wildcard $(FLOW_HOOK_DIR)/cts.tcl))
+	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/register_clock.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc $$(wildcard $(FLOW_HOOK_DIR)/cts.tcl))
 
 $$($(1)_BUILD)/route.hash: FORCE $$($(1)_BUILD)/5_cts.odb
 	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl))

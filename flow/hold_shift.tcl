@@ -1,4 +1,5 @@
-# Hold repair of the scan paths, in the shift mode, after the tree
+# Hold repair of the scan paths, in the shift mode, after the tree. As in the
+# functional mode, only misses beyond 5 ps are fixed on estimated wires.
 source $::env(FLOW_DIR)/common.tcl
 
 load_design $::env(STAGE)
@@ -10,7 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -5
 detailed_placement
 check_placement
 report_stage $::env(STAGE) shift
