@@ -117,7 +117,17 @@ set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
   -region top:$die_margin-[expr {$die_margin + $lane_width}]
 set_io_pin_constraint -pin_names [get_ports {clk axil_clk}] \
   -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
+# The output stream's pins stand under the one south-row channel that has
+# rows down to the edge, beside the empty lane place, where the skid buffer
+# is placed. Spread over the middle lane's width, the pins went under that
+# lane, 80 um from the skid buffer, and its outputs missed by 40 ps. With
+# every lane place taken the pins stay at the middle.
+if {$lane_count < 2 * $columns} {
+  set output_x [expr {$die_margin + ($lane_count - $columns) * ($lane_width + $lane_channel) - $lane_channel / 2}]
+} else {
+  set output_x $middle
+}
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-  -region bottom:[expr {$middle - 0.5 * $lane_width}]-[expr {$middle + 0.5 * $lane_width}]
+  -region bottom:[expr {$output_x - $output_pin_span / 2}]-[expr {$output_x + $output_pin_span / 2}]
 set_io_pin_constraint -pin_names [get_ports {s_axil_* irq scan_* rst_n axil_rst_n}] \
   -region right:[expr {$spine_low - 2 * $die_margin}]-[expr {$spine_high + 2 * $die_margin}]

@@ -11,6 +11,8 @@ set spine_utilization 0.32
 set aspect_target 2.0
 set aspect_tolerance 0.10
 set pin_layers {{M4 M6} M7}
+# Width of the edge that the 75 output stream pins take
+set output_pin_span 24.0
 
 # Routing
 set min_layer M2
