@@ -10,14 +10,14 @@ run_hook place
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 source $flow_dir/scan_stitch.tcl
 
-# Input buffers, buffer trees, legalization and setup repair. Every input port
-# gets its own buffer, since sign-off wants one between a port and its logic.
-# Output buffers cost the top 50 ps on the m_axis outputs, so outputs have none. The functional mode holds the
-# scan enable at 0, and the repair leaves constant nets alone, so the case is
-# lifted while the buffer trees are built and the scan enable gets its tree too.
+# Port buffers, buffer trees, legalization and setup repair. Every port gets
+# its own buffer, since sign-off wants one between a port and its logic. The
+# functional mode holds the scan enable at 0, and the repair leaves constant
+# nets alone, so the case is lifted while the buffer trees are built and the
+# scan enable gets its tree too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
