@@ -12,7 +12,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["7_final", "6_route", "5_cts", "4_place"]
 DESIGNS = {"lane": "lane", "plumbago": "plumbago"}
-CHAIN_COUNTS = {"lane": 4, "plumbago": 32}
+# Chains of a level without blocks; a level with blocks has one chain for
+# each chain of each block instance
+CHAIN_COUNTS = {"lane": 4}
 BLOCKS = {"plumbago": ["lane"]}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
@@ -415,7 +417,6 @@ def main():
     folder = Path(args.out or build / "checks" / f"scan_{args.level}")
     folder.mkdir(parents=True, exist_ok=True)
     given = dict(item.split("=", 1) for item in args.netlist)
-    expected = args.chains if args.chains is not None else CHAIN_COUNTS[args.level]
 
     try:
         netlists = {}
@@ -441,6 +442,12 @@ def main():
         if module is None:
             raise CheckError(f"{netlists[args.level]} has no module {DESIGNS[args.level]}")
         level = Level(module, blocks)
+        if args.chains is not None:
+            expected = args.chains
+        elif blocks:
+            expected = sum(len(blocks[master].chains) for master, _, _ in module.instances if master in blocks)
+        else:
+            expected = CHAIN_COUNTS[args.level]
         chains = learn_chains(level)
         if not chains:
             raise CheckError(f"{module.name} has no scan chains")
