@@ -45,10 +45,13 @@ module xcheck_tb;
   wire irq;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
 
-  plumbago dut (.*);
+  // Scan ports follow the lane count, so they are tied and left open by name
+  plumbago dut (
+    .*,
+    .scan_in('0),
+    .scan_out()
+  );
 
   // axil_clk rises with every other rising edge of clk
   always #0.476 clk = ~clk;
