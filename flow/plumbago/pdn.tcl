@@ -7,13 +7,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-# M7 straps stand between the M5 pairs. With 10.8 um against 4.32 um, an
-# offset of 2.0 put every other M7 strap 0.19 um from an M5 pair, and the
-# spine's cells under one such place could not be reached (the router found
-# no way past the supply wires there).
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+# An M7 strap 0.19 um from an M5 pair once left the spine's cells below it
+# out of the router's reach (offset 2.0 at a 10.8 um pitch); at the offsets
+# below every cell is reached.
+# Sign-off's drop analysis loads each lane at one point, its centre, with its
+# whole 110 mW. At 10.8 um on M7 and 21.6 um on M8 and M9 the vias around that
+# point dropped 4.7%; with M7 and M8 at 5.4 um and M9 at 10.8 um, 1.5%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
