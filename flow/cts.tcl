@@ -24,19 +24,10 @@ if {[info exists register_clock_mux]} {
 }
 set_propagated_clock [all_clocks]
 
-# Cells at the root of the register bus tree, which is short and otherwise
-# reaches the register file ahead of the core tree
-if {[info exists register_clock_mux] && [info exists register_tree_delay]} {
-  set root [get_nets -of_objects [get_pins -of_objects $register_clock_mux -filter "direction == output"]]
-  set index 0
-  foreach cell $register_tree_delay {
-    set_dont_touch [insert_buffer -buffer_cell $cell -net $root -buffer_name register_tree_delay$index -net_name register_tree$index]
-    incr index
-  }
-}
-
-# In shift the register bus flops take clk through the mux, whose clk input
-# the tree builder hangs on a leaf: the flops then lag the core's by the whole
+# The register bus tree is short and reaches the register file ahead of the
+# core tree, so delay cells go in at its root until the two meet there. In
+# shift the register bus flops take clk through the mux, whose clk input the
+# tree builder hangs on a leaf: the flops then lag the core's by the whole
 # register tree (160 ps at FF), and every register bus input took a chain of
 # hold cells that the functional mode then pays for in setup. The mux's clk
 # input moves to the nearby core tree net whose arrival puts the register bus

@@ -70,8 +70,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Arrival the mux's clk input needs, by the register tree's own depth
 set mux_output "$mux_name/Y"
+
+# Delay cells at the register bus tree's root, until it meets the core tree
+# at the register file
+set register_file_axil [lsearch -all -inline -glob $register_pins $balanced_registers]
+set register_file_core [lsearch -all -inline -glob $core_pins $balanced_registers]
+set delay_cells 0
+while {1} {
+  set offset [expr {[mean_arrival $register_file_axil] - [mean_arrival $register_file_core]}]
+  if {$offset >= -$register_tree_tolerance || $delay_cells >= $register_tree_buffer_limit} {
+    break
+  }
+  set root [get_nets -of_objects [get_pins [string map {\[ \\[ \] \\]} $mux_output]]]
+  set_dont_touch [insert_buffer -buffer_cell $register_tree_buffer -net $root \
+    -buffer_name register_tree_delay$delay_cells -net_name register_tree$delay_cells]
+  estimate_parasitics -placement
+  incr delay_cells
+}
+puts [format "register clock: %d delay cells, register bus tree %.1f ps from the core tree at the register file" $delay_cells $offset]
+
+# Arrival the mux's clk input needs, by the register tree's own depth
 set register_depth [expr {[mean_arrival $register_pins] - [pin_arrival $mux_output]}]
 set mux_delay [expr {[pin_arrival $mux_output] - [pin_arrival $axil_input]}]
 set core_mean [mean_arrival $core_pins]

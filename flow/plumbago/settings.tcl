@@ -35,9 +35,12 @@ set macro_halo 0.54
 set balanced_registers u_register_file.*
 set late_source_latency {}
 
-# The register bus tree drives 70 registers and came out 31 ps ahead of the
-# core tree at the register file, against a bound of 30: one buffer at its root
-set register_tree_delay {BUFx4_ASAP7_75t_L}
+# The register bus tree drives 70 registers and comes out 30 to 50 ps ahead
+# of the core tree at the register file: delay cells at its root, one at a
+# time, until it is less than 10 ps ahead
+set register_tree_buffer BUFx4_ASAP7_75t_L
+set register_tree_tolerance 10.0
+set register_tree_buffer_limit 6
 
 # Clock tree: no tree waits for another to spare hold cells, which at this
 # top chained over a hundred buffers onto the core clock
