@@ -199,7 +199,7 @@ if {$level eq "lane"} {
     miss [format "aspect ratio %.3f is not within 10%% of 2:1" $aspect]
   }
 
-  # Pin edges: input stream above the west lane, clocks and output stream in the middle
+  # Pin edges: input stream above the west lane, clocks in the middle
   set west_lane_x1 $die_x0
   foreach lane $blocks {
     lassign [box_um [$lane getBBox]] x0 y0 x1 y1
@@ -211,7 +211,20 @@ if {$level eq "lane"} {
   set lane_width [expr {$west_lane_x1 - $die_x0 - $die_margin}]
   check_pin_group stream_in {s_axis_*} north $die_x0 $west_lane_x1
   check_pin_group clocks {clk axil_clk} north [expr {$middle - 2}] [expr {$middle + 2}]
-  check_pin_group stream_out {m_axis_*} south [expr {$middle - 0.5 * $lane_width}] [expr {$middle + 0.5 * $lane_width}]
+  # The output stream lies within 12 um of the south row's channel beside an
+  # empty lane place, or of the middle with every place taken
+  set south_x1 $die_x0
+  foreach lane $blocks {
+    lassign [box_um [$lane getBBox]] x0 y0 x1 y1
+    if {$y0 < ($die_y0 + $die_y1) / 2} {
+      set south_x1 [expr {max($south_x1, $x1)}]
+    }
+  }
+  set output_x $middle
+  if {$south_x1 < $die_x1 - $die_margin - $lane_width / 2} {
+    set output_x [expr {$south_x1 + 3.0}]
+  }
+  check_pin_group stream_out {m_axis_*} south [expr {$output_x - 12.0}] [expr {$output_x + 12.0}]
   check_pin_group register_bus {s_axil_* irq} east $die_y0 $die_y1
   check_pin_group scan_reset {scan_* rst_n axil_rst_n} east $die_y0 $die_y1
 
