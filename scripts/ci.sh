@@ -51,6 +51,7 @@ step flow make THREADS="$threads" $flow_targets
 step lane-floorplan-check make lane-check
 step plumbago-floorplan-check make plumbago-check
 step flow-gate bash scripts/flow_gate.sh
+step own-checks make THREADS="$threads" check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-flat-timing check-bad-inputs
 step lane-equivalence make lane-equivalence
 step plumbago-equivalence make plumbago-equivalence
 signoff_step lane-early signoff/lane.toml --early build/lane/4_place.def --out build/signoff/ci-lane-early
