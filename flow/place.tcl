@@ -18,6 +18,20 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
+
+# Setup repair may rebuild the logic behind a port and drop its buffer (it put
+# an OA21 straight on m_axis_tready), so each net between a port and its one
+# buffer stays as it is
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net]
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    set_dont_touch $net
+  }
+}
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
