@@ -3,15 +3,15 @@ lane,bench_block_bytes_per_kcycle,2402
 lane,bench_cycles,113797
 lane,bench_incompressible_bytes_per_kcycle,1458.1
 lane,bench_lanes,7
-lane,cell_area_um2,7955.8
+lane,cell_area_um2,7955.29
 lane,core_area_um2,21494.5
 lane,die_area_um2,22132.5
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.004027
+lane,hold_slack_ns,0.00367
 lane,period_ns,0.952
-lane,power_mw,109.748
-lane,setup_slack_ns,0.046862
+lane,power_mw,109.744
+lane,setup_slack_ns,0.046634
 lane,synth_cells,41904
 lane,timed_endpoints,67123
-lane,wire_length_um,327390
+lane,wire_length_um,327607
