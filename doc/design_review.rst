@@ -3,7 +3,8 @@ Plumbago-BSD design review
 
 The plan was given with the requirements to reviewers who had no part in it. They
 worked concrete cases through it and reported the faults that they could show.
-A second reading of the plan against the requirements added cases S1 to S5. The
+A second reading of the plan against the requirements added cases S1 to S5, and
+the first routed top added F1. The
 table gives each failing case, its severity, what was changed, and the test or run
 that covers it. Bench runs are the top-level bench's plusargs runs
 (``tb/plumbago_tb.sv``), and flow runs are recorded in ``runs/``.
@@ -65,9 +66,10 @@ that covers it. Bench runs are the top-level bench's plusargs runs
      - ``axil_clk`` entered beside the register file about 250 ps ahead of the core
        tree there, and hold on AXI-to-core paths failed at FF.
      - medium
-     - ``axil_clk`` enters beside ``clk``, its tree is balanced to the core tree at
-       the register file within 30 ps, and the SDC carries the divider's delay as
-       a source latency window.
+     - ``axil_clk`` enters beside ``clk``, and delay cells at its tree's root bring
+       it within 10 ps of the core tree at the register file (limit 30 ps). The
+       SDC carries the divider's delay as 40 ps of extra uncertainty between the
+       two clocks, since sign-off refuses a source latency on a generated clock.
      - flat timing of core to register bus paths at SS and FF, and the skew of the
        two trees at the register file, in the top run records
    * - R7
@@ -76,7 +78,11 @@ that covers it. Bench runs are the top-level bench's plusargs runs
      - medium
      - SRAMs are clocked from the register tree, shared nets are padded once,
        constant masks are tied, and the lane budget carries 2,500 hold buffers.
+       Most hold cells turned out to sit on scan hops between clock leaves, so
+       the chains are reordered by leaf after the tree, and hold is repaired
+       mostly on extracted wires: 1,606 hold buffers a lane.
      - placed cell count of each level, hold buffers counted, in the run table
+       (runs/008)
    * - R8
      - With ``scan_en`` held at 1 in ``shift``, the flow times no rising edge through
        the clock gates and repairs no hold there, while sign-off does.
@@ -84,6 +90,15 @@ that covers it. Bench runs are the top-level bench's plusargs runs
      - Only ``scan_mode`` is held by case analysis in ``shift``, and ``scan_en`` stays
        a timed input.
      - ``shift`` hold at FF from the flow compared with sign-off's, both levels
+   * - F1
+     - Found in the routed top at seven lanes: the output pins, spread over the
+       middle lane's width, sat under that lane, 80 um from the only south-row
+       channel with rows, where the skid buffer stands. ``m_axis_tdata`` missed
+       setup by 40 ps at SS.
+     - medium
+     - The output pins stand within 12 um of that channel, beside the empty lane
+       place (the middle at eight lanes).
+     - targets check (pin edges); top final stage, runs/008
    * - S1
      - The drain rate was not stated. A drain of one symbol a cycle holds the
        merger for about 4,096 cycles a block, which gives 125 bytes a kcycle for

@@ -206,8 +206,11 @@ input slice, scanner, dispatcher        west end of the spine     the 75 input p
                                                                   are on the north
                                                                   edge above the
                                                                   west lane
-merger, ``m_axis`` skid buffer          middle of the spine,      ``m_axis_tready``
-                                        above the output pins     has about 300 ps
+merger                                  middle of the spine       between the lanes
+                                                                  it drains
+``m_axis`` skid buffer                  channel beside the empty  ``m_axis_tready``
+                                        lane place, above the     has about 300 ps
+                                        output pins
 register file, reset synchronizers      east end of the spine     beside the register
                                                                   bus and scan pins
 clock roots                             middle of the spine       ``clk`` and
@@ -215,6 +218,15 @@ clock roots                             middle of the spine       ``clk`` and
                                                                   side by side on the
                                                                   north edge
 ======================================  ========================  ==================
+
+The output stream's pins stand on the south edge within 12 um of the channel
+between the last south-row lane and the empty place. That channel is the only
+one whose rows reach the south edge, since a channel between two lanes is too
+narrow for rows, so the skid buffer stands in it right above its pins. At eight
+lanes, with no empty place, the pins would go to the middle of the south edge.
+With the pins spread over the middle lane's width instead, the first routed top
+put them under that lane, 80 um from the skid buffer, and ``m_axis_tdata`` missed
+setup by 40 ps.
 
 Inside a lane the pin edge (north) is split into an input half and an output
 half. The eight pointer banks stand on both sides of the chase logic with their
@@ -233,12 +245,18 @@ Power, IR drop and scan
 -----------------------
 
 The static IR drop limit of 3% a rail is shared out as 1% for the lane and 2% for
-the top, since their drops add. The SRAM powers used for IR analysis are 3.0 mW
+the top, since their drops add. The sign-off analysis of the top loads each lane's
+whole power (about 110 mW) at one point, the lane's centre, so the top's grid is
+sized for that load: M7 and M8 straps every 5.4 um and M9 straps every 10.8 um
+over the whole die, fed from the M9 straps. The SRAM powers used for IR analysis are 3.0 mW
 (256x128), 1.8 mW (256x64), 1.4 mW (128x64) and 0.9 mW (64x64). SLVT cells stay at
 or under 32% of all cells.
 
 Scan is full. Every functional flop is swapped for a scan flop after the
-floorplan and stitched by location after a first global placement. Each lane has
+floorplan and stitched by location after a first global placement. Once the clock
+tree is built, each chain keeps its flops but visits them one clock leaf at a
+time, stepping to a leaf that is clocked no later where one is near, so that a
+scan hop rarely needs a hold cell. Each lane has
 four chains, and top chain ``i`` runs through chain ``i % 4`` of lane ``i / 4`` and a
 share of the top's flops. Clock gates take ``scan_en`` as their test enable, and
 the register clock mux takes ``scan_mode``.

@@ -5,7 +5,9 @@ Each row is one run of the flow or of a check that landed figures. Timing is at 
 (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup
 uncertainty; before routing the wires are estimated. The RTL of each run is the
 commit named, or the one before it where the run came first. Records of the runs
-that decided something are beside this file.
+that decided something are beside this file. ``signoff.csv`` holds the figures of
+the last recording sign-off run of each level; it is written by
+``signoff run signoff/LEVEL.toml --record``, and later runs compare with it.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,23 @@ that decided something are beside this file.
      - none
      - 0
      - 26,536 cells, 621.2 x 325.6 um die
+   * - 8
+     - lane
+     - 91f8ec7
+     - final stage
+     - +40.6
+     - 0
+     - +4.2 (FF)
+     - none
+     - 0
+     - 45,745 cells (1,587 hold buffers)
+   * - 8
+     - top, 7 lanes
+     - 91f8ec7
+     - final stage
+     - +36.8
+     - 0
+     - +8.0 (FF)
+     - none
+     - 0
+     - 25,463 cells (598 hold buffers)
