@@ -32,18 +32,17 @@ has no ``m_axis_tlast``, so the controller should reset its DMA with it.
 Pins and budgets
 ----------------
 
-============================  ==========  =======================================
-Group                         Edge        Budget outside the block
-============================  ==========  =======================================
-``s_axis_*`` (75 pins)        north, above  380 ps input and output delay
-                              the west lane
-``m_axis_*``                  south,      620 ps input and output delay
-                              middle
-``s_axil_*``, ``irq``         east        45% of the ``axil_clk`` period
+============================  ============================  ==============================
+Group                         Edge                          Budget outside the block
+============================  ============================  ==============================
+``s_axis_*`` (75 pins)        north, above the west lane    380 ps input and output delay
+``m_axis_*`` (75 pins)        south, within 11 um of        620 ps input and output delay
+                              x = 465.4 um (the channel
+                              beside the empty lane place)
+``s_axil_*``, ``irq``         east                          45% of the ``axil_clk`` period
 ``scan_*``, resets            east
-``clk``, ``axil_clk``         north,
-                              middle
-============================  ==========  =======================================
+``clk``, ``axil_clk``         north, middle
+============================  ============================  ==============================
 
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to see
 at least 5 fF.

@@ -104,21 +104,22 @@ failure have been sent already. Nothing more of the stream is sent, and its outp
 packet is closed with ``m_axis_tlast`` once the input packet has ended. The next
 stream is decoded normally.
 
-===============================================  =================  =========================
-Error                                            Counter            Stream
-===============================================  =================  =========================
-stream does not start with ``BZh`` and a digit   ``FORMAT_ERRORS``  fails
-a block is missing (candidate after the          ``FORMAT_ERRORS``  fails
+===============================================  =====================  =========================
+Error                                            Counter                Stream
+===============================================  =====================  =========================
+stream does not start with ``BZh`` and a digit   ``FORMAT_ERRORS``      fails
+a block is missing (candidate after the          ``FORMAT_ERRORS``      fails
 expected start, or none at it)
-end marker missing or not at the expected bit,   ``FORMAT_ERRORS``  fails
+end marker missing or not at the expected bit,   ``FORMAT_ERRORS``      fails
 or not ending at the packet's last byte
-block fails to decode (header field out of       ``DECODE_ERRORS``  fails
+block fails to decode (header field out of       ``DECODE_ERRORS``      fails
 range, code that matches no symbol, too many
-symbols, ``origPtr`` not below the block length,
-input ends before the end-of-block code)
-block CRC differs from the computed CRC          ``BLOCK_CRC_ERRORS``  goes on, bytes are sent
-combined CRC differs                             ``STREAM_CRC_ERRORS`` ends failed
-===============================================  =================  =========================
+symbols, ``origPtr`` not below the block
+length, input ends before the end-of-block
+code)
+block CRC differs from the computed CRC          ``BLOCK_CRC_ERRORS``   goes on, bytes are sent
+combined CRC differs                             ``STREAM_CRC_ERRORS``  ends failed
+===============================================  =====================  =========================
 
 The block CRC is computed over the block's final output bytes (CRC-32, polynomial
 0x04C11DB7, most significant bit first, initial value all ones, result inverted).
@@ -135,28 +136,28 @@ Every register is 32 bits wide. A read of an address that is not listed returns
 zero and a write there is ignored. Every response is OKAY. Writes use only the
 byte lanes that ``s_axil_wstrb`` enables.
 
-=======  ======================  ======  ====================================================
-Offset   Name                    Access  Contents
-=======  ======================  ======  ====================================================
-0x000    ``ID``                  RO      0x50425344
-0x004    ``CONFIG``              RO      bits 3:0 lane count, bits 31:16 largest sorted
-                                         block (4,096)
-0x008    ``STATUS``              RO      bit 0 busy (a stream is in progress anywhere in the
-                                         block), bits 15:8 lanes busy, one bit a lane
-0x00C    ``IRQ_STATUS``          W1C     bit 0 stream ended OK, bit 1 stream failed,
-                                         bit 2 block CRC error, bit 3 stream CRC error,
-                                         bit 4 decode error, bit 5 format error
-0x010    ``IRQ_ENABLE``          RW      bits 5:0 enable the status bits of the same number
-0x020    ``STREAMS_OK``          RO      streams that ended without error
-0x024    ``STREAMS_FAILED``      RO      streams that ended with an error
-0x028    ``BLOCKS_OK``           RO      blocks sent with a matching block CRC
-0x02C    ``BLOCK_CRC_ERRORS``    RO      blocks sent with a block CRC mismatch
-0x030    ``STREAM_CRC_ERRORS``   RO      streams with a combined CRC mismatch
-0x034    ``DECODE_ERRORS``       RO      blocks that failed to decode
-0x038    ``FORMAT_ERRORS``       RO      stream header, missing block and end marker errors
-0x03C    ``CANDIDATES_DISCARDED`` RO     marker candidates that lay inside a block
-0x040    ``BYTES_OUT``           RO      output bytes, modulo 2^32
-=======  ======================  ======  ====================================================
+=======  ========================  ======  ====================================================
+Offset   Name                      Access  Contents
+=======  ========================  ======  ====================================================
+0x000    ``ID``                    RO      0x50425344
+0x004    ``CONFIG``                RO      bits 3:0 lane count, bits 31:16 largest sorted
+                                           block (4,096)
+0x008    ``STATUS``                RO      bit 0 busy (a stream is in progress anywhere in the
+                                           block), bits 15:8 lanes busy, one bit a lane
+0x00C    ``IRQ_STATUS``            W1C     bit 0 stream ended OK, bit 1 stream failed,
+                                           bit 2 block CRC error, bit 3 stream CRC error,
+                                           bit 4 decode error, bit 5 format error
+0x010    ``IRQ_ENABLE``            RW      bits 5:0 enable the status bits of the same number
+0x020    ``STREAMS_OK``            RO      streams that ended without error
+0x024    ``STREAMS_FAILED``        RO      streams that ended with an error
+0x028    ``BLOCKS_OK``             RO      blocks sent with a matching block CRC
+0x02C    ``BLOCK_CRC_ERRORS``      RO      blocks sent with a block CRC mismatch
+0x030    ``STREAM_CRC_ERRORS``     RO      streams with a combined CRC mismatch
+0x034    ``DECODE_ERRORS``         RO      blocks that failed to decode
+0x038    ``FORMAT_ERRORS``         RO      stream header, missing block and end marker errors
+0x03C    ``CANDIDATES_DISCARDED``  RO      marker candidates that lay inside a block
+0x040    ``BYTES_OUT``             RO      output bytes, modulo 2^32
+=======  ========================  ======  ====================================================
 
 The counters count up by one for each event, wrap at 2^32, and are cleared only by
 the core reset. ``IRQ_STATUS`` bits are set by the events above and cleared by
@@ -178,14 +179,14 @@ Resets
 Each clock domain has its own reset. Both are sampled on their own clock, for
 assertion as well as release, so they need not be synchronous to it.
 
-============  ==============  ===============================================================
-Reset         Minimum length  Clears
-============  ==============  ===============================================================
-``rst_n``     16 ``clk``      the input and output streams, every lane, the counters and
-              cycles          ``IRQ_STATUS``
+==============  ==============  ===============================================================
+Reset           Minimum length  Clears
+==============  ==============  ===============================================================
+``rst_n``       16 ``clk``      the input and output streams, every lane, the counters and
+                cycles          ``IRQ_STATUS``
 ``axil_rst_n``  8 ``axil_clk``  the register bus state and ``IRQ_ENABLE``
-              cycles
-============  ==============  ===============================================================
+                cycles
+==============  ==============  ===============================================================
 
 A core reset alone discards every stream in progress, including a partly sent
 output packet, which then ends without ``m_axis_tlast``. The register bus keeps

@@ -46,25 +46,25 @@ changes with the phase of the block, and ``lane`` selects the owner's ports.
 Read data is valid in the cycle after a read and must be registered by the user
 if it is needed later.
 
-==========================  =====  =========================  ==================================
-Memory                      Count  Owner                      Layout
-==========================  =====  =========================  ==================================
-input buffer, 64x64 1R1W    1      front end                  circular queue of link words
-pointer banks, 128x64 1R1W  8      front end (ring), middle   ring word ``w`` in bank ``w[2:0]``,
-                                   (vector), back end (chase) row ``w[9:3]``; slot ``s`` in bank
-                                                              ``s[4:2]``, row ``s[11:5]``, bits
-                                                              ``16*s[1:0] +: 16``
-counts bank, 128x64 1R1W    1      middle                     entry ``c`` in row ``c[7:2]``, bits
-                                                              ``16*c[1:0] +: 16``
-block store, 256x64 SP      2      middle, back end (chase)   symbol ``i`` in macro ``i[11]``, row
-                                                              ``i[10:3]``, bits ``8*i[2:0] +: 8``
-256x128 SP                  1      front end (tables), back   table ``t`` entry ``j`` in row
-                                   end (output store)         ``33*t + j[8:3]``, bits
-                                                              ``16*j[2:0] +: 16``; output symbol
-                                                              ``k`` in row ``k[11:4]``, bits
-                                                              ``8*k[3:0] +: 8``
-output buffer, 64x64 1R1W   1      back end                   circular queue of output words
-==========================  =====  =========================  ==================================
+==========================  =====  ===========================  ==================================
+Memory                      Count  Owner                        Layout
+==========================  =====  ===========================  ==================================
+input buffer, 64x64 1R1W    1      front end                    circular queue of link words
+pointer banks, 128x64 1R1W  8      front end (ring), middle     ring word ``w`` in bank ``w[2:0]``,
+                                   (vector), back end (chase)   row ``w[9:3]``; slot ``s`` in bank
+                                                                ``s[4:2]``, row ``s[11:5]``, bits
+                                                                ``16*s[1:0] +: 16``
+counts bank, 128x64 1R1W    1      middle                       entry ``c`` in row ``c[7:2]``, bits
+                                                                ``16*c[1:0] +: 16``
+block store, 256x64 SP      2      middle, back end (chase)     symbol ``i`` in macro ``i[11]``, row
+                                                                ``i[10:3]``, bits ``8*i[2:0] +: 8``
+256x128 SP                  1      front end (tables), back     table ``t`` entry ``j`` in row
+                                   end (output store)           ``33*t + j[8:3]``, bits
+                                                                ``16*j[2:0] +: 16``; output symbol
+                                                                ``k`` in row ``k[11:4]``, bits
+                                                                ``8*k[3:0] +: 8``
+output buffer, 64x64 1R1W   1      back end                     circular queue of output words
+==========================  =====  ===========================  ==================================
 
 Note that a 256x64 or 256x128 macro has one port, so a write and a read never
 happen in one cycle. The 128x64 and 64x64 macros write through a bit mask.

@@ -1,5 +1,5 @@
 Run 8: fewer hold cells, output pins by the skid buffer, the top grid for the lanes' load
-======================================================================================
+==========================================================================================
 
 These figures come from commit 91f8ec7 (RTL unchanged since c971f57): the flow's
 final stage of both levels, ``make checks``, and the whole sign-off runs named
