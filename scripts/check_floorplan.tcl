@@ -201,6 +201,16 @@ if {$level eq "lane"} {
   # Pins by group
   set west_lane [lindex [lsort -real -index 0 [dict get $rows north]] 0]
   set middle [expr {($die_x0 + $die_x1) / 2.0}]
+
+  # Output stream: within 12 um of the south row's channel beside an empty
+  # lane place, or of the middle with every place taken
+  set north_spans [lsort -real -index 0 [dict get $rows north]]
+  set south_spans [lsort -real -index 0 [dict get $rows south]]
+  set output_x $middle
+  if {[llength $south_spans] < [llength $north_spans] && [llength $north_spans] > 1} {
+    set channel [expr {[lindex $north_spans 1 0] - [lindex $north_spans 0 1]}]
+    set output_x [expr {[lindex $south_spans end 1] + $channel / 2.0}]
+  }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -211,7 +221,7 @@ if {$level eq "lane"} {
     } elseif {$name in {clk axil_clk}} {
       expect {$side eq "north" && abs($x - $middle) <= 10.0} "pins: $name is not at the middle of the north edge"
     } elseif {[string match m_axis_* $name]} {
-      expect {$side eq "south" && abs($x - $middle) <= 80.0} "pins: $name is not at the middle of the south edge"
+      expect {$side eq "south" && abs($x - $output_x) <= 12.0} "pins: $name is not beside the output channel on the south edge"
     } else {
       expect {$side eq "east"} "pins: $name is on the $side edge"
     }
