@@ -1,5 +1,6 @@
-# Hold repair of the scan paths, in the shift mode, after the tree. As in the
-# functional mode, only misses beyond 5 ps are fixed on estimated wires.
+# Hold repair of the scan paths, in the shift mode, after the tree. The
+# routed repair works in the functional mode only, so the margin here is the
+# level's own (settings.tcl).
 source $::env(FLOW_DIR)/common.tcl
 
 load_design $::env(STAGE)
@@ -11,7 +12,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*
 set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin -5
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement
 report_stage $::env(STAGE) shift

@@ -31,4 +31,7 @@ set place_density 0.70
 set loops {huffman_length u_front.u_decoder.* pointer_chase u_back.u_chase.*}
 
 # Clock tree
+# Shift hold: misses beyond 5 ps only, as in the functional mode, since the
+# scan hops and scan enable paths that remain pass sign-off
+set shift_hold_margin -5.0
 set cts_options {}

@@ -12,7 +12,7 @@ set aspect_target 2.0
 set aspect_tolerance 0.10
 set pin_layers {{M4 M6} M7}
 # Width of the edge that the 75 output stream pins take
-set output_pin_span 24.0
+set output_pin_span 22.0
 
 # Routing
 set min_layer M2
@@ -41,6 +41,11 @@ set late_source_latency {}
 set register_tree_buffer BUFx4_ASAP7_75t_L
 set register_tree_tolerance 10.0
 set register_tree_buffer_limit 6
+
+# Shift hold gets no repair after routing. Sign-off read the scan enable's
+# path into the register file 4 ps worse than the flow (-0.3 ps at FF with
+# misses beyond 5 ps fixed), so the tree stage repairs shift to a 5 ps margin.
+set shift_hold_margin 5.0
 
 # Clock tree: no tree waits for another to spare hold cells, which at this
 # top chained over a hundred buffers onto the core clock
