@@ -74,5 +74,8 @@ if waiting:
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+# No timestamps, so the same layout always gives the same file, which sign-off
+# compares between a block's own run and the top's
+save.gds2_write_timestamps = False
 layout.write(out, save)
 print("merge_gds: wrote %s, %d cells" % (out, layout.cells()))
