@@ -15,3 +15,20 @@ lane,setup_slack_ns,0.046634
 lane,synth_cells,41904
 lane,timed_endpoints,67123
 lane,wire_length_um,327607
+plumbago,bench_block_bytes_per_kcycle,2402
+plumbago,bench_cycles,113797
+plumbago,bench_incompressible_bytes_per_kcycle,1458.1
+plumbago,bench_lanes,7
+plumbago,cell_area_um2,4246.25
+plumbago,core_area_um2,103132
+plumbago,die_area_um2,202280
+plumbago,excepted_endpoints,0
+plumbago,exceptions,5
+plumbago,hold_slack_ns,0.009312
+plumbago,lane_block_bytes_per_kcycle,343.143
+plumbago,period_ns,0.952
+plumbago,power_mw,13.1973
+plumbago,setup_slack_ns,0.03846
+plumbago,synth_cells,22472
+plumbago,timed_endpoints,32897
+plumbago,wire_length_um,319269
