@@ -27,7 +27,7 @@ plumbago,exceptions,5
 plumbago,hold_slack_ns,0.009312
 plumbago,lane_block_bytes_per_kcycle,343.143
 plumbago,period_ns,0.952
-plumbago,power_mw,13.1973
+plumbago,power_mw,781.407
 plumbago,setup_slack_ns,0.03846
 plumbago,synth_cells,22472
 plumbago,timed_endpoints,32897
