@@ -51,6 +51,14 @@ With the lanes' power now counted the next run passed every check but
     PASS  goals        1 of 1 items passed      (343.1 bytes a lane, at least 312.5)
     SIGNOFF PASS plumbago: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+Last, ``make signoff`` ran in a clean clone of commit 870b371 (empty build
+folder, 32 minutes at eight threads). It rebuilt both levels to GDS, gave
+``SIGNOFF PASS lane: 27 passed`` and ``SIGNOFF PASS plumbago: 29 passed`` (the
+clone has no locked copy beside it, so ``lock`` was not applicable there), and
+the own checks passed with the same figures as below: scan shift through 4 and
+28 chains, the four-state check on netlist and RTL, targets, and flat timing
+(setup +14.6 ps at SS, hold +1.3 ps at FF).
+
 ============================  ============  ============
 Figure (sign-off)             Lane          Top
 ============================  ============  ============

@@ -10,9 +10,10 @@ whole block.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_final.png)
 
-**Status: the base revision passes sign-off at both levels** (SIGNOFF PASS for
-the lane and the top on the layouts of commit 6528047, runs/009). The ECO
-revision is not started. See *Closed and open* below.
+**Status: the base revision is signed off.** `make signoff` from a clean
+checkout of commit 870b371 rebuilt both levels to GDS and gave SIGNOFF PASS for
+the lane and the top, and every own check passed (runs/009). The ECO revision
+is not started. See *Closed and open* below.
 
 ## Targets and measured results
 
