@@ -132,3 +132,23 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 25,463 cells (598 hold buffers)
+   * - 9
+     - lane
+     - 870b371
+     - sign-off, PASS
+     - +46.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0
+     - 45,745 cells, IR 0.84%
+   * - 9
+     - top, 7 lanes
+     - 870b371
+     - sign-off, PASS
+     - +38.5
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 25,737 cells, IR 1.52%
