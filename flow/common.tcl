@@ -93,6 +93,19 @@ proc save_stage {stage} {
   file rename -force $build/$stage.odb.tmp $build/$stage.odb
 }
 
+# A scan chain must not end on a synchronizer's first stage: such a last flop
+# changes places with the one before it
+proc chain_end_off_synchronizer {ordered} {
+  global synchronizer_first_stages
+  set last [lindex $ordered end]
+  foreach pattern $synchronizer_first_stages {
+    if {[string match $pattern [$last getName]] && [llength $ordered] > 1} {
+      return [linsert [lrange $ordered 0 end-1] end-1 $last]
+    }
+  }
+  return $ordered
+}
+
 proc run_hook {name} {
   set hook [file join $::env(FLOW_HOOK_DIR) $name.tcl]
   if {[file exists $hook]} {

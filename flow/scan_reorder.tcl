@@ -115,7 +115,7 @@ proc chain_tail_input {port_name} {
   if {$input eq ""} {
     error "scan reorder: no buffer between a chain and $port_name"
   }
-  return [list $inst $input]
+  return $input
 }
 
 proc chain_port_of_tail {tail} {
@@ -144,7 +144,7 @@ set adverse 0
 set hops 0
 foreach entry $reordered_chains {
   lassign $entry head_net chain
-  lassign [chain_tail_input [chain_port_of_tail [lindex $chain end]]] out_buffer out_input
+  set out_input [chain_tail_input [chain_port_of_tail [lindex $chain end]]]
 
   # Flops by clock leaf, in their stitched order
   set leaves {}
@@ -205,14 +205,7 @@ foreach entry $reordered_chains {
     lappend ordered {*}[lindex $group 0]
   }
 
-  # A chain must not end on a synchronizer's first stage
-  set last [lindex $ordered end]
-  foreach pattern $synchronizer_first_stages {
-    if {[string match $pattern [$last getName]] && [llength $ordered] > 1} {
-      set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
-      break
-    }
-  }
+  set ordered [chain_end_off_synchronizer $ordered]
 
   # Reconnect: the head net feeds the first flop, each QN the next scan input
   set previous $head_net

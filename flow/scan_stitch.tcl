@@ -72,14 +72,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
 
-  # A chain must not end on a synchronizer's first stage
-  set last [lindex $ordered end]
-  foreach pattern $synchronizer_first_stages {
-    if {[string match $pattern [$last getName]] && [llength $ordered] > 1} {
-      set ordered [linsert [lrange $ordered 0 end-1] end-1 $last]
-      break
-    }
-  }
+  set ordered [chain_end_off_synchronizer $ordered]
   lappend chains $ordered
 }
 
