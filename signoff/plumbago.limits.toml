@@ -54,3 +54,7 @@ load_ff = 5.0
 figure = "lane_block_bytes_per_kcycle"
 value = "bench_block_bytes_per_kcycle / bench_lanes"
 min = 312.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 206000
