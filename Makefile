@@ -4,6 +4,7 @@ SHELL := /bin/bash
 ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include flow/flow.mk
+include flow/plumbago_eco/eco.mk
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
