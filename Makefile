@@ -9,7 +9,7 @@ include flow/plumbago_eco/eco.mk
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all ci model test-model cases signoff clean
+.PHONY: all ci model test-model cases phases signoff clean
 
 all: flow-place
 
@@ -27,6 +27,10 @@ model:
 	rumur --deadlock-detection off --output $(MODEL_BUILD)/dispatch.c model/murphi/dispatch.m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/dispatch $(MODEL_BUILD)/dispatch.c -lpthread
 	set -o pipefail; timeout 300 $(MODEL_BUILD)/dispatch --threads 2 | grep -v 'thread [0-9]*:'
+
+# Lane cycles per phase on full blocks, on the RTL, outside CI
+phases:
+	bash tests/phases/run.sh $(BUILD_ROOT)/phases
 
 # What CI runs on every landing
 ci:
