@@ -108,25 +108,65 @@ drain (*Lane design*, section Phases). The front end takes the next block as soo
 as the last one has passed its end-of-block code, but the next block's words wait
 in the input buffer until the chase ends, and its tables wait until the drain ends.
 
-===============  =============================  ==================================
-Phase            Cycles, full text-like block    Rate
-===============  =============================  ==================================
-receive          about 300, under the tables     one word a cycle
-tables           800 (1,600 for six full
-                 alphabets)
-decode           2,500 to 3,200                 one Huffman symbol a cycle, runs
-                                                written 8 symbols a cycle
-running sums     about 70
-vector build     2,400 to 2,700                 several slots a cycle for runs
-chase            4,096                          one symbol a cycle
-drain            about 100 beyond the chase     4 sorted symbols a cycle in, up to
-                                                8 bytes a cycle out
-===============  =============================  ==================================
+The table gives the plan's budget for a full 4,096-symbol block beside what the
+lane takes on one full block of each kind in steady state (``make phases``, which
+times every phase of every block on the RTL). Both blocks have six tables. The
+text-like block is block 24 of the ``workload`` case (3,449 Huffman symbols from
+an alphabet of 54), and the random one is block 7 of ``incompressible`` (4,097
+symbols from 258). Medians over all steady blocks of the case are in parentheses
+where they differ.
 
-That is about 10,500 cycles a block, or about 390 sorted bytes per 1,000 cycles
-for each lane, above the required 312.5. The merger is not the limit: it takes one
-lane word a cycle, so a block of about 4,500 output bytes needs about 570 cycles
-plus the handover, well inside the 1,500 cycles a block that seven lanes leave it.
+=================  ===========================  ================  ================
+Phase              Plan, text-like block        Text-like         Random data
+=================  ===========================  ================  ================
+receive            about 300, under the tables  227, under the    562, under the
+                                                tables            tables
+tables             800 (1,600 for six full      637 (587)         2,030
+                   alphabets)
+decode             2,500 to 3,200               3,557 (3,540)     4,101
+running sums       about 70                     70                71
+vector build       2,400 to 2,700               2,772 (2,770)     4,085
+chase              4,096                        4,100             4,100
+drain              about 100 beyond the chase   99 (101)          11
+block period       about 10,500                 11,054 (11,110)   14,406 (14,409)
+=================  ===========================  ================  ================
+
+The phases from the header to the chase run one after the other, so the block
+period is their sum and about 12 cycles of handover. Receive runs under the
+tables, and the drain under the chase. A text-like block takes 11,054 cycles,
+5% over the plan, mostly in decode, which is one symbol a cycle as planned but
+has more symbols than the plan assumed. That gives 368.7 sorted bytes per 1,000
+cycles for one lane alone and 343.1 a lane over the whole workload run, above the
+required 312.5.
+
+Random data takes 14,406 cycles a block, and the extra 3,900 cycles against the
+text-like plan are in three phases. Decode and the vector build each take about
+4,100 cycles, because every byte is its own Huffman symbol and a sorted random
+block has almost no equal neighbours, so both run at their planned rate of one a
+cycle with nothing to merge. The tables take 2,030 cycles against 1,600. The
+limit there is the table enumerator, not the code length parser: a full table
+takes 278 cycles to enumerate (one symbol a cycle, one cycle for each of the 17
+code lengths and three more), and the six tables are enumerated one after the
+other, so they take 1,668 of the 2,030 cycles. An enumerator that picks two
+symbols a cycle would save about 220 cycles a random block (1.5%), and a second
+code length decoder about 900 more. Neither touches the two one-cycle loops, but
+the gain is on incompressible data only, which has no target, so the RTL stays as
+signed off and the incompressible rate is a known limit.
+
+The bench's incompressible figure, 208.3 a lane, is about 19,700 cycles a block,
+more than the lane's 14,406, because the case is short. Its 16 full blocks and
+one short block for seven lanes leave lanes 3 to 6 with two blocks while lanes 0
+to 2 run three, and the figure divides by the whole run. A lane also keeps every
+stream word until it has decoded its end code, and its staging ring (1,024 words)
+holds less than two random blocks of 564 words, so only three lanes have a block
+in the first 6,200 cycles. A stream of 49 random blocks gives 253.7 a lane over
+the whole run and 278.3 from each lane's third block, near the 284.3 that the
+lane's period allows. The requirements' estimate of about 12,500 cycles for a
+full block holds for text-like data (11,054) but not for random data (14,406).
+
+The merger is not the limit: it takes one lane word a cycle, so a block of about
+4,500 output bytes needs about 570 cycles plus the handover, well inside the 1,580
+cycles a block that seven text-like lanes leave it.
 
 
 Clocks and modes
