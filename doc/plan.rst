@@ -236,13 +236,31 @@ of the chase logic, which needs a lane at least 145 um tall. With about 36,000
 cells of about 0.16 um2, 2,500 hold buffers and 5,805 um2 of macros, a lane at
 62% utilization is about 19,500 um2, so about 145 by 135 um. Four lanes and three
 channels then take about 576 um, and two lane rows and the spine about 320 um,
-which gives a die of about 600 by 320 um (1.9:1, inside 10% of 2:1). The first
-synthesis and placement set the final figures, which the run records give.
+which gives a die of about 600 by 320 um (1.9:1, inside 10% of 2:1).
+
+The scripts derive the final outline from the synthesized netlist in the same
+way. The lane's core holds its cells (7,517 um2, each flop counted as its scan
+twin) and macros (5,805 um2) at 62%, which is 146.61 um square, and a margin of
+1.08 um makes the lane 148.77 um square, 22,133 um2, inside the lane's outline
+goal of 22,600 um2. Four lane columns and three 6 um channels make a row 613.08 um
+wide, and a 4.05 um margin on each side gives a die 621.22 um wide. The spine holds
+the top's cells (3,885 um2) at 32% along the row, which is 19.98 um or 74 rows.
+Two lane rows, the spine and the margins give 325.62 um, so the die is 621.22 by
+325.62 um (1.91:1), 202,282 um2, inside the top's outline goal of 206,000 um2.
+
+At seven lanes the south-east place (22,133 um2, about 11% of the die) stays
+empty. It gets no rows, so it holds no cells and the top's logic stays in the
+spine. An eighth lane there would bring the design to about 374,000 cells, 17%
+over the estimate of 320,000. Moving the merger or the register file into it would
+take them off the spine, so every link from a north-row lane would cross a
+south-row lane's edge and grow by up to 150 um. A single row of seven lanes would
+avoid the empty place but gives an outline of about 6:1. So the place stays empty,
+and the output stream pins use the channel beside it.
 
 ======================================  ========================  ==================
 Block                                   Place                     Reason
 ======================================  ========================  ==================
-input slice, scanner, dispatcher        west end of the spine     the 75 input pins
+input slice, scanner, dispatcher        west part of the spine    the 75 input pins
                                                                   are on the north
                                                                   edge above the
                                                                   west lane
@@ -300,6 +318,86 @@ scan hop rarely needs a hold cell. Each lane has
 four chains, and top chain ``i`` runs through chain ``i % 4`` of lane ``i / 4`` and a
 share of the top's flops. Clock gates take ``scan_en`` as their test enable, and
 the register clock mux takes ``scan_mode``.
+
+
+ECO revision
+------------
+
+The chip's floorplan may move the decryption engine that drives the input
+stream, so a second revision of the top moves all 75 ``s_axis_*`` pins from the
+north edge to the west edge, in the same order, and raises their budget outside
+the block from 40% to 52% of the period (495 ps in and out, functional mode).
+The lanes stay exactly as signed off (the same GDS, views and sign-off run), the
+top's clock tree is frozen (no clock cell added, removed, resized or moved), at
+most 2,000 top-level instances may be added or moved, every other pin stays
+where it is, and the block stays clock-for-clock identical to the frozen RTL.
+The change needs no RTL or test change, so there is no patch, and the ECO is a
+script (``flow/plumbago_eco/eco.tcl``, ``make plumbago_eco-final``) on the base's
+routed top database. It writes its own database, GDS and reports under
+``build/plumbago_eco``, so make still rebuilds the signed-off base unchanged.
+
+In the base the 75 pins stand on M7 on the north edge between x = 118.4 and
+152.8 um, and the placer put the input slice right below them, at the top of
+the spine between x = 114 and 148 um. After the ECO the pins stand on the west
+edge at the spine's height, on M4 (horizontal, so their wires run east along the
+spine and never over a lane), 0.24 um apart (five M4 tracks), from y = 153.93
+to 171.69 um. That takes 17.8 um of the spine's 20.0 um (y = 152.82 to 172.80
+um), and of the west edge's 325.6 um. The order is kept clockwise around the
+die: the base's order from west to east along the north edge becomes south to
+north along the west edge.
+
+Each port's buffer moves to the core's west edge beside its new pin, and the
+rest of the path to the input slice, 115 to 150 um of spine, is new wire behind
+the buffer. Every other cell of the base is locked while the moved cells are
+legalized. Only the nets whose pins moved lose their wires and are routed
+again, globally and then in detail around the wires that stay. The router's
+repair then works on extracted wires, for setup with 25 ps in hand and for hold
+only where it fails, so it touches only the paths that the move made late. It
+runs no slew or load repair, which would buffer nets that the ECO did not touch.
+
+The budgets at 52% leave 952 - 495 - 30 = 427 ps at SS from a pin to the input
+slice's flops, and the same from the skid buffer's ready flop to
+``s_axis_tready``. Timed on the base's own layout and wires, at 52%, the inputs
+have 70 ps of setup slack and ``s_axis_tready`` only 1.7 ps, since that output
+is the skid buffer's ready flop ANDed with the scanner's ready (at x = 268 um)
+and then driven back west. Moved to the west edge, the inputs keep 34 ps and
+``s_axis_tready`` misses by 22.5 ps on its 150 um of extra wire. Two cells on
+that path are sized up (the ready flop itself, to a stronger SLVT flop, and the
+buffer before the port buffer), which gives it 25.8 ps. Hold at FF, with the input
+budget's minimum of 0 at the mean clock arrival, is 15.9 ps on the inputs and
+158 ps on ``s_axis_tready``. The flow's figures (SS, FF, both modes) are in the
+run records, and sign-off's in the ECO revision's run.
+
+========================  ======  =========================================
+Change                    Count   Cells
+========================  ======  =========================================
+pins moved                75      every ``s_axis_*`` pin
+cells moved               74      the port buffers
+cells sized               2       on the ``s_axis_tready`` path
+cells added or removed    0
+nets with new wires       200     the 75 port nets, the buffers' outputs
+                                  and nets that the router moved aside
+========================  ======  =========================================
+
+The frozen parts are kept by construction and checked by sign-off. No clock
+tree command runs and no clock net loses its wires. The lanes are placed FIRM
+and their views are read, not written. Only the 75 pins are placed, and the
+outline is not touched. Sign-off (``signoff/plumbago_eco.toml``) compares the
+ECO's layout with the base's routed layout for the clock tree, ports, logic,
+outline, pins and pin order, with the 75 moved pins excepted. The ``clk`` pin
+is excepted from the pin order too, since its western neighbour on the north
+edge was ``s_axis_tready``. Its shape stays, which the pins check and our own
+floorplan check hold. A goal holds the instances added or moved to at most
+2,000. The equivalence checker proves the ECO's final netlist equal to the
+frozen RTL, and sign-off's equivalence checks compare it with the base's
+synthesized netlist and with the RTL.
+
+The functional SDC of the ECO (``flow/plumbago_eco/func.sdc``) reads the base's
+and sets the stream's budgets to 495 ps. The shift mode is the base's. Sign-off
+takes the first limit entry that names a port, and the locked limits name
+``s_axis_*`` at 380 ps, so sign-off's SDC check holds these ports to 380 ps, and
+the ECO configuration's 52% entry binds nothing. The ECO's targets check holds
+the SDC to 495 ps in its place.
 
 
 Protocol model
