@@ -375,8 +375,8 @@ pins moved                75      every ``s_axis_*`` pin
 cells moved               74      the port buffers
 cells sized               2       on the ``s_axis_tready`` path
 cells added or removed    0
-nets with new wires       200     the 75 port nets, the buffers' outputs
-                                  and nets that the router moved aside
+nets with new wires       200     the 75 port nets, the buffers' 75
+                                  outputs and 50 more whose wires changed
 ========================  ======  =========================================
 
 The frozen parts are kept by construction and checked by sign-off. No clock
