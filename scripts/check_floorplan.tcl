@@ -72,7 +72,7 @@ proc pin_edge {inst} {
 
 # Routing layers
 set top_layer [lindex [split $max_layer -] end]
-expect {$top_layer eq [dict get {lane M6 plumbago M7} $level]} "routing: top layer is $top_layer"
+expect {$top_layer eq [dict get {lane M6 plumbago M7 plumbago_eco M7} $level]} "routing: top layer is $top_layer"
 
 # Scan: every scan flop's SI is driven, and every scan output port has a driver
 set open_inputs 0
@@ -217,7 +217,9 @@ if {$level eq "lane"} {
     lassign [pin_center $bterm] x y
     set side [pin_side $bterm]
     if {[string match s_axis_* $name]} {
-      expect {$side eq "north" && $x >= [lindex $west_lane 0] && $x <= [lindex $west_lane 1]} "pins: $name is not above the west lane"
+      if {$level ne "plumbago_eco"} {
+        expect {$side eq "north" && $x >= [lindex $west_lane 0] && $x <= [lindex $west_lane 1]} "pins: $name is not above the west lane"
+      }
     } elseif {$name in {clk axil_clk}} {
       expect {$side eq "north" && abs($x - $middle) <= 10.0} "pins: $name is not at the middle of the north edge"
     } elseif {[string match m_axis_* $name]} {
@@ -226,6 +228,27 @@ if {$level eq "lane"} {
       expect {$side eq "east"} "pins: $name is on the $side edge"
     }
   }
+}
+
+# ECO revision: the stream pins on the west edge at the spine's height in the
+# base's order, every other pin as the base has it
+if {$level eq "plumbago_eco"} {
+  source [file join [file dirname [info script]] eco_pins.tcl]
+  set spine_low $die_y0
+  set spine_high $die_y1
+  foreach lane $lanes {
+    lassign [box_of $lane] x0 y0 x1 y1
+    if {$y0 < $die_middle_y} {
+      set spine_low [expr {max($spine_low, $y1)}]
+    } else {
+      set spine_high [expr {min($spine_high, $y0)}]
+    }
+  }
+  set faults [eco_pin_faults $def_file $::env(BASE_BUILD)/7_final.def $stream_pattern $stream_pin_count $spine_low $spine_high $dbu]
+  foreach fault $faults {
+    lappend misses $fault
+  }
+  expect {[llength $faults] == 0} "pins: the ECO's pins differ from the plan"
 }
 
 foreach miss [lsort -unique $misses] {

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final"}
+flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final"}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -50,12 +50,15 @@ function_job=$!
 step flow make THREADS="$threads" $flow_targets
 step lane-floorplan-check make lane-check
 step plumbago-floorplan-check make plumbago-check
+step plumbago_eco-floorplan-check make plumbago_eco-check
 step flow-gate bash scripts/flow_gate.sh
-step own-checks make THREADS="$threads" check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-flat-timing check-bad-inputs
+step own-checks make THREADS="$threads" check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing check-bad-inputs
 step lane-equivalence make lane-equivalence
 step plumbago-equivalence make plumbago-equivalence
+step plumbago_eco-equivalence make plumbago_eco-equivalence
 signoff_step lane-early signoff/lane.toml --early build/lane/4_place.def --out build/signoff/ci-lane-early
 signoff_step plumbago-early signoff/plumbago.toml --early build/plumbago/4_place.def --out build/signoff/ci-plumbago-early
+signoff_step plumbago_eco-early signoff/plumbago_eco.toml --early build/plumbago_eco/7_final.def --out build/signoff/ci-plumbago_eco-early
 
 wait "$function_job"
 for name in lane-function plumbago-function; do

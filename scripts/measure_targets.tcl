@@ -209,7 +209,28 @@ if {$level eq "lane"} {
   }
   set middle [expr {($die_x0 + $die_x1) / 2}]
   set lane_width [expr {$west_lane_x1 - $die_x0 - $die_margin}]
-  check_pin_group stream_in {s_axis_*} north $die_x0 $west_lane_x1
+  if {$level eq "plumbago_eco"} {
+    # ECO revision: the stream on the west edge at the spine's height, in the
+    # base's order, and every other pin as the base has it
+    set spine_low $die_y0
+    set spine_high $die_y1
+    foreach lane $blocks {
+      lassign [box_um [$lane getBBox]] x0 y0 x1 y1
+      if {$y0 < ($die_y0 + $die_y1) / 2} {
+        set spine_low [expr {max($spine_low, $y1)}]
+      } else {
+        set spine_high [expr {min($spine_high, $y0)}]
+      }
+    }
+    check_pin_group stream_in {s_axis_*} west $spine_low $spine_high
+    source [file join [file dirname [info script]] eco_pins.tcl]
+    set eco_def [expr {[file extension $layout] eq ".def" ? $layout : "$build/$stage.def"}]
+    foreach fault [eco_pin_faults $eco_def $::env(BASE_BUILD)/7_final.def $stream_pattern $stream_pin_count $spine_low $spine_high $dbu] {
+      miss $fault
+    }
+  } else {
+    check_pin_group stream_in {s_axis_*} north $die_x0 $west_lane_x1
+  }
   check_pin_group clocks {clk axil_clk} north [expr {$middle - 2}] [expr {$middle + 2}]
   # The output stream lies within 12 um of the south row's channel beside an
   # empty lane place, or of the middle with every place taken
@@ -277,6 +298,10 @@ if {$buffers == 0} {
 } else {
   set ::clock_tree_built 1
   load_constraints func
+  # A bad input may add constraints of its own
+  if {[info exists ::env(TARGETS_SDC)] && $::env(TARGETS_SDC) ne ""} {
+    read_sdc $::env(TARGETS_SDC)
+  }
   set_propagated_clock [all_clocks]
   if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
@@ -376,6 +401,38 @@ if {$buffers == 0} {
       miss "clock: no arrival at the 128x64 banks"
     }
   } else {
+    # ECO revision: the stream's budget outside the block, read back from the
+    # timer, since sign-off's limit entry for these ports is the base's
+    if {$level eq "plumbago_eco"} {
+      set report $out_dir/targets_${level}_stream.rpt
+      set budgets {}
+      foreach port [get_ports {s_axis_*}] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] eq "input"} {
+          report_checks -from $port -path_delay max -digits 1 > $report
+          set pattern {(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+input external delay}
+        } else {
+          report_checks -to $port -path_delay max -digits 1 > $report
+          set pattern {(-?[\d.]+)\s+-?[\d.]+\s+output external delay}
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        if {![regexp $pattern $text -> delay]} {
+          miss "budget: no external delay on the path of $name"
+          continue
+        }
+        lappend budgets [expr {abs($delay)}]
+      }
+      if {[llength $budgets]} {
+        set least [tcl::mathfunc::min {*}$budgets]
+        figure plumbago_eco_stream_budget_ps [format "%.1f (%d ports)" $least [llength $budgets]]
+        if {$least < $stream_budget} {
+          miss [format "budget: the input stream's ports have %.1f ps outside the block, under %.1f" $least $stream_budget]
+        }
+      }
+    }
+
     # Both trees at the register file
     set core [latency_of [pins_of core_clk u_register_file*]]
     set axil [latency_of [pins_of axil_clk u_register_file*]]

@@ -37,3 +37,12 @@ $(plumbago_eco_BUILD)/images/%.png: $(plumbago_eco_BUILD)/%.odb $(FLOW_DIR)/imag
 plumbago_eco-final: $(plumbago_eco_BUILD)/7_final.odb $(plumbago_eco_BUILD)/7_final.gds $(plumbago_eco_FINAL_REPORTS)
 plumbago_eco-images: $(plumbago_eco_BUILD)/images/7_final.png
 .PHONY: plumbago_eco-final plumbago_eco-images
+
+plumbago_eco-check: $(plumbago_eco_BUILD)/7_final.odb
+	cd $(ROOT_DIR) && $(plumbago_eco_ENV) STAGE=7_final $(VIEWER_RUN) scripts/check_floorplan.tcl
+.PHONY: plumbago_eco-check
+
+# Equivalence with the frozen RTL, from the base's synthesis hints
+plumbago_eco_RTL := $(plumbago_RTL)
+plumbago_eco_BLOCK_LIBS := $(plumbago_BLOCK_LIBS)
+plumbago_eco_SYNTH_STAGES := $(plumbago_BUILD)/synth_stages

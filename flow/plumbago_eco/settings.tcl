@@ -11,3 +11,6 @@ set stream_pin_pitch 0.24
 
 # Port buffers stand this far inside the core's west edge
 set port_buffer_offset 0.5
+
+# Budget of the input stream's ports outside the block: 52% of the period
+set stream_budget 495.0

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each check on its bad input: it must exit non-zero and name the fault.
-# Run through make (check-bad-inputs), which gives SIM_RUN, PNR_RUN and the paths.
+# Run through make (check-bad-inputs), which gives SIM_RUN, PNR_RUN, VIEWER_RUN and the paths.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -55,6 +55,23 @@ expect targets_bad_lane "TARGETS FAIL lane" \
   env LEVEL=lane DESIGN=lane LEVEL_BUILD="$out/targets/lane" BLOCK_LEFS= BLOCK_LIBS= STAGE=4_place \
   TARGETS_DEF="$here/targets_bad_lane.def" CHECKS_BUILD="$out/targets" THREADS=1 \
   $PNR_RUN scripts/measure_targets.tcl
+
+# ECO revision: two stream pins swapped, clk moved, and the stream's budget
+# under 52%, each on the built ECO layout
+eco_env=(env LEVEL=plumbago_eco DESIGN=plumbago FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$root/build/plumbago_eco"
+  BASE_BUILD="$root/build/plumbago" BLOCK_LEFS="$root/build/lane/views/lane.lef"
+  BLOCK_LIBS="$root/build/lane/views/lane_ss.lib" STAGE=7_final CHECKS_BUILD="$out/eco" THREADS=4)
+mkdir -p "$out/eco"
+cp "${CHECKS_BUILD:-$root/build/checks}/targets_lane.rpt" "$out/eco/" 2>/dev/null
+python3 "$here/eco_bad_def.py" "$root/build/plumbago_eco/7_final.def" "$out/eco"
+expect eco_floorplan_order "MISS pins: stream pin" \
+  "${eco_env[@]}" CHECK_DEF="$out/eco/order.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect eco_floorplan_moved "MISS pins: clk moved" \
+  "${eco_env[@]}" CHECK_DEF="$out/eco/moved.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect eco_targets_order "TARGETS MISS plumbago_eco: pins: stream pin" \
+  "${eco_env[@]}" TARGETS_DEF="$out/eco/order.def" $PNR_RUN scripts/measure_targets.tcl
+expect eco_targets_budget "TARGETS MISS plumbago_eco: budget" \
+  "${eco_env[@]}" TARGETS_SDC="$here/eco_short_budget.sdc" $PNR_RUN scripts/measure_targets.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,0 +1,82 @@
+# Pins of the ECO revision against the base's, read from both DEF files: the
+# stream pins on the west edge at the spine's height in the base's order, and
+# every other signal pin exactly as the base has it
+
+# Signal pins of a DEF: name -> {layer x0 y0 x1 y1 x y orient}, in database units
+proc def_pins {file} {
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "$file has no PINS section"
+  }
+  set pins {}
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $entry -> name]} continue
+    if {[regexp {USE (POWER|GROUND)} $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient]} {
+      error "$file: pin $name has no shape or place"
+    }
+    dict set pins $name [list $layer $x0 $y0 $x1 $y1 $x $y $orient]
+  }
+  return $pins
+}
+
+# Faults of the ECO's pins, given the spine's span in um and the DEF's units
+proc eco_pin_faults {eco_def base_def pattern count spine_low spine_high dbu} {
+  set faults {}
+  set eco [def_pins $eco_def]
+  set base [def_pins $base_def]
+
+  # Stream pins: on the west edge inside the spine, in the base's order
+  set base_order {}
+  set eco_order {}
+  dict for {name pin} $base {
+    if {[string match $pattern $name]} {
+      lappend base_order [list [lindex $pin 5] $name]
+    }
+  }
+  dict for {name pin} $eco {
+    if {![string match $pattern $name]} continue
+    lassign $pin layer x0 y0 x1 y1 x y
+    set y_um [expr {$y / double($dbu)}]
+    if {$x > $dbu} {
+      lappend faults [format "pins: %s stands %.2f um inside the west edge" $name [expr {$x / double($dbu)}]]
+    }
+    if {$y_um < $spine_low || $y_um > $spine_high} {
+      lappend faults [format "pins: %s at y = %.2f um is off the spine (%.2f to %.2f um)" $name $y_um $spine_low $spine_high]
+    }
+    lappend eco_order [list $y $name]
+  }
+  if {[llength $eco_order] != $count} {
+    lappend faults "pins: [llength $eco_order] stream pins, not $count"
+  }
+  set base_order [lmap entry [lsort -integer -index 0 $base_order] {lindex $entry 1}]
+  set eco_order [lmap entry [lsort -integer -index 0 $eco_order] {lindex $entry 1}]
+  for {set i 0} {$i < [llength $base_order]} {incr i} {
+    if {[lindex $base_order $i] ne [lindex $eco_order $i]} {
+      lappend faults "pins: stream pin [expr {$i + 1}] from the south is [lindex $eco_order $i], where the base's order from the west has [lindex $base_order $i]"
+      break
+    }
+  }
+
+  # Every other pin as the base has it
+  dict for {name pin} $base {
+    if {[string match $pattern $name]} continue
+    if {![dict exists $eco $name]} {
+      lappend faults "pins: $name is missing"
+    } elseif {[dict get $eco $name] ne $pin} {
+      lappend faults "pins: $name moved from {$pin} to {[dict get $eco $name]}"
+    }
+  }
+  dict for {name pin} $eco {
+    if {![dict exists $base $name]} {
+      lappend faults "pins: $name is new"
+    }
+  }
+  return $faults
+}
