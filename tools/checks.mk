@@ -23,11 +23,11 @@ check-xcheck:
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py \
 	  2>&1 | tee $(CHECKS_BUILD)/xcheck.log; exit $${PIPESTATUS[0]}
 
-check-targets-lane check-targets-plumbago: check-targets-%:
+check-targets-lane check-targets-plumbago check-targets-plumbago_eco: check-targets-%:
 	@mkdir -p $(CHECKS_BUILD)
 	cd $(ROOT_DIR) && $($*_ENV) $(CHECK_ENV) STAGE=$(call check_stage,$*) \
 	  $(PNR_RUN) $(ROOT_DIR)/scripts/measure_targets.tcl 2>&1 | tee $(CHECKS_BUILD)/targets_$*.log; exit $${PIPESTATUS[0]}
-check-targets-plumbago: check-targets-lane
+check-targets-plumbago check-targets-plumbago_eco: check-targets-lane
 
 # Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
 check-flat-timing:
@@ -41,7 +41,7 @@ check-flat-timing:
 
 # Each check on its bad input in tests/checks, where it must fail
 check-bad-inputs:
-	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" VIEWER_RUN="$(VIEWER_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	  bash $(ROOT_DIR)/tests/checks/run.sh
 
 checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-flat-timing

@@ -20,7 +20,7 @@ $(1)-equivalence: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_
 	$(SYNTH_TOOL) ref --top $(2) $$(foreach lib,$$(EQ_CELL_LIBS),--lib $$(lib)) $$(foreach lib,$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS)),--lib $$(lib)) \
 	  --remove-port scan_out --findings $$$$work/in/findings.txt -o $$$$work/in/ref.v $$($(1)_RTL) > $$$$work/ref.log 2>&1; \
 	python3 $(FLOW_DIR)/strip_ports.py $(BUILD_ROOT)/$(1)/$(EQ_STAGE).v $$$$work/in/net.v $(2) scan_out; \
-	cp -r $(BUILD_ROOT)/$(1)/synth_stages $$$$work/in/stages; \
+	cp -r $$(or $$($(1)_SYNTH_STAGES),$(BUILD_ROOT)/$(1)/synth_stages) $$$$work/in/stages; \
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $$$$work/in/findings.txt; then golden_x=dont_care; fi; \
 	libs=""; for lib in $$(EQ_CELL_LIBS) $$$$block_libs; do libs="$$$$libs'$$$$lib', "; done; \
 	{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -40,3 +40,5 @@ endef
 
 $(eval $(call eqcheck_rules,lane,lane,'clk',rst_n: 0))
 $(eval $(call eqcheck_rules,plumbago,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+# The ECO revision against the same RTL, with the base's synthesis hints
+$(eval $(call eqcheck_rules,plumbago_eco,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
