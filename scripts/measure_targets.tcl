@@ -409,10 +409,10 @@ if {$buffers == 0} {
       foreach port [get_ports {s_axis_*}] {
         set name [get_full_name $port]
         if {[get_property $port direction] eq "input"} {
-          report_checks -from $port -path_delay max -digits 1 > $report
+          report_checks -from $port -path_delay max -digits 3 > $report
           set pattern {(-?[\d.]+)\s+-?[\d.]+\s+[v^]\s+input external delay}
         } else {
-          report_checks -to $port -path_delay max -digits 1 > $report
+          report_checks -to $port -path_delay max -digits 3 > $report
           set pattern {(-?[\d.]+)\s+-?[\d.]+\s+output external delay}
         }
         set channel [open $report]
@@ -423,12 +423,27 @@ if {$buffers == 0} {
           continue
         }
         lappend budgets [expr {abs($delay)}]
+
+        # The least delay outside must be no more than 0, as in the base
+        if {[get_property $port direction] eq "input"} {
+          report_checks -from $port -path_delay min -digits 1 > $report
+        } else {
+          report_checks -to $port -path_delay min -digits 1 > $report
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        if {![regexp $pattern $text -> least_delay]} {
+          miss "budget: no external delay on the hold path of $name"
+        } elseif {abs($least_delay) > 0.05} {
+          miss [format "budget: %s has %.1f ps of least delay outside the block, not 0" $name [expr {abs($least_delay)}]]
+        }
       }
       if {[llength $budgets]} {
         set least [tcl::mathfunc::min {*}$budgets]
-        figure plumbago_eco_stream_budget_ps [format "%.1f (%d ports)" $least [llength $budgets]]
+        figure plumbago_eco_stream_budget_ps [format "%.2f (%d ports)" $least [llength $budgets]]
         if {$least < $stream_budget} {
-          miss [format "budget: the input stream's ports have %.1f ps outside the block, under %.1f" $least $stream_budget]
+          miss [format "budget: the input stream's ports have %.2f ps outside the block, under %.2f" $least $stream_budget]
         }
       }
     }

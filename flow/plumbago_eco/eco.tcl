@@ -17,9 +17,11 @@ set dbu [$block getDbUnitsPerMicron]
 read_spef $base/7_final.spef
 report_stage 7_base func
 
-# Every cell of the base stays where it is. The clock tree's cells and the
-# lanes are fixed for good, and the rest is unlocked again once the moved and
-# new cells are legal.
+# Filler goes first, so that the port buffers find room at the spine's west
+# end. Every other cell of the base stays where it is: the clock tree's cells
+# and the lanes are fixed for good, and the rest is unlocked again once the
+# moved cells are legal.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -27,8 +29,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-
-remove_fillers
 file delete -force $build/reports/6_route_congestion.rpt
 global_route -start_incremental -congestion_report_file $build/reports/6_route_congestion.rpt
 
@@ -99,7 +99,12 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage 7_eco_routed func
 
-# Repair of the paths that the move made late, on extracted wires
+# Repair of the paths that the move made late, on extracted wires. Registers
+# and clock nets are kept out of it, since a resized flop changes its clock
+# net's load and wires.
+set_dont_touch [all_registers]
+set_dont_touch [get_cells -quiet clkbuf_*]
+set_dont_touch [get_nets -quiet -of_objects [get_pins -of_objects [all_registers] -filter "is_clock"]]
 run_hook eco
 
 # Filler, then the supply pins of every new cell

@@ -13,4 +13,4 @@ set stream_pin_pitch 0.24
 set port_buffer_offset 0.5
 
 # Budget of the input stream's ports outside the block: 52% of the period
-set stream_budget 495.0
+set stream_budget 495.04
