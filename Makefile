@@ -5,11 +5,12 @@ ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include flow/flow.mk
 include flow/plumbago_eco/eco.mk
+include flow/handoff.mk
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all ci model test-model cases phases signoff clean
+.PHONY: all ci model test-model cases phases worst-paths signoff clean
 
 all: flow-place
 
@@ -31,6 +32,22 @@ model:
 # Lane cycles per phase on full blocks, on the RTL, outside CI
 phases:
 	bash tests/phases/run.sh $(BUILD_ROOT)/phases
+
+# Worst paths of each level, mode and corner on the final layouts, with the
+# parasitics of each level's last whole sign-off run, outside CI
+WORST_BUILD := $(BUILD_ROOT)/worst_paths
+worst-paths:
+	@mkdir -p $(WORST_BUILD)
+	@status=0; for level in lane plumbago plumbago_eco; do for mode in func shift; do for corner in ss ff; do \
+	  $(MAKE) -s worst-path-$$level-$$mode-$$corner || status=1; done; done; done; exit $$status
+worst-path-%:
+	@set -- $(subst -, ,$*); level=$$1; mode=$$2; corner=$$3; \
+	code=$$(echo $$corner | tr a-z A-Z); \
+	LEVEL=$$level MODE=$$mode CORNER=$$corner DEF=$(BUILD_ROOT)/$$level/7_final.def \
+	  SPEF=$(BUILD_ROOT)/signoff/$$level/parasitics/$$code.spef SDC=$(FLOW_DIR)/$$level/$$mode.sdc \
+	  BLOCK_LEFS="$(if $(filter lane-%,$*),,$(plumbago_BLOCK_LEFS))" BLOCK_LIBS="$(if $(filter lane-%,$*),,$(plumbago_BLOCK_LIBS))" \
+	  OUT=$(abspath $(WORST_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(VIEWER_RUN) scripts/worst_paths.tcl > $(WORST_BUILD)/$*.log 2>&1; status=$$?; grep '^WORST' $(WORST_BUILD)/$*.log; exit $$status
 
 # What CI runs on every landing
 ci:

@@ -1,9 +1,54 @@
 Plumbago-BSD integration notes
 ==============================
 
-These notes are for the team that places Plumbago-BSD in the controller. The
-block's behaviour at its ports is in *Plumbago-BSD interface*, and its floorplan and
-clocking in *Plumbago-BSD specification*.
+Plumbago-BSD is one hard block, ``plumbago``, 621.216 by 325.62 um, with seven
+hardened lanes inside it. These notes are for the team that places it in the
+controller. The block's behaviour at its ports is in *Plumbago-BSD interface*,
+and its floorplan and clocking in *Plumbago-BSD specification*.
+
+The block comes in two revisions. The base revision has the input stream's 75
+pins on the north edge. The ECO revision moves them to the west edge and gives
+them more of the period outside the block (*Plumbago-BSD specification*,
+section ECO revision). The outline, the clocks, the power grid, the lanes and
+every other pin are the same in both. Both revisions have the cell name
+``plumbago`` and Liberty libraries named ``plumbago_ss``, ``plumbago_tt`` and
+``plumbago_ff``, so the controller loads the views of one revision only.
+
+
+Pins
+----
+
+Every signal pin sits on a die edge, the west edge at x = 0, the east edge at
+x = 621.216, the south edge at y = 0 and the north edge at y = 325.62 um. The
+table gives the position of the pin centres along the edge in um from the
+block's lower-left corner, as the final DEF of each revision places them. Only
+the input stream's pins differ between the revisions. The abstract LEF of each
+revision has the exact shapes.
+
+==========================  =====  =====  ==========================  ================
+Pins                        Count  Edge   Along the edge (um)         Layer
+==========================  =====  =====  ==========================  ================
+``s_axis_*`` (base)         75     north  x = 118.416 to 152.784      M7
+``s_axis_*`` (ECO)          75     west   y = 153.948 to 171.708      M4
+``clk``                     1      north  x = 308.624                 M7
+``axil_clk``                1      north  x = 312.592                 M7
+``m_axis_*``                75     south  x = 454.416 to 469.712      M7
+``s_axil_*``, ``irq``       107    east   y = 144.720 to 180.688      M4 (65), M6 (42)
+``scan_*``                  58     east   y = 149.264 to 173.052      M4 (33), M6 (25)
+``rst_n``                   1      east   y = 161.340                 M4
+``axil_rst_n``              1      east   y = 157.644                 M4
+==========================  =====  =====  ==========================  ================
+
+In the ECO revision the stream pins stand 0.24 um apart at the height of the
+spine. They keep the base's order, so the pin that was westmost on the north
+edge (``s_axis_tdata[2]``) is southmost on the west edge, and ``s_axis_tready``
+is at the top in both. On the east edge the register bus, scan and reset pins
+are interleaved in one band. ``scan_en`` is at y = 164.240 um on M6 and
+``scan_mode`` at y = 165.900 um on M4.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so the
+controller routes nothing over the block and reaches each pin at the edge on
+the pin's own layer.
 
 
 Clocks
@@ -18,6 +63,127 @@ synchronous paths, so the controller must keep that relation in every mode.
 
 In scan mode the register bus flops shift on ``clk``, so only ``clk`` needs to run.
 
+The block's clock trees start at its clock pins. The table gives the rising
+edge's arrival at the top's own registers, measured on the final stage of each
+revision with the functional SDC, clocks propagated and the SPEF read, one
+corner a session. Earliest is the smallest early arrival (0.95 derate) and
+latest the largest late arrival (1.05 derate). The mean is taken over each
+register's midpoint between early and late, and it is the arrival that the
+port budgets count from (section Budgets). The clock pin is driven by
+``BUFx4_ASAP7_75t_L`` as in the SDC, which gives a transition of 69 ps at SS
+and 33 ps at FF at ``clk``. The two revisions differ by less than 1 ps, and
+the table gives the base.
+
+============  ======  ==============  ============  ==========
+Clock         Corner  Earliest (ps)   Latest (ps)   Mean (ps)
+============  ======  ==============  ============  ==========
+``core_clk``  SS      337.6           413.0         375.4
+``core_clk``  FF      206.6           256.1         228.1
+``axil_clk``  SS      336.8           405.0         370.8
+``axil_clk``  FF      202.2           243.1         222.6
+============  ======  ==============  ============  ==========
+
+The lanes' registers are reached through each lane's clock pin, where the
+clock arrives 177 to 211 ps after the block's ``clk`` pin at SS and 110 to
+135 ps at FF. The lane's own tree then adds 148 to 215 ps at SS and 91 to 136
+ps at FF for a sharp edge at its pin, as its Liberty view gives it. The top's
+Liberty views carry the insertion delay of each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which the
+controller's clock tree tool can read. These arcs are tables over the
+transition at the pin and leave out the port's driving cell, so they do not
+repeat the figures above.
+
+
+Budgets
+-------
+
+Each budget is the external delay of the SDC, with the clock taken at the mean
+arrival at the block's registers. The hand-off SDC names a register clock pin
+near that mean as the reference pin of every budget. For example, in the base
+revision at SS an ``s_axis_tdata`` bit must arrive at its pin at most 380 ps
+after the core clock's edge reaches the block's registers, which is about 375
++ 380 = 755 ps after the edge at the ``clk`` pin. A controller whose launch
+flops are clocked at the same time as the block's registers has the budget for
+its clock-to-output and wires. Every minimum is 0, so an input must not change
+before the edge reaches the block's registers, and an output may change right
+after it.
+
+=========================================  ============  =========  ========
+Ports                                      Clock         Base (ps)  ECO (ps)
+=========================================  ============  =========  ========
+``s_axis_*`` in, ``s_axis_tready`` out     ``core_clk``  380        495.04
+``m_axis_*`` out, ``m_axis_tready`` in     ``core_clk``  620        620
+``s_axil_*`` in and out, ``irq``           ``axil_clk``  856.8      856.8
+``rst_n``                                  ``core_clk``  476        476
+``axil_rst_n``                             ``axil_clk``  952        952
+``scan_in`` in, ``scan_out`` out           ``core_clk``  100        100
+=========================================  ============  =========  ========
+
+The stream budgets are 40% of the 952 ps period in the base and 52% in the ECO
+revision, and the register bus budget is 45% of the 1,904 ps ``axil_clk``
+period. Scan data does not move in the functional mode, and its 100 ps leave
+the rest of the period to the chains' wires across the die. In the shift mode
+(``scan_clk``, 10 ns) every input except the clocks and ``scan_mode``, and
+every output, has 6,000 ps outside the block.
+
+The budgets were closed with ``BUFx4_ASAP7_75t_L`` driving every input and
+5 fF on every output, 30 ps of setup and 8 ps of hold uncertainty (70 and 48 ps
+between ``core_clk`` and ``axil_clk``), and 5% derates on cells and wires. The
+Liberty views give each arc over the real transition and load.
+
+
+Corners and views
+-----------------
+
+The block is timed at the kit's three corners. The supply, temperature and
+operating conditions below are those that the kit's cell libraries of each
+corner give as ``nom_voltage``, ``nom_temperature`` and
+``default_operating_conditions``, for the LVT and SLVT flavours that the block
+uses. The same supply and temperature stand in the written views of the top
+and the lane. The sign-off configuration names no corners of its own, so
+sign-off takes these same SS, TT and FF libraries.
+
+======  ======  ===========  ================  ======================================
+Corner  Supply  Temperature  Conditions        Liberty views
+======  ======  ===========  ================  ======================================
+SS      0.63 V  100 C        PVT_0P63V_100C    ``plumbago_ss.lib``, ``lane_ss.lib``
+TT      0.70 V  25 C         PVT_0P7V_25C      ``plumbago_tt.lib``, ``lane_tt.lib``
+FF      0.77 V  0 C          PVT_0P77V_0C      ``plumbago_ff.lib``, ``lane_ff.lib``
+======  ======  ===========  ================  ======================================
+
+Setup is signed off at SS and hold at every corner (*Plumbago-BSD
+specification*, section Clocks and modes). Each Liberty view is written from
+the final stage in the functional mode, in a session with only its corner
+loaded: the cells of that corner, the lane's view of the same corner and the
+SPEF. With several corners in one session every view would get the slow
+clock-to-output. Because the functional mode holds ``scan_en`` and
+``scan_mode`` at 0, the views have no arcs on those two pins, and scan timing
+at the chip's level needs the netlist, the SPEF and the shift SDC.
+
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. The
+SDC of each mode is the committed SDC as the timer resolves it on the final
+stage at SS, with the budgets tied to their reference pins. It can be read
+without the sign-off procedures that the committed SDC sources.
+
+
+Power
+-----
+
+The supply pins are the block's M9 straps. They are 1.6 um wide and run north
+to south from y = 4.04 to 321.58 um. VSS straps stand at x = 8.05 um and every
+10.8 um up to 612.85 um (57 straps), and VDD straps at x = 13.45 um and every
+10.8 um up to 607.45 um (56 straps), so the two nets alternate every 5.4 um.
+The controller's grid lands on these straps.
+
+Inside, the top has rails on M1 and M2 in the spine, straps on M5 and M6
+between the lanes, and a mesh over the whole die of M7 straps (0.544 um) and
+M8 straps (1.6 um), each every 5.4 um, with the M9 straps every 10.8 um. The
+lanes carry their own grid up to M6, with their supply pins on M6, and the
+top's M7 straps join them. The static IR drop inside the block is held to 2%
+at the top and 1% in each lane. The sign-off run of the base revision
+measured 1.52% at the top and 0.84% in the lane, with 781.4 mW on the
+workload, lanes included (*Run 9: whole sign-off runs of both levels*).
+
 
 Resets
 ------
@@ -29,32 +195,90 @@ ends every stream in progress, including a partly sent output packet, which then
 has no ``m_axis_tlast``, so the controller should reset its DMA with it.
 
 
-Pins and budgets
-----------------
+Scan
+----
 
-============================  ============================  ==============================
-Group                         Edge                          Budget outside the block
-============================  ============================  ==============================
-``s_axis_*`` (75 pins)        north, above the west lane    380 ps input and output delay
-``m_axis_*`` (75 pins)        south, within 11 um of        620 ps input and output delay
-                              x = 465.4 um (the channel
-                              beside the empty lane place)
-``s_axil_*``, ``irq``         east                          45% of the ``axil_clk`` period
-``scan_*``, resets            east
-``clk``, ``axil_clk``         north, middle
-============================  ============================  ==============================
+Scan is full, with 28 chains. Chain ``i`` enters at ``scan_in[i]``, runs
+through chain ``i % 4`` of lane ``i / 4`` and then through a share of the top's
+flops, and leaves at ``scan_out[i]``. The chains hold 3,391 to 3,409 flops
+each and 95,416 in all, as the project's scan shift check counts them on the
+base revision's netlist.
 
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to see
-at least 5 fF.
+=============  =============================================================
+Pin            Use
+=============  =============================================================
+``scan_mode``  high for the whole test. It moves the register bus flops onto
+               ``clk``, so every chain shifts on one clock.
+``scan_en``    high while shifting. It selects the scan input of every flop
+               and is the test enable of every clock gate.
+``axil_clk``   held low by the tester while ``scan_mode`` is high
+``scan_in``    shift data, sampled on the rising edge of ``clk``
+``scan_out``   shift data, launched on the rising edge of ``clk``
+=============  =============================================================
 
-A second revision moves the 75 input stream pins to the west edge, in the same
-order, with 52% of the period for their input and output delay. Its delivery
-comes with its own sign-off.
+Shift is timed at a 10 ns clock with the budgets of section Budgets, and it
+has been checked by simulation through all 28 chains. No mode times a capture
+cycle with ``scan_mode`` high at the functional period, so at-speed capture is
+not covered by these views. In the functional mode ``scan_en`` and
+``scan_mode`` must be tied low.
 
 
-Power
------
+Estimates
+---------
 
-The lanes carry their own grid to M6, and the top joins them from M7 to M9. The
-top's straps on M8 and M9 are where the controller's grid connects. The static IR
-drop inside the block is held to 2% at the top and 1% in each lane.
+The lanes' SRAMs are the kit's stand-in memories (``fakeram_256x128``,
+``fakeram_256x64``, ``fakeregfile_128x64`` and ``fakeregfile_64x64``, 14 a lane,
+98 in all). Their figures are estimates, not characterized silicon.
+
+* Their timing has one view, at 0.70 V and 25 C, which serves every corner
+  with 10% derates on the memories' cell delays. Every view of the lane and the
+  top includes it at SS and FF as well.
+* Their power is an estimate. The drop analysis takes 3.0 mW for a
+  256x128, 1.8 mW for a 256x64, 1.4 mW for a 128x64 and 0.9 mW for a 64x64.
+* The kit has no layout for them, so the GDS of the lane and the top holds
+  an empty cell for each of the four memories. The controller's GDS must
+  bring the real memories, with the footprint and pins of the LEF.
+
+The power of 781.4 mW therefore holds only as far as the memories' estimates
+do.
+
+
+Hand-off and rebuild
+--------------------
+
+``make handoff`` writes every view into ``build/handoff`` from finished runs
+of both revisions and of the lane. It never starts the flow, so the runs come
+first: ``make lane-final lane-views plumbago-final plumbago_eco-final``. A
+missing database stops it with the target that makes it. Each step reruns only
+when the content of what it reads changes, and a whole run takes about 20 s at
+four threads.
+
+==============================  ===================================================
+File                            Content
+==============================  ===================================================
+``plumbago/plumbago.gds``       base layout, lanes merged in (copy of the final GDS)
+``plumbago/plumbago.lef``       abstract, written from the final database
+``plumbago/plumbago_ss.lib``    timing view at SS, and likewise ``_tt`` and ``_ff``
+``plumbago/plumbago.v``         final netlist
+``plumbago/plumbago.spef``      parasitics of the final stage, for every corner
+``plumbago/plumbago_func.sdc``  resolved functional SDC, and likewise ``_shift``
+``plumbago_eco/...``            the same files for the ECO revision
+``lane/lane.*``                 the lane's LEF, Liberty (SS, TT, FF), netlist, GDS
+                                and SPEF, copied from its final stage
+``MANIFEST.csv``                one row a file and corner
+==============================  ===================================================
+
+For each revision the target copies the final GDS, netlist and SPEF, writes
+the LEF and the SS view in one session of the router on the final database,
+then the TT and FF views in a session each (``flow/views.tcl``, as for the
+lane), and resolves each mode's SDC in a session of its own
+(``flow/handoff_sdc.tcl``). Each session reads the revision's final stage
+through links in ``build/handoff/work``, where its views are written, and its
+log goes to ``build/handoff/logs``. Only the files that the manifest lists
+belong to the hand-off.
+
+``MANIFEST.csv`` (``scripts/handoff_manifest.py``) gives for every file its
+path, size in bytes, SHA-256, view, revision, corner and mode, then the make
+target, the rule that wrote it, the source file in the revision's run, and the
+commit of the checkout, with ``+changes`` when the working tree differed from
+it. A SPEF has a row for each corner, all with the same digest.
