@@ -249,6 +249,13 @@ if {$level eq "plumbago_eco"} {
     lappend misses $fault
   }
   expect {[llength $faults] == 0} "pins: the ECO's pins differ from the plan"
+
+  # The clock tree is frozen: every clock net keeps its wires and its cells
+  set faults [clock_net_faults $def_file $::env(BASE_BUILD)/7_final.def]
+  foreach fault [lrange $faults 0 19] {
+    lappend misses $fault
+  }
+  expect {[llength $faults] == 0} "clock: [llength $faults] clock nets differ from the base's"
 }
 
 foreach miss [lsort -unique $misses] {

@@ -80,3 +80,62 @@ proc eco_pin_faults {eco_def base_def pattern count spine_low spine_high dbu} {
   }
   return $faults
 }
+
+# Clock nets (USE CLOCK) of a DEF with their connections and wires, and the
+# cell of every instance on them
+proc def_clock_nets {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set components {}
+  set start [string first "\nCOMPONENTS " $text]
+  set end [string first "\nEND COMPONENTS" $text]
+  foreach {-> name master} [regexp -all -inline -line {^\s*- (\S+) (\S+)} [string range $text $start $end]] {
+    dict set components $name $master
+  }
+  set start [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text]
+  set nets {}
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {[string first "USE CLOCK" $entry] < 0} continue
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    set cells {}
+    foreach {-> inst} [regexp -all -inline {\( (\S+) \S+ \)} $entry] {
+      if {$inst ne "PIN" && [dict exists $components $inst]} {
+        lappend cells $inst [dict get $components $inst]
+      }
+    }
+    dict set nets $name [list [string trim $entry] $cells]
+  }
+  return $nets
+}
+
+# Faults of the ECO's clock nets against the base's: every clock net with the
+# same connections and wires, and every instance on it with the same cell
+proc clock_net_faults {eco_def base_def} {
+  set faults {}
+  set eco [def_clock_nets $eco_def]
+  set base [def_clock_nets $base_def]
+  if {[dict size $base] == 0} {
+    lappend faults "clock: the base has no clock nets"
+  }
+  dict for {name net} $base {
+    if {![dict exists $eco $name]} {
+      lappend faults "clock: net $name is missing"
+      continue
+    }
+    lassign $net base_text base_cells
+    lassign [dict get $eco $name] eco_text eco_cells
+    if {$base_cells ne $eco_cells} {
+      lappend faults "clock: an instance on net $name changed its cell or connection"
+    } elseif {$base_text ne $eco_text} {
+      lappend faults "clock: net $name has other wires"
+    }
+  }
+  dict for {name net} $eco {
+    if {![dict exists $base $name]} {
+      lappend faults "clock: net $name is new"
+    }
+  }
+  return $faults
+}

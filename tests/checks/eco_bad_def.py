@@ -2,7 +2,8 @@
 """Bad copies of the ECO revision's DEF for the floorplan and targets checks.
 
 eco_bad_def.py ECO_DEF OUT_FOLDER writes order.def, in which two stream pins
-have changed places, and moved.def, in which clk stands one M7 track east.
+have changed places, moved.def, in which clk stands one M7 track east, and
+sink.def, in which the input skid buffer's ready flop, a clock sink, is sized up.
 """
 import re
 import sys
@@ -33,3 +34,8 @@ swapped = set_place(swapped, "s_axis_tdata[1]", first.group(2), first.group(3))
 
 clock = place_of("clk")
 (out / "moved.def").write_text(set_place(text, "clk", int(clock.group(2)) + 64, clock.group(3)))
+
+sink = re.compile(r"(\n    - u_input_path\.u_skid\.in_ready\S* )SDFHx1_ASAP7_75t_L ")
+if not sink.search(text):
+    sys.exit(f"{eco_def}: no ready flop of cell SDFHx1_ASAP7_75t_L")
+(out / "sink.def").write_text(sink.sub(lambda m: f"{m.group(1)}SDFHx4_ASAP7_75t_SL ", text, count=1))

@@ -56,8 +56,8 @@ expect targets_bad_lane "TARGETS FAIL lane" \
   TARGETS_DEF="$here/targets_bad_lane.def" CHECKS_BUILD="$out/targets" THREADS=1 \
   $PNR_RUN scripts/measure_targets.tcl
 
-# ECO revision: two stream pins swapped, clk moved, and the stream's budget
-# under 52%, each on the built ECO layout
+# ECO revision: two stream pins swapped, clk moved, a clock sink resized, and
+# the stream's budget under 52%, each on the built ECO layout
 eco_env=(env LEVEL=plumbago_eco DESIGN=plumbago FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$root/build/plumbago_eco"
   BASE_BUILD="$root/build/plumbago" BLOCK_LEFS="$root/build/lane/views/lane.lef"
   BLOCK_LIBS="$root/build/lane/views/lane_ss.lib" STAGE=7_final CHECKS_BUILD="$out/eco" THREADS=4)
@@ -68,6 +68,8 @@ expect eco_floorplan_order "MISS pins: stream pin" \
   "${eco_env[@]}" CHECK_DEF="$out/eco/order.def" $VIEWER_RUN scripts/check_floorplan.tcl
 expect eco_floorplan_moved "MISS pins: clk moved" \
   "${eco_env[@]}" CHECK_DEF="$out/eco/moved.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect eco_floorplan_clock_sink "MISS clock: an instance on net" \
+  "${eco_env[@]}" CHECK_DEF="$out/eco/sink.def" $VIEWER_RUN scripts/check_floorplan.tcl
 expect eco_targets_order "TARGETS MISS plumbago_eco: pins: stream pin" \
   "${eco_env[@]}" TARGETS_DEF="$out/eco/order.def" $PNR_RUN scripts/measure_targets.tcl
 expect eco_targets_budget "TARGETS MISS plumbago_eco: budget" \
