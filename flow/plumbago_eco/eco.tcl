@@ -78,6 +78,20 @@ foreach name $stream_pins {
 }
 
 detailed_placement
+
+# Each port buffer must end beside its pin
+foreach name $stream_pins {
+  set term [$block findBTerm $name]
+  set pin_y [expr {[[$term getBBox] yCenter] / double($dbu)}]
+  foreach iterm [[$term getNet] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xMin] / double($dbu) - $die_margin) + abs([$box yCenter] / double($dbu) - $pin_y)}]
+    if {$distance > $port_buffer_reach} {
+      error [format "ECO: the buffer of %s stands %.1f um from its pin" $name $distance]
+    }
+  }
+}
+
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

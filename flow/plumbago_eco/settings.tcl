@@ -9,8 +9,10 @@ set stream_pin_count 75
 set stream_pin_layer M4
 set stream_pin_pitch 0.24
 
-# Port buffers stand this far inside the core's west edge
+# Port buffers stand this far inside the core's west edge, and the stage
+# fails if legalization puts one further than the reach from its pin
 set port_buffer_offset 0.5
+set port_buffer_reach 10.0
 
 # Budget of the input stream's ports outside the block: 52% of the period
 set stream_budget 495.04
