@@ -346,58 +346,72 @@ um), and of the west edge's 325.6 um. The order is kept clockwise around the
 die: the base's order from west to east along the north edge becomes south to
 north along the west edge.
 
-Each port's buffer moves to the core's west edge beside its new pin, and the
-rest of the path to the input slice, 115 to 150 um of spine, is new wire behind
-the buffer. Every other cell of the base is locked while the moved cells are
-legalized. Only the nets whose pins moved lose their wires and are routed
-again, globally and then in detail around the wires that stay. The router's
-repair then works on extracted wires, for setup with 25 ps in hand and for hold
-only where it fails, so it touches only the paths that the move made late. It
-runs no slew or load repair, which would buffer nets that the ECO did not touch.
+Filler is taken out first. Each port's buffer then moves to the core's west
+edge beside its new pin (x = 4.3 to 4.9 um, and the stage stops if one lands
+more than 10 um from its pin), and every other cell of the base is locked while
+the moved cells are legalized. The wires from the buffers to the input slice,
+115 to 150 um of spine, are about as long as the base's drop on M7 from the
+north edge, but on M4 and behind a BUFx2 instead of the outside BUFx4. Only
+the nets whose pins moved lose their wires and are routed again, globally and
+then in detail around the wires that stay. The router's repair then works on
+extracted wires, for setup with 25 ps in hand and for hold only where it fails.
+Registers, clock buffers and clock nets are kept out of it, since a resized flop
+changes its clock net's load and wires, and it runs no slew or load repair,
+which would buffer nets that the ECO did not touch. The setup margin applies to
+every endpoint, so a base path under 25 ps may be sized too.
 
 The budgets at 52% leave 952 - 495 - 30 = 427 ps at SS from a pin to the input
 slice's flops, and the same from the skid buffer's ready flop to
 ``s_axis_tready``. Timed on the base's own layout and wires, at 52%, the inputs
-have 70 ps of setup slack and ``s_axis_tready`` only 1.7 ps, since that output
-is the skid buffer's ready flop ANDed with the scanner's ready (at x = 268 um)
-and then driven back west. Moved to the west edge, the inputs keep 34 ps and
-``s_axis_tready`` misses by 22.5 ps on its 150 um of extra wire. Two cells on
-that path are sized up (the ready flop itself, to a stronger SLVT flop, and the
-buffer before the port buffer), which gives it 25.8 ps. Hold at FF, with the input
-budget's minimum of 0 at the mean clock arrival, is 15.9 ps on the inputs and
-158 ps on ``s_axis_tready``. The flow's figures (SS, FF, both modes) are in the
-run records, and sign-off's in the ECO revision's run.
+have 70 ps of setup slack and ``s_axis_tready`` only 2 ps, since that output is
+the skid buffer's ready flop ANDed with the scanner's ready (at x = 268 um) and
+then driven back west. With the pins and buffers at the west edge and before
+the repair, ``s_axis_tready`` misses by 54.5 ps. The repair sizes eight cells:
+six on ``s_axis_tready``'s paths (the inverter after the ready flop INVx1 to
+INVx5, two buffers to BUFx12f and three more by a step), one on the
+``s_axis_tvalid`` path (its port buffer, BUFx2 to BUFx4), and one full adder on
+the scanner's ``expect_start`` path, which had 28.9 ps, from LVT to SLVT. The
+flow's final reports then give ``s_axis_tready`` 34.7 ps and the inputs 53.7 ps
+at SS. Hold at FF, with the budget's minimum of 0 at the mean clock arrival, is
+16.0 ps on the inputs and 157.5 ps on ``s_axis_tready``. Sign-off's figures are
+in the run records.
 
 ========================  ======  =========================================
 Change                    Count   Cells
 ========================  ======  =========================================
 pins moved                75      every ``s_axis_*`` pin
-cells moved               74      the port buffers
-cells sized               2       on the ``s_axis_tready`` path
+cells moved               82      the 75 port buffers, and 7 cells beside
+                                  the sized ones, moved by legalization
+cells sized               8       see above
 cells added or removed    0
-nets with new wires       200     the 75 port nets, the buffers' 75
-                                  outputs and 50 more whose wires changed
 ========================  ======  =========================================
 
-The frozen parts are kept by construction and checked by sign-off. No clock
-tree command runs and no clock net loses its wires. The lanes are placed FIRM
-and their views are read, not written. Only the 75 pins are placed, and the
-outline is not touched. Sign-off (``signoff/plumbago_eco.toml``) compares the
-ECO's layout with the base's routed layout for the clock tree, ports, logic,
-outline, pins and pin order, with the 75 moved pins excepted. The ``clk`` pin
-is excepted from the pin order too, since its western neighbour on the north
-edge was ``s_axis_tready``. Its shape stays, which the pins check and our own
-floorplan check hold. A goal holds the instances added or moved to at most
-2,000. The equivalence checker proves the ECO's final netlist equal to the
-frozen RTL, and sign-off's equivalence checks compare it with the base's
-synthesized netlist and with the RTL.
+The frozen parts are kept by construction and checked. No clock tree command
+runs, no clock net loses its wires, and no register or clock cell may be
+sized. The lanes are placed FIRM and their views are read, not written. Only
+the 75 pins are placed, and the outline is not touched. Sign-off
+(``signoff/plumbago_eco.toml``) compares the ECO's layout with the base's routed
+layout for the clock tree, ports, logic, outline, pins and pin order, and a goal
+holds the instances added or moved to at most 2,000. The equivalence checker
+proves the ECO's final netlist equal to the frozen RTL, and sign-off's
+equivalence checks compare it with the base's synthesized netlist and with the
+RTL.
 
-The functional SDC of the ECO (``flow/plumbago_eco/func.sdc``) reads the base's
-and sets the stream's budgets to 495 ps. The shift mode is the base's. Sign-off
-takes the first limit entry that names a port, and the locked limits name
-``s_axis_*`` at 380 ps, so sign-off's SDC check holds these ports to 380 ps, and
-the ECO configuration's 52% entry binds nothing. The ECO's targets check holds
-the SDC to 495 ps in its place.
+Three things rest on our own checks rather than on sign-off. Sign-off's frozen
+check excepts the moved pins and ``clk`` from every kept item, not only from the
+pin order (``clk`` must be excepted, since its western neighbour on the north
+edge was ``s_axis_tready``), and it compares the tree's cells, places and sinks
+but not the clock nets' wires or the cells of the sinks. So the floorplan check
+compares the ECO's DEF with the base's: the 75 stream pins on the west edge
+inside the spine in the base's order, every other pin with the same layer,
+shape and place, and every clock net with the same connections, wires and
+cells. Sign-off also takes the first limit entry that names a port, and the
+locked limits name ``s_axis_*`` at 380 ps, so its SDC check holds these ports to
+380 ps and the ECO configuration's 52% entry binds nothing. The ECO's functional
+SDC (``flow/plumbago_eco/func.sdc``) reads the base's and sets the stream's
+delays to 0.52 x 952 = 495.04 ps, and the targets check reads them back from
+the timer (at least 495.04 ps, and a least delay of 0). Each of these checks
+fails on its own bad input.
 
 
 Protocol model
