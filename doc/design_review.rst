@@ -143,3 +143,93 @@ that covers it. Bench runs are the top-level bench's plusargs runs
        candidates inside a kept block are cancelled as soon as it ends.
      - bench run ``chance`` (a block with two header-passing patterns); protocol
        model
+
+
+ECO revision
+------------
+
+The ECO plan (*Plumbago-BSD specification*, section ECO revision) was given with
+the requirements' ECO text to a reviewer who had no part in it. The reviewer
+worked the pin fit, the budgets at SS and FF, the instance count and what the
+router and the repair may touch through the plan and the first ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The repair sized the skid buffer's ready flop, a clock sink, from
+       SDFHx1 (LVT) to SDFHx4 (SLVT). The router then rewired its clock leaf
+       (79 wire segments before, 84 after), and the leaf's 16 sinks were
+       clocked 2.0 ps later at SS. Sign-off's frozen check still passed, since
+       it compares the tree's cells, places and sinks, not the clock wires or
+       the cells of the sinks.
+     - high
+     - Registers, clock buffers and clock nets are kept out of the repair,
+       which now sizes combinational cells only. The floorplan check compares
+       every clock net's connections, wires and cells with the base's.
+     - ``make plumbago_eco-check``; bad input ``eco_floorplan_clock_sink``
+       (the ready flop sized up); the ECO's sign-off run
+   * - E2
+     - The port buffers never reached the west edge. Filler was locked before
+       it was removed, so legalization put the buffers back into their old
+       gaps at x = 118 to 153 um, and 118 to 153 um of new M4 stood in front of
+       each buffer, not behind it as planned.
+     - medium
+     - Filler is removed before the base is locked. The buffers now stand at
+       x = 4.3 to 4.9 um beside their pins, and the stage stops if one lands
+       more than 10 um from its pin.
+     - the ECO stage (seen to stop at a reach of 0.1 um); the ECO's run record
+   * - E3
+     - ``frozen.except`` applies to every kept item, so sign-off checks neither
+       ``clk``'s shape nor the order of the 75 moved pins. The 52% budget binds
+       nothing in sign-off, and the first targets check read only the largest
+       delay.
+     - medium
+     - The plan says which items rest on our own checks. The floorplan and
+       targets checks hold ``clk`` and every other pin to the base's layer,
+       shape and place, the stream pins to the base's order, and the stream's
+       delays to at least 495.04 ps with a least delay of 0.
+     - bad inputs ``eco_floorplan_order``, ``eco_floorplan_moved``,
+       ``eco_targets_order``, ``eco_targets_budget``
+   * - E4
+     - The repair's 25 ps setup margin applies to every endpoint, not only to
+       the paths that the move made late. The base's next-worst endpoint had
+       28.9 ps.
+     - low
+     - The plan says so, and the run record lists each sized cell with its
+       path. One of the eight (a full adder on the scanner's ``expect_start``
+       path) is off the stream's paths.
+     - the ECO's run record
+   * - E5
+     - The plan gave the move 150 um of extra wire, but the paths are about as
+       long as before, on M4 instead of M7.
+     - low
+     - Restated in the plan.
+     - none needed
+   * - E6
+     - The plan quoted the repair session's slack (25.8 ps) where the final
+       report gave 25.3 ps, and cited a sign-off run that did not yet exist.
+     - low
+     - The plan quotes the final reports, and the sign-off figures are in the
+       run record.
+     - the ECO's run record
+   * - E7
+     - Were the ECO configuration's 52% entry to bind, 495 ps in the SDC would
+       fail it, since 0.52 x 952 = 495.04 ps.
+     - low
+     - The SDC sets 0.52 x 952.
+     - the targets check (495.04 ps)
+
+The reviewer found no fault in the pin fit (75 M4 pins at 0.24 um, on tracks,
+1.1 um clear of both lane rows), the order (the base's order from the west
+becomes the order from the south, which an engine turned 90 degrees or one
+whose bus turns east would both give; a mirrored engine would give the reverse,
+so the chip's floorplan owner should confirm it), the other 246 pins, the
+outline, the instance count or the router's work (no DRC marker, wiring fault
+or antenna violation).
