@@ -44,6 +44,6 @@ check-bad-inputs:
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" VIEWER_RUN="$(VIEWER_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
 	  bash $(ROOT_DIR)/tests/checks/run.sh
 
-checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-flat-timing
+checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing plumbago_eco-check
 .PHONY: check-scan-lane check-scan-plumbago check-xcheck check-targets-lane check-targets-plumbago \
   check-flat-timing check-bad-inputs checks
