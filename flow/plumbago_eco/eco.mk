@@ -35,7 +35,20 @@ $(plumbago_eco_BUILD)/images/%.png: $(plumbago_eco_BUILD)/%.odb $(FLOW_DIR)/imag
 	cd $(ROOT_DIR) && $(plumbago_eco_ENV) STAGE=$* $(VIEWER_RUN) $(abspath $(FLOW_DIR))/image.tcl > $(plumbago_eco_BUILD)/logs/$*_image.log 2>&1
 
 plumbago_eco-final: $(plumbago_eco_BUILD)/7_final.odb $(plumbago_eco_BUILD)/7_final.gds $(plumbago_eco_FINAL_REPORTS)
-plumbago_eco-images: $(plumbago_eco_BUILD)/images/7_final.png
+# The west end of the spine, where the stream's pins and buffers stand
+$(plumbago_eco_BUILD)/images/7_final_west.png: $(plumbago_eco_BUILD)/7_final.odb $(FLOW_DIR)/image.tcl
+	@mkdir -p $(dir $@)
+	cd $(ROOT_DIR) && $(plumbago_eco_ENV) STAGE=7_final IMAGE_AREA="0 140 40 185" IMAGE_FILE=$@ \
+	  $(VIEWER_RUN) $(abspath $(FLOW_DIR))/image.tcl > $(plumbago_eco_BUILD)/logs/7_final_west_image.log 2>&1
+
+# The same part of the base, for the comparison
+$(plumbago_BUILD)/images/7_final_west.png: $(plumbago_BUILD)/7_final.odb $(FLOW_DIR)/image.tcl
+	@mkdir -p $(dir $@)
+	cd $(ROOT_DIR) && $(plumbago_ENV) STAGE=7_final IMAGE_AREA="0 140 40 185" IMAGE_FILE=$@ \
+	  $(VIEWER_RUN) $(abspath $(FLOW_DIR))/image.tcl > $(plumbago_BUILD)/logs/7_final_west_image.log 2>&1
+
+plumbago_eco-images: $(plumbago_eco_BUILD)/images/7_final.png $(plumbago_eco_BUILD)/images/7_final_west.png \
+  $(plumbago_BUILD)/images/7_final_west.png
 .PHONY: plumbago_eco-final plumbago_eco-images
 
 plumbago_eco-check: $(plumbago_eco_BUILD)/7_final.odb
