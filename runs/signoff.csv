@@ -32,3 +32,21 @@ plumbago,setup_slack_ns,0.03846
 plumbago,synth_cells,22472
 plumbago,timed_endpoints,32897
 plumbago,wire_length_um,319269
+plumbago_eco,bench_block_bytes_per_kcycle,2402
+plumbago_eco,bench_cycles,113797
+plumbago_eco,bench_incompressible_bytes_per_kcycle,1458.1
+plumbago_eco,bench_lanes,7
+plumbago_eco,cell_area_um2,4246.77
+plumbago_eco,core_area_um2,103132
+plumbago_eco,die_area_um2,202280
+plumbago_eco,eco_cells_added_or_moved,82
+plumbago_eco,excepted_endpoints,0
+plumbago_eco,exceptions,5
+plumbago_eco,hold_slack_ns,0.009312
+plumbago_eco,lane_block_bytes_per_kcycle,343.143
+plumbago_eco,period_ns,0.952
+plumbago_eco,power_mw,781.437
+plumbago_eco,setup_slack_ns,0.038566
+plumbago_eco,synth_cells,22472
+plumbago_eco,timed_endpoints,32897
+plumbago_eco,wire_length_um,318040
