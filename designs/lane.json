@@ -79,7 +79,8 @@
       "+test=reset_axil",
       "+test=reset_both",
       "+test=back_to_back",
-      "+test=stalls +seed=7"
+      "+test=stalls +seed=7",
+      "+test=starved"
     ],
     "instance": "dut.g_lane[0].u_lane",
     "timescale": "1ns/1ps"

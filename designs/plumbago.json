@@ -84,7 +84,8 @@
       "+test=reset_axil",
       "+test=reset_both",
       "+test=back_to_back",
-      "+test=stalls +seed=7"
+      "+test=stalls +seed=7",
+      "+test=starved"
     ],
     "timescale": "1ns/1ps"
   },

@@ -376,7 +376,12 @@ module plumbago_tb;
     "DECODE_ERRORS", "FORMAT_ERRORS", "CANDIDATES_DISCARDED", "BYTES_OUT"
   };
 
+  // Input pauses, as beat indices into the case store
+  int pause_beats[$];
+  int pause_cycles = 0;
+
   task automatic clear_cases();
+    pause_beats.delete();
     in_total = 0;
     out_total = 0;
     loaded_symbols = 0;
@@ -405,6 +410,17 @@ module plumbago_tb;
     loaded_symbols += longint'(meta[11]);
     $display("case %s: %0d input beats, %0d output beats, %0d sorted symbols",
              name, meta[0], meta[1], meta[11]);
+  endtask
+
+  task automatic load_pauses(input string name, input int base);
+    logic [31:0] words[65];
+    for (int k = 0; k < 65; k++) words[k] = '1;
+    $readmemh({"tests/cases/", name, ".pause.hex"}, words);
+    if (words[0] == '1 || words[0] == 0 || words[0] > 64) begin
+      bench_error($sformatf("case %s: pause list missing or empty", name));
+      $finish(0);
+    end
+    for (int k = 1; k <= int'(words[0]); k++) pause_beats.push_back(base + int'(words[k]));
   endtask
 
   function automatic int packet_end(input int first, input bit output_side);
@@ -511,6 +527,11 @@ module plumbago_tb;
         while (input_pause && !input_abort) @(clk_tick);
         input_paused = 1'b0;
         if (input_abort) break;
+      end
+      if (pause_beats.size() > 0 && pause_beats[0] == input_index) begin
+        void'(pause_beats.pop_front());
+        s_axis_tvalid <= 1'b0;
+        repeat (pause_cycles) @(clk_tick);
       end
       if (stall_mode && random_below(4) == 0) begin
         s_axis_tvalid <= 1'b0;
@@ -844,9 +865,14 @@ module plumbago_tb;
       bench_error($sformatf("CONFIG %h: lane count out of range", config_word));
   endtask
 
-  task automatic run_cases(input string names[$], input string what);
+  task automatic run_cases(input string names[$], input string what, input bit paused = 1'b0);
+    int base;
     clear_cases();
-    foreach (names[k]) load_case(names[k]);
+    foreach (names[k]) begin
+      base = in_total;
+      load_case(names[k]);
+      if (paused) load_pauses(names[k], base);
+    end
     poll_enable = 1'b1;
     fork
       play_loaded(what);
@@ -887,7 +913,15 @@ module plumbago_tb;
     run_cases('{"small"}, "small");
     run_cases('{"tables"}, "tables");
     run_cases('{"selectors"}, "selectors");
-    if (seed == 7) run_cases('{"starved_selectors"}, "starved_selectors");
+    run_cases('{"open_codes"}, "open_codes");
+  endtask
+
+  // Lanes that wait for input inside their selectors
+  task automatic test_starved();
+    start_run(32, 16);
+    read_config();
+    pause_cycles = 400;
+    run_cases('{"starved_selectors"}, "starved_selectors", 1'b1);
   endtask
 
   task automatic test_chance();
@@ -1450,6 +1484,7 @@ module plumbago_tb;
       "reset_axil": test_reset_axil();
       "reset_both": test_reset_both();
       "back_to_back": test_back_to_back();
+      "starved": test_starved();
       default: bench_error($sformatf("unknown test '%s'", test_name));
     endcase
 

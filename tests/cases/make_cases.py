@@ -99,6 +99,7 @@ class Case:
         self.packets = []
         self.expected = []
         self.sources = []
+        self.pauses = []
 
     def add(self, packet, expect="ok", source=None):
         self.packets.append(packet)
@@ -316,50 +317,94 @@ def write_selector_block(writer, block, source, rng, count, combined, deep_only=
 
 
 def starved_selectors(text, rng):
-    """Lanes that run out of input words while they parse selectors.
+    """Blocks whose lanes run out of input bits inside the selectors.
 
-    Each round has nine blocks: a full block with six tables, seven blocks of a
-    few bytes and a medium block. The medium block goes to the lane of the full
-    block while that lane's middle and back end still hold the full block, so
-    its words fill the lane's input buffer and stop the input spine about 64
-    words after the medium block's start. The next round's full block, on the
-    next lane, starts 55 or 57 words after the medium block and so meets that
-    stop inside its selectors. Eight rounds move each role over every lane.
+    The bench stops the input before each beat listed in the case's pause file,
+    which is chosen so that the lane, idle until then, parses past the first
+    selectors and waits with the rest of them still to come. The selectors use
+    move-to-front positions 3 to 5 and never table 0, so the front of the list
+    is never table 0 while the lane waits. Eight blocks give every lane one.
     """
     case = Case("starved_selectors")
     writer = bsd_encode.BitWriter()
     bsd_encode.write_stream_header(writer, 1)
     combined = 0
     output = b""
-    for round_index in range(8):
-        full = text.text(FULL_BLOCK - 40)
-        [(block, source)] = bsd_encode.first_stage(full, FULL_BLOCK)
-        combined = write_selector_block(writer, block, source, rng, 6, combined, deep_only=True)
+    for _ in range(8):
+        data = text.text(3000)
+        [(block, source)] = bsd_encode.first_stage(data, FULL_BLOCK)
+        combined, first, last = write_starved_block(writer, block, source, rng, combined)
+        # The lane stops up to 192 bits short of the last beat taken: the bit
+        # reader wants 65 bits in its window and the input path can hold a word.
+        beat = -(-(first + 24 + 192) // 64)
+        assert 64 * beat - 65 <= last - 24, (first, last)
+        case.pauses.append(beat)
         output += source
-        for _ in range(7):
-            tiny = text.text(rng.randint(1, 3))
-            combined = encode_block(writer, tiny, combined)
-            output += tiny
-        target = 64 * (55 if round_index % 2 else 57)
-        size = 600
-        while True:
-            trial = bsd_encode.BitWriter()
-            medium = text.text(size)
-            encode_block(trial, medium, 0)
-            if trial.size >= target - 40:
-                break
-            size += 20
-        start = writer.size
-        combined = encode_block(writer, medium, combined)
-        assert writer.size - start <= FULL_BLOCK * 8
-        output += medium
     bsd_encode.write_stream_end(writer, combined)
     case.add(writer.to_bytes(), source=output)
     return case
 
 
-def encode_block(writer, data, combined):
-    return bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+def write_starved_block(writer, block, source, rng, combined):
+    """Write one six-table block and return the stream bits where its selectors start and end."""
+    last, orig_ptr = bsd_encode.sort_block(block)
+    used = sorted(set(block))
+    symbols = bsd_encode.mtf_symbols(last, used)
+    group_count = -(-len(symbols) // GROUP_SIZE)
+    recent = list(range(6))
+    chosen = []
+    selector_bits = 0
+    for _ in range(group_count):
+        position = rng.choice([index for index in range(3, 6) if recent[index] != 0])
+        table = recent.pop(position)
+        recent.insert(0, table)
+        chosen.append(table)
+        selector_bits += position + 1
+    tables = []
+    for table in range(6):
+        frequencies = [0] * (len(used) + 2)
+        for group, selector in enumerate(chosen):
+            if selector == table:
+                for symbol in symbols[GROUP_SIZE * group:GROUP_SIZE * (group + 1)]:
+                    frequencies[symbol] += 1
+        tables.append(bsd_encode.limited_lengths(frequencies))
+    ranges = len({byte >> 4 for byte in used})
+    first = writer.size + 48 + 32 + 1 + 24 + 16 + 16 * ranges + 3 + 15
+    crc = bsd_model.block_crc(source)
+    bsd_encode.write_block_header(writer, crc, orig_ptr, used, tables, chosen)
+    bsd_encode.write_symbols(writer, tables, chosen, symbols)
+    return bsd_model.combine_crc(combined, crc), first, first + selector_bits
+
+
+def open_codes(text, rng):
+    """Blocks whose tables leave one 17-bit code free.
+
+    Each table of a deep code has its one 16-bit code lengthened to 17 bits, so
+    the code is one 17-bit leaf short of complete, and the data still sends 17-bit
+    codes. Eight blocks give every lane one.
+    """
+    case = Case("open_codes")
+    writer = bsd_encode.BitWriter()
+    bsd_encode.write_stream_header(writer, 1)
+    combined = 0
+    output = b""
+    for _ in range(8):
+        data = text.text(rng.randint(500, 900))
+        [(block, source)] = bsd_encode.first_stage(data, FULL_BLOCK)
+        orig_ptr, used, tables, selectors, symbols = bsd_encode.block_parts(block, 2, deep=True)
+        for lengths in tables:
+            lengths[lengths.index(16)] = 17
+            assert sum(2 ** (17 - length) for length in lengths) == 2 ** 17 - 1
+        sent = [tables[selectors[index // GROUP_SIZE]][symbol] for index, symbol in enumerate(symbols)]
+        assert sent.count(17) > 0
+        crc = bsd_model.block_crc(source)
+        bsd_encode.write_block_header(writer, crc, orig_ptr, used, tables, selectors)
+        bsd_encode.write_symbols(writer, tables, selectors, symbols)
+        combined = bsd_model.combine_crc(combined, crc)
+        output += source
+    bsd_encode.write_stream_end(writer, combined)
+    case.add(writer.to_bytes(), source=output)
+    return case
 
 
 def bad_code_stream(data):
@@ -449,8 +494,11 @@ def check_case(case, model):
     if case.name == "selectors":
         check_selectors(blocks)
     if case.name == "starved_selectors":
-        assert len(blocks) == 8 * 9
-        assert all(block.table_count == 6 for block in blocks[::9])
+        assert len(blocks) == 8 and len(case.pauses) == 8
+        assert all(block.table_count == 6 for block in blocks)
+    if case.name == "open_codes":
+        assert len(blocks) == 8
+        assert all(block.longest_code == 17 for block in blocks)
 
 
 def check_near(case, model):
@@ -505,7 +553,8 @@ def write_case(case, model, folder):
         ("in", [bsd_model.beat_line(beat) for beat in in_beats]),
         ("out", [bsd_model.beat_line(beat) for beat in out_beats]),
         ("meta", [f"{value & 0xFFFFFFFF:08x}" for value in meta]),
-    ):
+    ) + ((("pause", [f"{len(case.pauses):08x}"] + [f"{beat:08x}" for beat in case.pauses]),)
+         if case.pauses else ()):
         (folder / f"{case.name}.{suffix}.hex").write_text("\n".join(lines) + "\n")
     return meta
 
@@ -538,6 +587,10 @@ def main(arguments):
         selectors(text, rng),
         starved_selectors(text, rng),
     ]
+
+    text = TextSource(SEED + 2)
+    rng = random.Random(SEED + 2)
+    cases.append(open_codes(text, rng))
 
     header = ["case", "in", "out"] + list(bsd_model.COUNTER_NAMES) + ["symbols"]
     print(" ".join(header))
