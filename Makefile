@@ -56,12 +56,13 @@ ci:
 # Every level from a clean checkout to GDS, the ECO revision included, a whole
 # sign-off run of each (one at a time), and the project's own checks. Runs outside CI; its failures are the next work.
 # Every step runs even after a failure, and the target fails if any step did.
+# SIGNOFF_ARGS=--release holds every run to the release bars.
 signoff:
 	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final
 	status=0; \
-	signoff run signoff/lane.toml || status=1; \
-	signoff run signoff/plumbago.toml || status=1; \
-	signoff run signoff/plumbago_eco.toml || status=1; \
+	signoff run signoff/lane.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/plumbago.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/plumbago_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) THREADS=$(THREADS) checks || status=1; \
 	exit $$status
 
