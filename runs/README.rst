@@ -182,3 +182,33 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 82 cells moved, 8 sized, 0 added
+   * - 11
+     - lane
+     - 6d17c74
+     - release sign-off, PASS
+     - +46.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0
+     - 45,745 cells, die 22,133 um2
+   * - 11
+     - top, 7 lanes
+     - 6d17c74
+     - release sign-off, PASS
+     - +38.5
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 25,737 cells, die 202,280 um2
+   * - 11
+     - ECO top
+     - 6d17c74
+     - release sign-off, PASS
+     - +38.6
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 82 cells moved, 8 sized, 0 added
