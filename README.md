@@ -6,86 +6,158 @@ of at most 4,096 symbols) on a 64-bit AXI4-Stream, checks every block CRC and th
 combined stream CRC, and returns the bytes on a second 64-bit AXI4-Stream. It is
 one hard block in ASAP7 at 1.05 GHz: a top level that finds block markers and
 merges results in order, and seven copies of one hardened lane that each decode a
-whole block.
+whole block. It comes in two revisions. The base revision has the input stream's
+pins on the north edge. The ECO revision moves them to the west edge, by a script
+on the base's routed database.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_final.png)
 
-**Status: the base revision is signed off.** `make signoff` from a clean
-checkout of commit 870b371 rebuilt both levels to GDS and gave SIGNOFF PASS for
-the lane and the top, and every own check passed (runs/009). The ECO revision
-is not started. See *Closed and open* below.
+| Base: west end of the spine | ECO: the input stream's pins on the west edge |
+|---|---|
+| ![Base, west end](doc/images/plumbago_west.png) | ![ECO, west end](doc/images/plumbago_eco_west.png) |
+
+The whole ECO top is in [doc/images/plumbago_eco_final.png](doc/images/plumbago_eco_final.png).
+
+**Status: both revisions are signed off and released as v1.0.** `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of commit 6d17c74 rebuilt every
+level to GDS, the ECO revision included, and gave SIGNOFF PASS with the release
+bars for the lane, the base top and the ECO top, and every own check passed
+(run 11). See *Closed and open* and *Release 1.0* below.
 
 ## Targets and measured results
 
-Figures come from commit 6528047, whose layouts are those of commit 78b3ca2
-(RTL unchanged since c971f57, the lane's layout unchanged since 91f8ec7): the flow's final stage (`make lane-final
-plumbago-final`, reports in `build/<level>/reports/`), the project's own checks
-(`make checks`), and the whole sign-off runs recorded in runs/009. Timing is at
-SS with 5% derates, 10% on the SRAMs and 30 ps of uncertainty. SRAM timing and
-power rest on the kit's typical-only fakeram views, so they are estimates.
+Every figure comes from run 11, `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of commit 6d17c74: its whole sign-off runs (sign-off), the project's own
+checks that it ran (`make checks`: targets, floorplan, scan, four-state and flat
+timing), and the flow's final stage, except where another run is named. The base
+layouts are byte-identical to those of commit 78b3ca2. Timing is at SS (0.63 V,
+100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty, and hold
+at FF. SRAM timing and power rest on the kit's typical-only views, so they are
+estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 952 ps at SS, 0.63 V, 100 C | setup slack +46.6 ps (lane), +38.5 ps (top) | sign-off |
-| Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), both at FF | sign-off |
-| Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | sign-off goal, bench `test=workload` |
-| Incompressible data | listed result | 208.3 a lane (1,458.1 with 7 lanes) | bench `test=incompressible` |
-| Lanes | 8 planned, 5 to 8 accepted | 7 | runs/001 |
-| Cells, all levels | about 320,000 | 345,952 (7 x 45,745 + 25,737), taps and fill aside, 8% over | targets check |
-| Macros | 112 at eight lanes | 98 (14 a lane) | targets check |
-| SLVT share | at most 32% | 3.0% (lane), 3.5% (top) | targets check |
-| Static IR drop | 3% a rail (1% lane, 2% top) | 0.84% (lane), 1.52% (top, with each lane's 110 mW) | sign-off |
-| Outline | about 2:1, lanes in two rows, channels at most 12 um | die 621.2 x 325.6 um (1.91:1), lane 148.8 x 148.8 um, channels 6 um | floorplan and targets checks |
-| Pin edges | input north, output south, register bus, interrupt and scan east | all 319 top pins on their edges; output stream under the channel beside the empty lane place | floorplan and targets checks |
-| Lane utilization | 62% at start | 62% at start, 64.5% final | floorplan, sign-off |
-| Router violations, overflow | none | 0 and 0 at both levels | final stage, sign-off |
-| Register bus tree against core tree | within 30 ps at the register file | 9.5 ps | targets check |
-| Flat timing across the levels | no negative slack | setup +14.6 ps at SS, hold +1.3 ps at FF (functional); shift hold +1.3 ps at FF | flat timing check |
-| Chase banks' clock | one leaf within 20 ps | 12.3 ps spread over the nine banks | targets check |
-| Scan | full scan, 4 chains a lane, top chains through the lanes | 4 chains of about 3,180 flops a lane, 28 top chains, every chain shifted | scan shift check |
-| Coverage | 90% of lines and branches | 97.1% and 96.4% (lane), 97.9% and 97.0% (top) | sign-off |
-| Mutants | 85% and 70% in control | 100% and 80% (lane), 96.7% and 90% (top) | sign-off |
-| Equivalence | final netlist equal to RTL | proved at both levels | sign-off, CI |
+| Target | Specification | Base revision | ECO revision | Run 11 check |
+|---|---|---|---|---|
+| Clock | 952 ps at SS | setup +46.6 ps (lane), +38.5 ps (top) | +38.6 ps (top), lane as base | sign-off |
+| Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), at FF | +9.3 ps at FF | sign-off |
+| Shift mode (10 ns scan clock) | met at every corner | setup +3,064.9 ps (lane), +3,002.6 ps (top); hold as above | setup +3,002.3 ps, hold +9.3 ps | sign-off |
+| Input stream pins | north above the west lane (base); west edge, same order (ECO) | 75 on the north edge, x = 118.4 to 152.8 um | 75 on the west edge at the spine, y = 153.9 to 171.7 um, base order | floorplan and targets checks |
+| Input stream budget | 40% (base), 52% (ECO) of the period outside | 380 ps | 495.04 ps | targets check (ECO), SDC |
+| ECO instances | at most 2,000 added or moved | | 82 moved, 0 added, 8 sized, 0 removed | sign-off goal, frozen |
+| ECO frozen items | lanes, clock tree, other pins, outline | | 0 changes; clock nets' wires and cells equal to the base's | sign-off frozen, floorplan check |
+| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off, equivalence checker (CI) |
+| Outline goal | top at most 206,000 um2, lane at most 22,600 um2 | 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2 | same outline | sign-off goals |
+| Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | same RTL | sign-off goal |
+| Incompressible data | listed result | 208.3 a lane over the 17-block case; 278.3 in steady state (`make phases`, on the frozen RTL) | same RTL | bench |
+| Lanes | 8 planned, 5 to 8 accepted | 7 (run 1) | 7 | |
+| Cells, all levels | about 320,000 | 345,952 (7 x 45,745 + 25,737), 8% over | 345,952 | targets check |
+| Macros | 112 at eight lanes | 98 (14 a lane) | 98 | targets check |
+| SLVT share | at most 32% | 3.0% (lane), 3.5% (top) | 3.6% (top) | targets check |
+| Static IR drop | 1% lane, 2% top | 0.84% (lane), 1.52% (top) | 1.52% (top) | sign-off |
+| Router violations, overflow | none | 0 and 0 at both levels | 0 and 0 | flow gate, sign-off |
+| Register bus tree against core tree | within 30 ps at the register file | 9.5 ps | 9.5 ps | targets check |
+| Flat timing across the levels | no negative slack | setup +14.6 ps at SS, hold +1.3 ps at FF | not run: no register or lane changed | flat timing check |
+| Chase banks' clock | one leaf within 20 ps | 12.2 ps | lane as base | targets check |
+| Scan | full scan, 4 chains a lane, top chains through the lanes | every chain shifted (4 a lane, 28 at the top) | not run: chains unchanged | scan shift check |
+| Coverage | 90% of lines and branches | 97.1 / 96.4% (lane), 97.9 / 97.0% (top) | as the top | sign-off |
+| Mutants | 85%, and 70% in control | 100 / 85% (lane), 96.7 / 95% (top) | as the top | sign-off |
 
 ## Closed and open
 
-The RTL is frozen at commit c971f57: later RTL changes need a reason from a
-report, a review finding or a failing test. There have been none since.
+The RTL is frozen at commit c971f57, and no RTL change has followed. The
+measured lane schedule (*Plumbago-BSD specification*, section Lane schedule)
+showed one phase, the table enumerator, that the RTL could bring closer to the
+plan, but only for incompressible data, which has no target, so the RTL stays as
+signed off.
 
 Closed:
 
-* the specification, interface, lane design, protocol model and review table
+* the specification, interface, lane design, protocol model and review tables
   (`doc/`), the reference model and encoder, and generated cases;
 * the whole RTL at full size, seven lanes (one lane layout placed seven times);
-* the self-checking bench (eleven runs, all passing), coverage and mutants;
-* the flow of both levels from synthesis to GDS with no router violation and
-  no negative slack at SS or FF in either mode, lane views per corner, and
+* the self-checking bench (twelve runs, all passing), coverage and mutants;
+* the flow of both levels from synthesis to GDS, lane views per corner, and
   equivalence of each final netlist with its RTL;
+* the ECO revision: a script on the base's routed top database (`make
+  plumbago_eco-final`) with its own constraints, sign-off configuration with a
+  frozen table and an instance goal, equivalence proof, and own checks of its
+  pins, clock nets and budget; its plan was reviewed (E1 to E7 in
+  *Plumbago-BSD design review*);
+* the outline goals of the locked limits, judged at both levels;
 * the own checks: floorplan, flow gate, scan shift through every chain,
   four-state reset, flat timing and targets, each also failing on its bad
   input (`make check-bad-inputs`);
-* sign-off: SIGNOFF PASS of the lane (28 checks) and of the top (29 checks,
-  its levels check reading the lane's verdict on the same GDS), with
-  `signoff/pending` empty and the figures in `runs/signoff.csv`.
+* hand-off views of both revisions and the lane with their manifest (`make
+  handoff`) and the integration notes;
+* sign-off of every level of both revisions, with `signoff/pending` empty.
 
-Open:
+Open, and noticed:
 
-* Tables for six full 258-symbol alphabets take about 2,040 cycles against the
-  plan's 1,600. At one code length a cycle the 1,548 lengths alone leave 52
-  cycles for the header, selectors and the last table's enumeration, so the
-  plan's figure cannot hold without a faster parser. Text-like blocks are
-  within their budget, and the cost shows in the incompressible result.
-* Three mutants survive at the top. The selector MTF-order mutant
-  (block_header.sv:253) is caught only when a lane starves at the right cycle.
-  The column mutant at input_path.sv:392 reads a lane's start offset from the
-  neighbouring spine stage. For a lane in an odd column that copy is one cycle
-  newer, and the two differ only in the cycle before the lane's start mark
-  arrives, when the lane does not read the offset, so by our reading no test
-  can tell them apart unless the dispatcher sent one lane two start marks in
-  consecutive cycles, which it does not (reasoned, not proved). The ``cancel_back`` mutant
-  (lane.sv:199) is taken to be equivalent. None was proved equivalent, since the
-  proof ran out of memory.
-* The ECO revision (input stream on the west edge) is not started.
+* Three lane mutants and one top mutant survive, each argued equivalent in
+  writing, with no formal proof. Sign-off's own attempt at the top ran out of
+  memory, and ours on the whole lane ran out of time after 25 minutes, while
+  the equivalence checker refused the mutated netlist:
+  * lane, block_header.sv:201 (no reset for `header_valid`): it can differ only
+    in the one cycle after the lane's reset falls, and the lane's reset is
+    `rst_n` delayed by five flops while the interface asks for 16 cycles, so
+    that cycle lies inside the reset, and the next header reloads what it
+    touches before it is read;
+  * lane, symbol_counts.sv:181 (`row` not held during a cancel): the cancel puts
+    the state in IDLE, which writes `row` to 0 on every edge, so the difference
+    reaches only the counts bank's read address while its read is disabled;
+  * lane, pointer_chase.sv:98 (`emit_valid` set by reset or cancel): the extra
+    fetch, row write and chase end come after the back end has handed the
+    stores to the front end, with no symbols left to drain, and the next
+    vector build clears what they touched;
+  * top, input_path.sv:392 (lane 1's start bit read from spine column 0): that
+    column holds the value one cycle early, and the dispatcher never changes a
+    lane's start bit in the cycle after it starts that lane.
+  A fifth, top lane.sv:199 (`cancel_back` dropped from the bank owner's clear),
+  is equivalent because `cancel_back` implies `cancel_middle`; a SAT proof of
+  that term, copied from the RTL, passed once and is not part of the project.
+  The other two survivors are killed by new bench cases (`open_codes`, and the
+  `starved` run).
+* Incompressible data runs at 278.3 bytes per 1,000 cycles a lane in steady
+  state (14,406 cycles a block, against about 12,500 in the requirements'
+  estimate), and the bench's 17-block case reads 208.3. An enumerator taking two
+  symbols a cycle would save about 220 cycles a random block.
+* Sign-off's SDC check holds the ECO's stream ports to the locked limits'
+  380 ps entry, which is matched first, so the ECO's 52% entry binds nothing;
+  our targets check holds the ECO's SDC to 495.04 ps instead.
+* Sign-off's frozen check compares the clock tree's cells, places and sinks but
+  not its wires, and its exception list covers every kept item; our floorplan
+  check compares the ECO's clock nets, pin order and other pins with the base.
+* The ECO's repair also sized one cell off the stream's paths (a full adder on
+  the scanner's `expect_start` path, 28.9 ps in the base), since its setup
+  margin applies to every endpoint.
+* The reading of "in the same order" (the base's order from the west becomes
+  the order from the south) suits an engine turned 90 degrees; a mirrored
+  engine would need the reverse, which the chip's floorplan owner should
+  confirm.
+* The scan shift, four-state and flat timing checks run on the base only; the
+  ECO changes no register, chain or lane.
+* tests/unit/*_run.sh list their RTL files by hand, and register_clock.tcl tells
+  the register clock mux's inputs apart by the tree builder's net names.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its layouts and sign-off runs are those of commit
+6d17c74 (run 11); the commits after it change only the README and the run
+records. For each revision it delivers:
+
+| | Base revision | ECO revision |
+|---|---|---|
+| Built by | `make plumbago-final` | `make plumbago_eco-final`, a script on the base's routed database |
+| Routed database, GDS, netlist, SPEF | `build/plumbago/7_final.*` | `build/plumbago_eco/7_final.*` |
+| Sign-off configuration | `signoff/plumbago.toml` | `signoff/plumbago_eco.toml`, with its frozen table and instance goal |
+| Constraints | `flow/plumbago/func.sdc`, `shift.sdc` | `flow/plumbago_eco/func.sdc` (stream at 52%), `shift.sdc` |
+| Verdict, run 11 | SIGNOFF PASS, 30 checks, release bars | SIGNOFF PASS, 31 checks, release bars |
+| Hand-off views | `make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode | the same, for the ECO |
+
+Both revisions carry the same lane (`build/lane/7_final.*` and its views, SIGNOFF
+PASS, 29 checks), placed seven times, and the run records in `runs/`. SRAM timing and
+power are estimates, since the kit's SRAM views are typical only. The open items are those under *Closed and open*: five mutants argued
+equivalent without a complete proof, the incompressible rate, and the ECO items
+that rest on our own checks rather than on sign-off.
 
 ## Layout of the repository
 
@@ -110,11 +182,15 @@ Verilator, Python 3, and the sign-off command `signoff`, which judges every leve
 
 | Command | What it does |
 |---|---|
-| `.ci/run`, which runs `make ci` | the test command: model tests, function checks, the flow at full size through routing, floorplan checks, flow gate, the own checks, equivalence and early sign-off of both levels |
+| `.ci/run`, which runs `make ci` | the test command: model tests, function checks, the flow at full size through routing for the lane, the base top and the ECO, floorplan checks, flow gate, the own checks and their bad inputs, equivalence and early sign-off of every level |
 | `make lane-final plumbago-final` | the flow of each level to GDS; stages are `synth floorplan pdn place cts route final` |
-| `make checks` | the own checks: scan shift, four-state reset, targets and flat timing |
+| `make plumbago_eco-final` | the ECO revision, a script on the base top's routed database |
+| `make checks` | the own checks: scan shift, four-state reset, targets, flat timing, and the ECO's pins and clock nets |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, a whole sign-off run of each, and the own checks (`SIGNOFF_ARGS=--release` for a release) |
+| `make handoff` | the hand-off views of both revisions and the lane, with `build/handoff/MANIFEST.csv` |
+| `make worst-paths` | the worst endpoints and paths of each level, mode and corner, with the last sign-off run's parasitics |
+| `make phases` | the lane's cycles per phase on full blocks, on the RTL |
 | `make model` | the Murphi protocol model (needs rumur) |
-| `make signoff` | every level from a clean checkout to GDS and a whole sign-off run of each |
 | `make cases` | regenerates `tests/cases` |
 
 `build/` is where everything is built; keep it a link to a folder outside the
