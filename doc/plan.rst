@@ -23,6 +23,8 @@ Level     Module        Sign-off configuration       Planned size
 ========  ============  ===========================  ===============================
 lane      ``lane``      signoff/lane.toml            36,000 cells, 14 macros
 top       ``plumbago``  signoff/plumbago.toml        30,000 cells and 8 lanes
+ECO top   ``plumbago``  signoff/plumbago_eco.toml    the top's, at most 2,000 cells
+                                                     added or moved
 ========  ============  ===========================  ===============================
 
 ``NUM_LANES`` on ``plumbago`` sizes the design (5 to 8 are allowed). The lane has
