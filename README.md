@@ -29,8 +29,7 @@ bars for the lane, the base top and the ECO top, and every own check passed
 Every figure comes from run 11, `make signoff SIGNOFF_ARGS=--release` in a clean
 checkout of commit 6d17c74: its whole sign-off runs (sign-off), the project's own
 checks that it ran (`make checks`: targets, floorplan, scan, four-state and flat
-timing), and the flow's final stage, except where another run is named. The base
-layouts are byte-identical to those of commit 78b3ca2. Timing is at SS (0.63 V,
+timing), and the flow's final stage, except where another run is named. Timing is at SS (0.63 V,
 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty, and hold
 at FF. SRAM timing and power rest on the kit's typical-only views, so they are
 estimates.
@@ -44,7 +43,7 @@ estimates.
 | Input stream budget | 40% (base), 52% (ECO) of the period outside | 380 ps | 495.04 ps | targets check (ECO), SDC |
 | ECO instances | at most 2,000 added or moved | | 82 moved, 0 added, 8 sized, 0 removed | sign-off goal, frozen |
 | ECO frozen items | lanes, clock tree, other pins, outline | | 0 changes; clock nets' wires and cells equal to the base's | sign-off frozen, floorplan check |
-| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off, equivalence checker (CI) |
+| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off equiv and rtl; the equivalence checker in CI on 8477836 |
 | Outline goal | top at most 206,000 um2, lane at most 22,600 um2 | 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2 | same outline | sign-off goals |
 | Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | same RTL | sign-off goal |
 | Incompressible data | listed result | 208.3 a lane over the 17-block case; 278.3 in steady state (`make phases`, on the frozen RTL) | same RTL | bench |
@@ -53,13 +52,13 @@ estimates.
 | Macros | 112 at eight lanes | 98 (14 a lane) | 98 | targets check |
 | SLVT share | at most 32% | 3.0% (lane), 3.5% (top) | 3.6% (top) | targets check |
 | Static IR drop | 1% lane, 2% top | 0.84% (lane), 1.52% (top) | 1.52% (top) | sign-off |
-| Router violations, overflow | none | 0 and 0 at both levels | 0 and 0 | flow gate, sign-off |
+| Router violations, overflow | none | 0 and 0 at both levels | 0 and 0 | flow's final stage, sign-off routing |
 | Register bus tree against core tree | within 30 ps at the register file | 9.5 ps | 9.5 ps | targets check |
 | Flat timing across the levels | no negative slack | setup +14.6 ps at SS, hold +1.3 ps at FF | not run: no register or lane changed | flat timing check |
 | Chase banks' clock | one leaf within 20 ps | 12.2 ps | lane as base | targets check |
 | Scan | full scan, 4 chains a lane, top chains through the lanes | every chain shifted (4 a lane, 28 at the top) | not run: chains unchanged | scan shift check |
-| Coverage | 90% of lines and branches | 97.1 / 96.4% (lane), 97.9 / 97.0% (top) | as the top | sign-off |
-| Mutants | 85%, and 70% in control | 100 / 85% (lane), 96.7 / 95% (top) | as the top | sign-off |
+| Coverage | 90% of lines and branches | 97.1 / 96.4% (lane), 97.9 / 97.0% (top) | 97.9 / 97.0% | sign-off |
+| Mutants | 85%, and 70% in control | 100 / 85% (lane), 96.7 / 95% (top) | 96.7 / 95% | sign-off |
 
 ## Closed and open
 
