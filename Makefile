@@ -66,6 +66,12 @@ signoff:
 	$(MAKE) THREADS=$(THREADS) checks || status=1; \
 	exit $$status
 
+# A rebuild's GDS files against the sums of a release in doc/releases.rst
+RELEASE ?= 1.0
+release-check:
+	$(PYTHON) scripts/release_check.py --release $(RELEASE)
+.PHONY: release-check
+
 clean:
 	rm -rf $(BUILD_ROOT)/*
 

@@ -75,5 +75,9 @@ expect eco_targets_order "TARGETS MISS plumbago_eco: pins: stream pin" \
 expect eco_targets_budget "TARGETS MISS plumbago_eco: budget" \
   "${eco_env[@]}" TARGETS_SDC="$here/eco_short_budget.sdc" $PNR_RUN scripts/measure_targets.tcl
 
+# Release check: a release list whose sum for the base top differs from the build
+expect release_wrong_sum "FAIL plumbago: build/plumbago/7_final.gds is" \
+  python3 scripts/release_check.py --release 9.9 --list "$here/release_bad.rst"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -18,7 +18,8 @@ on the base's routed database.
 
 The whole ECO top is in [doc/images/plumbago_eco_final.png](doc/images/plumbago_eco_final.png).
 
-**Status: both revisions are signed off and released as v1.0.** `make signoff
+**Status: both revisions are signed off and released as release 1.0** (see
+[doc/releases.rst](doc/releases.rst)). `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of commit 6d17c74 rebuilt every
 level to GDS, the ECO revision included, and gave SIGNOFF PASS with the release
 bars for the lane, the base top and the ECO top, and every own check passed
@@ -87,7 +88,8 @@ Closed:
   input (`make check-bad-inputs`);
 * hand-off views of both revisions and the lane with their manifest (`make
   handoff`) and the integration notes;
-* sign-off of every level of both revisions, with `signoff/pending` empty.
+* sign-off of every level of both revisions, with the pending list empty
+  (it now stands in `tb/pending`).
 
 Open, and noticed:
 
@@ -139,9 +141,13 @@ Open, and noticed:
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its layouts and sign-off runs are those of commit
-6d17c74 (run 11); the commits after it change only the README and the run
-records. For each revision it delivers:
+Release 1.0 is marked in the release list, `doc/releases.rst`, with the
+SHA-256 sum of each level's GDS (`make release-check RELEASE=1.0` compares a
+rebuild with them). Its layouts and sign-off runs are those of commit 6d17c74
+(run 11), and its records those of commit 99ddbe5; the commits between them
+change only the README and the run records. Run 11 took 53 minutes on this
+machine; how long `make signoff` takes depends on the machine (about 150
+minutes was reported for the same run on another machine of the same kind). For each revision it delivers:
 
 | | Base revision | ECO revision |
 |---|---|---|
@@ -163,13 +169,13 @@ that rest on our own checks rather than on sign-off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench (locked, as released) and the pending list `tb/pending` |
 | `model/` | reference model and encoder (Python), protocol model (Murphi) |
 | `tests/` | generated test cases, unit benches of each part, bad inputs of the own checks |
 | `flow/` | constraints by level and mode, and one script a stage of the flow |
 | `tools/` | the tool layer: invocations, synthesis script, versions (see `tools/README.rst`) |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, lane design, protocol model, review, integration notes |
 | `runs/` | run table and run records |
 
