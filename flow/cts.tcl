@@ -46,10 +46,14 @@ estimate_parasitics -placement
 source $flow_dir/scan_reorder.tcl
 
 # Estimated wires read hold 10 to 25 ps worse than extraction, so the tree
-# stage fixes only misses beyond 5 ps and the routed repair does the rest
+# stage fixes only misses beyond 5 ps (or the level's tree_hold_margin) and
+# the routed repair does the rest
+if {![info exists tree_hold_margin]} {
+  set tree_hold_margin -5
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin -5
+repair_timing -hold -hold_margin $tree_hold_margin
 detailed_placement
 check_placement
 

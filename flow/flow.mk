@@ -62,14 +62,11 @@ FORCE:
 
 include $(FLOW_DIR)/lane/config.mk
 include $(FLOW_DIR)/plumbago/config.mk
+include $(FLOW_DIR)/lane_fast/config.mk
+include $(FLOW_DIR)/plumbago_fast/config.mk
 
-# Rules of one level: $(1) is the level's folder name, $(2) its top module
-define level_rules
-$(1)_BUILD := $(BUILD_ROOT)/$(1)
-$(1)_ENV = LEVEL=$(1) DESIGN=$(2) FLOW_DIR=$(abspath $(FLOW_DIR)) \
-  LEVEL_BUILD=$(abspath $(BUILD_ROOT)/$(1)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
-
+# Synthesis of a level from its RTL
+define synth_rules
 $$($(1)_BUILD)/synth.hash: FORCE $$($(1)_BLOCK_LIBS)
 	$$(call update_hash,$$($(1)_RTL) $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/config.mk $(TOOLS_DIR)/synth.tcl)
 
@@ -83,9 +80,34 @@ $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.hash
 	  BLOCK_LIB_FILES="$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
 	  $(SYNTH_RUN) > $$($(1)_BUILD)/logs/1_synth.log 2>&1
 	mv $$@.tmp $$@
+endef
 
-$$($(1)_BUILD)/floorplan.hash: FORCE $$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS)
-	$$(call update_hash,$$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS) $(STAGE_SCRIPTS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/floorplan.tcl))
+# A level that keeps another level's netlist: $(1) takes $(2)'s synthesis
+define synth_copy_rules
+$$($(1)_BUILD)/synth.hash: FORCE $(BUILD_ROOT)/$(2)/1_synth.v
+	$$(call update_hash,$(BUILD_ROOT)/$(2)/1_synth.v)
+
+$$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.hash
+	@mkdir -p $$($(1)_BUILD)/reports $$($(1)_BUILD)/logs
+	@echo $(1) takes the synthesized netlist of $(2)
+	rm -rf $$($(1)_BUILD)/synth_stages && cp -r $(BUILD_ROOT)/$(2)/synth_stages $$($(1)_BUILD)/synth_stages
+	cp $(BUILD_ROOT)/$(2)/1_synth.v $$@.tmp
+	mv $$@.tmp $$@
+endef
+
+# Rules of one level: $(1) is the level's folder name, $(2) its top module,
+# and $(3), where given, the level whose synthesized netlist (and synthesis
+# stages) this level takes over unchanged instead of synthesizing its own
+define level_rules
+$(1)_BUILD := $(BUILD_ROOT)/$(1)
+$(1)_ENV = LEVEL=$(1) DESIGN=$(2) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+  LEVEL_BUILD=$(abspath $(BUILD_ROOT)/$(1)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+  BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
+
+$(if $(3),$$(eval $$(call synth_copy_rules,$(1),$(3))),$$(eval $$(call synth_rules,$(1),$(2))))
+
+$$($(1)_BUILD)/floorplan.hash: FORCE $$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS) $$($(1)_FLOORPLAN_INPUTS)
+	$$(call update_hash,$$($(1)_BUILD)/1_synth.v $$($(1)_BLOCK_LEFS) $$($(1)_FLOORPLAN_INPUTS) $(STAGE_SCRIPTS) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/floorplan.tcl))
 
 $$($(1)_BUILD)/pdn.hash: FORCE $$($(1)_BUILD)/2_floorplan.odb
 	$$(call update_hash,$$($(1)_BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $(FLOW_HOOK_DIR)/pdn.tcl))
@@ -97,7 +119,7 @@ $$($(1)_BUILD)/cts.hash: FORCE $$($(1)_BUILD)/4_place.odb
 	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/register_clock.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc $$(wildcard $(FLOW_HOOK_DIR)/cts.tcl))
 
 $$($(1)_BUILD)/route.hash: FORCE $$($(1)_BUILD)/5_cts.odb
-	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl))
+	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl $(FLOW_DIR)/$(1)/routed.tcl))
 
 $$($(1)_BUILD)/final.hash: FORCE $$($(1)_BUILD)/6_route.odb
 	$$(call update_hash,$$($(1)_BUILD)/6_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/layout_checks.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/shift.sdc $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/final.tcl))
@@ -165,19 +187,27 @@ endef
 $(eval $(call level_rules,lane,lane))
 $(eval $(call level_rules,plumbago,plumbago))
 
-# The top reads the lane's abstract and timing views, written from the routed
-# lane, one corner a session
-LANE_VIEW_STAGE ?= 7_final
-LANE_VIEWS := $(BUILD_ROOT)/lane/views
-$(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_ss.lib &: $(BUILD_ROOT)/lane/$(LANE_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/lane/func.sdc
-	@mkdir -p $(LANE_VIEWS)
-	cd $(ROOT_DIR) && $(lane_ENV) STAGE=$(LANE_VIEW_STAGE) CORNERS=ss $(PNR_RUN) $(abspath $(FLOW_DIR))/views.tcl > $(BUILD_ROOT)/lane/logs/views_ss.log 2>&1
-$(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_ff.lib: $(LANE_VIEWS)/lane_%.lib: $(BUILD_ROOT)/lane/$(LANE_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/lane/func.sdc
-	@mkdir -p $(LANE_VIEWS)
-	cd $(ROOT_DIR) && $(lane_ENV) STAGE=$(LANE_VIEW_STAGE) CORNERS=$* $(PNR_RUN) $(abspath $(FLOW_DIR))/views.tcl > $(BUILD_ROOT)/lane/logs/views_$*.log 2>&1
+$(eval $(call level_rules,lane_fast,lane,lane))
+$(eval $(call level_rules,plumbago_fast,plumbago))
 
-lane-views: $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_ff.lib
-.PHONY: lane-views
+# The top reads the lane's abstract and timing views, written from the routed
+# lane, one corner a session. $(1) is the lane's level.
+LANE_VIEW_STAGE ?= 7_final
+define lane_view_rules
+$(1)_VIEWS := $(BUILD_ROOT)/$(1)/views
+$$($(1)_VIEWS)/lane.lef $$($(1)_VIEWS)/lane_ss.lib &: $(BUILD_ROOT)/$(1)/$(LANE_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/$(1)/func.sdc
+	@mkdir -p $$($(1)_VIEWS)
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=$(LANE_VIEW_STAGE) CORNERS=ss $(PNR_RUN) $(abspath $(FLOW_DIR))/views.tcl > $(BUILD_ROOT)/$(1)/logs/views_ss.log 2>&1
+$$($(1)_VIEWS)/lane_tt.lib $$($(1)_VIEWS)/lane_ff.lib: $$($(1)_VIEWS)/lane_%.lib: $(BUILD_ROOT)/$(1)/$(LANE_VIEW_STAGE).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/$(1)/func.sdc
+	@mkdir -p $$($(1)_VIEWS)
+	cd $(ROOT_DIR) && $$($(1)_ENV) STAGE=$(LANE_VIEW_STAGE) CORNERS=$$* $(PNR_RUN) $(abspath $(FLOW_DIR))/views.tcl > $(BUILD_ROOT)/$(1)/logs/views_$$*.log 2>&1
+
+$(1)-views: $$($(1)_VIEWS)/lane.lef $$($(1)_VIEWS)/lane_ss.lib $$($(1)_VIEWS)/lane_tt.lib $$($(1)_VIEWS)/lane_ff.lib
+.PHONY: $(1)-views
+endef
+$(eval $(call lane_view_rules,lane))
+$(eval $(call lane_view_rules,lane_fast))
+LANE_VIEWS := $(lane_VIEWS)
 
 flow-place: lane-place plumbago-place
 .PHONY: flow-place

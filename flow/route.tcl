@@ -24,4 +24,9 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 # Repair on extracted wires, where the router offers it
 run_hook routed
 
+# The level's own scripted ECO on the routed database, where it has one
+if {[file exists $flow_dir/$level/routed.tcl]} {
+  source $flow_dir/$level/routed.tcl
+}
+
 save_stage 6_route

@@ -49,6 +49,10 @@ set row_width [expr {$columns * $lane_width + ($columns - 1) * $lane_channel}]
 set die_width [expr {2 * $die_margin + ceil($row_width / $site_width) * $site_width}]
 set spine_height [expr {ceil($cell_area / $spine_utilization / $row_width / $row_height) * $row_height}]
 set die_height [expr {2 * $die_margin + ceil((2 * $lane_height + $spine_height) / $row_height) * $row_height}]
+# A level that keeps another level's outline gives its die height (um)
+if {[info exists keep_die_height]} {
+  set die_height $keep_die_height
+}
 set spine_height [expr {$die_height - 2 * $lane_height - 2 * $die_margin}]
 set aspect [expr {$die_width / $die_height}]
 puts [format "top die %.2f x %.2f um (aspect %.2f), spine %.2f um, %d lanes of %.2f x %.2f um, cells %.0f um2" \

@@ -1,0 +1,2 @@
+# Faster lane: the lane's grid
+source $flow_dir/lane/pdn.tcl

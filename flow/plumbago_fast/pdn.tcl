@@ -1,0 +1,2 @@
+# Faster top: the top's grid
+source $flow_dir/plumbago/pdn.tcl

@@ -1,0 +1,120 @@
+# ECO on the routed top: the cone of m_axis_tready
+#
+# That input reaches the 75 output buffer registers with about 140 ps left at
+# SS once the clock tree's variation is taken, and needs about 56 ps at FF for
+# hold, so only about 20 ps separate the two. The port buffer comes out of the
+# tree stage small, and the hold repairs pad the cone on estimated wires and
+# in two rounds. Here the port buffer is sized up, every hold cell in the cone
+# comes out, and the repair on extracted wires puts back only what hold needs.
+
+set ready_port [get_ports m_axis_tready]
+set port_net [get_nets -of_objects $ready_port]
+set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == input"]]
+if {[llength $port_buffer] != 1} {
+  error "ready cone: m_axis_tready drives [llength $port_buffer] cells, not one port buffer"
+}
+
+# Hold cells of the cone, up to the registers
+set cone {}
+set hold_cells {}
+set frontier [list [get_full_name $port_buffer]]
+while {[llength $frontier]} {
+  set next {}
+  foreach name $frontier {
+    set cell [get_cells $name]
+    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      continue
+    }
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+        set load_cell [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $cone $load_cell]} {
+          continue
+        }
+        dict set cone $load_cell 1
+        lappend next $load_cell
+        if {[string match hold* $load_cell]} {
+          lappend hold_cells $load_cell
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "ready cone: [dict size $cone] cells, [llength $hold_cells] hold cells: $hold_cells"
+
+global_route -start_incremental
+replace_cell $port_buffer BUFx12f_ASAP7_75t_SL
+if {[llength $hold_cells]} {
+  remove_buffers {*}$hold_cells
+}
+detailed_placement
+
+# Nets of the cone lose their wires, so that the router routes them again
+foreach name [dict keys $cone] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set port_wire [[[ord::get_db_block] findNet [get_full_name $port_net]] getWire]
+if {$port_wire ne "NULL"} {
+  odb::dbWire_destroy $port_wire
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
+
+# Hold back on extracted wires, with the routed hook's margin
+run_hook routed
+
+# The repair leaves the registers whose short path comes through the ready's
+# inverted branch (RSZ-0064), since their long path, through the other input
+# of the same gate, has no setup to give. A delay cell goes on that branch's
+# load pin alone, one a round, until hold holds 3 ps at FF. Extraction in this
+# session annotates one corner, so each round reads the extracted parasitics
+# back for both corners, as sign-off times them.
+set hold_margin 3.0
+set delay_cell BUFx2_ASAP7_75t_L
+set inserted 0
+for {set round 0} {$round < 4} {incr round} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_route_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_route_eco.spef
+  }
+  set load_pins {}
+  foreach path [find_timing_paths -path_delay min -corner ff -from $ready_port -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    set load_pin [lindex $pins end-2]
+    set endpoint [lindex $pins end]
+    set long [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $endpoint]] 0]
+    set long_pins [lmap point [get_property $long points] {get_full_name [get_property $point pin]}]
+    if {[lsearch -exact $long_pins $load_pin] >= 0} {
+      puts [format "ready cone: %s has %.1f ps of hold, and its long path shares %s" $endpoint [get_property $path slack] $load_pin]
+      continue
+    }
+    lappend load_pins $load_pin
+  }
+  if {![llength $load_pins]} {
+    break
+  }
+  global_route -start_incremental
+  foreach load_pin [lsort -unique $load_pins] {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $load_pin] \
+      -buffer_name ready_hold$inserted -net_name ready_hold_net$inserted
+    incr inserted
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
+}
+puts "ready cone: $inserted delay cells on the inverted branch"
