@@ -13,7 +13,7 @@ check_stage = $(or $(STAGE),$(firstword $(foreach s,$(CHECK_STAGE_ORDER),$(if $(
 
 CHECK_ENV = BUILD_ROOT=$(abspath $(BUILD_ROOT)) PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))
 
-check-scan-lane check-scan-plumbago: check-scan-%:
+check-scan-lane check-scan-plumbago check-scan-lane_fast check-scan-plumbago_fast: check-scan-%:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/scan_shift.py --level $* \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_$*.log; exit $${PIPESTATUS[0]}
@@ -23,11 +23,20 @@ check-xcheck:
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py \
 	  2>&1 | tee $(CHECKS_BUILD)/xcheck.log; exit $${PIPESTATUS[0]}
 
-check-targets-lane check-targets-plumbago check-targets-plumbago_eco: check-targets-%:
+# Faster grade: both faster netlists, and the top's RTL with the faster output buffer
+check-xcheck-fast:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py --out $(abspath $(CHECKS_BUILD))/xcheck_fast \
+	  --top-netlist $(abspath $(BUILD_ROOT))/plumbago_fast/1_synth.v --lane-netlist $(abspath $(BUILD_ROOT))/lane_fast/1_synth.v \
+	  --rtl $(lane_fast_RTL) $(filter-out $(lane_fast_RTL),$(plumbago_fast_RTL)) \
+	  2>&1 | tee $(CHECKS_BUILD)/xcheck_fast.log; exit $${PIPESTATUS[0]}
+
+check-targets-lane check-targets-plumbago check-targets-plumbago_eco check-targets-lane_fast check-targets-plumbago_fast: check-targets-%:
 	@mkdir -p $(CHECKS_BUILD)
 	cd $(ROOT_DIR) && $($*_ENV) $(CHECK_ENV) STAGE=$(call check_stage,$*) \
 	  $(PNR_RUN) $(ROOT_DIR)/scripts/measure_targets.tcl 2>&1 | tee $(CHECKS_BUILD)/targets_$*.log; exit $${PIPESTATUS[0]}
 check-targets-plumbago check-targets-plumbago_eco: check-targets-lane
+check-targets-plumbago_fast: check-targets-lane_fast
 
 # Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
 check-flat-timing:
@@ -39,6 +48,18 @@ check-flat-timing:
 	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
 	done; exit $$status
 
+# Faster grade, with the faster top's SDC. Its reports go to a folder of their
+# own, since their names follow the stage alone.
+check-flat-timing-fast:
+	@mkdir -p $(CHECKS_BUILD)/fast
+	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(plumbago_fast_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/fast \
+	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_fast) MODE=$$mode \
+	    TOP_STAGE=$(call check_stage,plumbago_fast) LANE_STAGE=$(call check_stage,lane_fast) \
+	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_fast_$$mode.log 2>&1) || status=1; \
+	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_fast_$$mode.log; \
+	done; exit $$status
+
 # Each check on its bad input in tests/checks, where it must fail
 check-bad-inputs:
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" VIEWER_RUN="$(VIEWER_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
@@ -47,3 +68,9 @@ check-bad-inputs:
 checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing plumbago_eco-check
 .PHONY: check-scan-lane check-scan-plumbago check-xcheck check-targets-lane check-targets-plumbago \
   check-flat-timing check-bad-inputs checks
+
+# The same checks of the faster grade, with the floorplan checks of both its levels
+checks-fast: check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-plumbago_fast \
+  check-flat-timing-fast lane_fast-check plumbago_fast-check
+.PHONY: check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-lane_fast \
+  check-targets-plumbago_fast check-flat-timing-fast checks-fast

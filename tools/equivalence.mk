@@ -42,3 +42,8 @@ $(eval $(call eqcheck_rules,lane,lane,'clk',rst_n: 0))
 $(eval $(call eqcheck_rules,plumbago,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
 # The ECO revision against the same RTL, with the base's synthesis hints
 $(eval $(call eqcheck_rules,plumbago_eco,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+
+# The faster grade: the lane keeps the lane's RTL and synthesis hints (copied
+# with its netlist), and the top has its own RTL and hints over the faster lane's view
+$(eval $(call eqcheck_rules,lane_fast,lane,'clk',rst_n: 0))
+$(eval $(call eqcheck_rules,plumbago_fast,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
