@@ -72,7 +72,7 @@ proc pin_edge {inst} {
 
 # Routing layers
 set top_layer [lindex [split $max_layer -] end]
-expect {$top_layer eq [dict get {lane M6 plumbago M7 plumbago_eco M7} $level]} "routing: top layer is $top_layer"
+expect {$top_layer eq [dict get {lane M6 lane_fast M6 plumbago M7 plumbago_eco M7 plumbago_fast M7} $level]} "routing: top layer is $top_layer"
 
 # Scan: every scan flop's SI is driven, and every scan output port has a driver
 set open_inputs 0
@@ -118,7 +118,7 @@ if {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
   expect {$intruders == 0} "keep-out: $intruders cells within the macro halo"
 }
 
-if {$level eq "lane"} {
+if {$level in {lane lane_fast}} {
   # Utilization at the start, cells, taps and macros over the core
   if {$stage eq "2_floorplan" || $stage eq "3_pdn"} {
     set area 0.0
@@ -256,6 +256,53 @@ if {$level eq "plumbago_eco"} {
     lappend misses $fault
   }
   expect {[llength $faults] == 0} "clock: [llength $faults] clock nets differ from the base's"
+}
+
+# Faster top: the base top's outline and every signal pin with the same
+# layer, shape and place. The base has its pins PLACED and this level FIXED.
+if {$level eq "plumbago_fast"} {
+  source [file join [file dirname [info script]] eco_pins.tcl]
+  set base_def [file join [file dirname $build] plumbago 2_floorplan.def]
+  set faults {}
+  set areas {}
+  foreach file [list $def_file $base_def] {
+    if {![file exists $file]} {
+      lappend faults "outline: $file is missing"
+      continue
+    }
+    set channel [open $file]
+    if {[regexp {\nDIEAREA ([^;]*);} [read $channel] -> area]} {
+      lappend areas [string trim $area]
+    } else {
+      lappend faults "outline: $file has no DIEAREA"
+    }
+    close $channel
+  }
+  if {[llength $areas] == 2 && [lindex $areas 0] ne [lindex $areas 1]} {
+    lappend faults "outline: die area [lindex $areas 0], where the base top has [lindex $areas 1]"
+  }
+
+  if {[catch {list [def_pins $def_file] [def_pins $base_def]} pin_sets]} {
+    lappend faults "pins: $pin_sets"
+  } else {
+    lassign $pin_sets pins base_pins
+    dict for {name pin} $base_pins {
+      if {![dict exists $pins $name]} {
+        lappend faults "pins: $name is missing"
+      } elseif {[dict get $pins $name] ne $pin} {
+        lappend faults "pins: $name is {[dict get $pins $name]}, where the base top has {$pin}"
+      }
+    }
+    dict for {name pin} $pins {
+      if {![dict exists $base_pins $name]} {
+        lappend faults "pins: $name is not in the base top"
+      }
+    }
+  }
+  foreach fault $faults {
+    lappend misses $fault
+  }
+  expect {[llength $faults] == 0} "pins: the outline or pins differ from the base top's"
 }
 
 foreach miss [lsort -unique $misses] {

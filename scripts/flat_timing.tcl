@@ -3,6 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set flow_dir $::env(FLOW_DIR)
+set level $::env(LEVEL)
 set top_build $::env(LEVEL_BUILD)
 set lane_build $::env(LANE_BUILD)
 set top_stage $::env(TOP_STAGE)
@@ -16,7 +17,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $top_build/$top_stage.v $lane_build/$lane_stage.v $flow_dir/plumbago/$mode.sdc] {
+foreach file [list $top_build/$top_stage.v $lane_build/$lane_stage.v $flow_dir/$level/$mode.sdc] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -54,7 +55,7 @@ if {[llength $lanes] == 0} {
 # Clock trees exist from the clock tree stage on
 set tree [expr {![string match 4_* $top_stage] && ![string match 4_* $lane_stage]}]
 set ::clock_tree_built $tree
-read_sdc $flow_dir/plumbago/$mode.sdc
+read_sdc $flow_dir/$level/$mode.sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }

@@ -93,7 +93,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build", type=Path, help="folder holding one folder a level")
     parser.add_argument("--pending", default="tb/pending", type=Path)
-    parser.add_argument("levels", nargs="*", default=["lane", "plumbago", "plumbago_eco"])
+    parser.add_argument("levels", nargs="*",
+                        default=["lane", "plumbago", "plumbago_eco", "lane_fast", "plumbago_fast"])
     args = parser.parse_args()
 
     pending = read_pending(args.pending)

@@ -145,7 +145,7 @@ proc check_pin_group {group patterns edge low high} {
   }
 }
 
-if {$level eq "lane"} {
+if {$level in {lane lane_fast}} {
   # Utilization of the lane core, fillers and taps left out
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   if {$core_area <= 0} {
@@ -249,17 +249,66 @@ if {$level eq "lane"} {
   check_pin_group register_bus {s_axil_* irq} east $die_y0 $die_y1
   check_pin_group scan_reset {scan_* rst_n axil_rst_n} east $die_y0 $die_y1
 
+  # Faster top: the base top's outline and every signal pin with the same
+  # layer, shape and place, read from the DEF files
+  if {$level eq "plumbago_fast"} {
+    source [file join [file dirname [info script]] eco_pins.tcl]
+    set layout_def [expr {[file extension $layout] eq ".def" ? $layout : "$build/$stage.def"}]
+    set base_def [file join [file dirname $build] plumbago 2_floorplan.def]
+    set areas {}
+    foreach file [list $layout_def $base_def] {
+      if {![file exists $file]} {
+        miss "outline: $file is missing"
+        continue
+      }
+      set channel [open $file]
+      if {[regexp {\nDIEAREA ([^;]*);} [read $channel] -> area]} {
+        lappend areas [string trim $area]
+      } else {
+        miss "outline: $file has no DIEAREA"
+      }
+      close $channel
+    }
+    if {[llength $areas] == 2 && [lindex $areas 0] ne [lindex $areas 1]} {
+      miss "outline: die area [lindex $areas 0], where the base top has [lindex $areas 1]"
+    }
+
+    if {[catch {list [def_pins $layout_def] [def_pins $base_def]} pin_sets]} {
+      miss "pins: $pin_sets"
+    } else {
+      lassign $pin_sets pins base_pins
+      set differing 0
+      dict for {name pin} $base_pins {
+        if {![dict exists $pins $name]} {
+          miss "pins: $name is missing"
+          incr differing
+        } elseif {[dict get $pins $name] ne $pin} {
+          miss "pins: $name is {[dict get $pins $name]}, where the base top has {$pin}"
+          incr differing
+        }
+      }
+      dict for {name pin} $pins {
+        if {![dict exists $base_pins $name]} {
+          miss "pins: $name is not in the base top"
+          incr differing
+        }
+      }
+      figure plumbago_fast_pins_as_base "[expr {[dict size $base_pins] - $differing}]/[dict size $base_pins]"
+    }
+  }
+
   # Whole design, with the lane counts from its own run of this check
-  set lane_report $out_dir/targets_lane.rpt
+  set lane_level [expr {$level eq "plumbago_fast" ? "lane_fast" : "lane"}]
+  set lane_report $out_dir/targets_$lane_level.rpt
   if {![file exists $lane_report]} {
     miss "the lane figures ($lane_report) are missing: run the lane first"
   } else {
     set channel [open $lane_report]
     set lane_text [read $channel]
     close $channel
-    if {![regexp {FIGURE lane_cells (\d+)} $lane_text -> lane_cells]
-        || ![regexp {FIGURE lane_macros (\d+)} $lane_text -> lane_macros]
-        || ![regexp {FIGURE lane_slvt_pct ([\d.]+)} $lane_text -> lane_slvt]} {
+    if {![regexp "FIGURE ${lane_level}_cells (\\d+)" $lane_text -> lane_cells]
+        || ![regexp "FIGURE ${lane_level}_macros (\\d+)" $lane_text -> lane_macros]
+        || ![regexp "FIGURE ${lane_level}_slvt_pct (\[\\d.\]+)" $lane_text -> lane_slvt]} {
       miss "the lane figures in $lane_report can't be read"
     } else {
       set lanes [llength $blocks]
@@ -387,7 +436,7 @@ if {$buffers == 0} {
     }
   }
 
-  if {$level eq "lane"} {
+  if {$level in {lane lane_fast}} {
     # The nine 128x64 banks on one leaf
     set banks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] -filter "is_clock"]
     set latency [latency_of $banks]

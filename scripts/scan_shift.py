@@ -11,11 +11,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["7_final", "6_route", "5_cts", "4_place"]
-DESIGNS = {"lane": "lane", "plumbago": "plumbago"}
+DESIGNS = {"lane": "lane", "plumbago": "plumbago", "lane_fast": "lane", "plumbago_fast": "plumbago"}
 # Chains of a level without blocks; a level with blocks has one chain for
 # each chain of each block instance
-CHAIN_COUNTS = {"lane": 4}
-BLOCKS = {"plumbago": ["lane"]}
+CHAIN_COUNTS = {"lane": 4, "lane_fast": 4}
+BLOCKS = {"plumbago": ["lane"], "plumbago_fast": ["lane_fast"]}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--lane-netlist", help="the lane's synthesized netlist, empty for none")
     parser.add_argument("--lane-rtl", action="store_true", help="simulate the lanes as RTL under the top's netlist")
     parser.add_argument("--runs", default="netlist,rtl", help="netlist, rtl or both")
+    parser.add_argument("--rtl", nargs="+", type=Path,
+                        help="RTL of both levels, in place of rtl/common, rtl/lane and rtl/top")
     parser.add_argument("--out", help="output folder")
     args = parser.parse_args()
 
@@ -72,7 +74,7 @@ def main():
             files.append(top_netlist)
             failures += check("netlist", folder / "netlist", files)
         if "rtl" in runs:
-            files = rtl_files(["lane", "top"])
+            files = args.rtl or rtl_files(["lane", "top"])
             files.extend(sorted((ROOT / "sim" / "cells").glob("*.v")))
             files.extend(sorted((ROOT / "sim" / "macros").glob("*.v")))
             failures += check("rtl", folder / "rtl", files)

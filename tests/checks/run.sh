@@ -75,6 +75,21 @@ expect eco_targets_order "TARGETS MISS plumbago_eco: pins: stream pin" \
 expect eco_targets_budget "TARGETS MISS plumbago_eco: budget" \
   "${eco_env[@]}" TARGETS_SDC="$here/eco_short_budget.sdc" $PNR_RUN scripts/measure_targets.tcl
 
+# Faster top: clk one track off the base top's place, and a wider die, each on
+# the built floorplan of the faster top
+fast_env=(env LEVEL=plumbago_fast DESIGN=plumbago FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$root/build/plumbago_fast"
+  BLOCK_LEFS="$root/build/lane_fast/views/lane.lef" BLOCK_LIBS="$root/build/lane_fast/views/lane_ss.lib"
+  STAGE=2_floorplan CHECKS_BUILD="$out/fast" THREADS=4)
+mkdir -p "$out/fast"
+cp "${CHECKS_BUILD:-$root/build/checks}/targets_lane_fast.rpt" "$out/fast/" 2>/dev/null
+python3 "$here/fast_bad_def.py" "$root/build/plumbago_fast/2_floorplan.def" "$out/fast"
+expect fast_floorplan_moved "MISS pins: clk is {" \
+  "${fast_env[@]}" CHECK_DEF="$out/fast/moved.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect fast_floorplan_outline "MISS outline: die area" \
+  "${fast_env[@]}" CHECK_DEF="$out/fast/outline.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect fast_targets_moved "TARGETS MISS plumbago_fast: pins: clk is" \
+  "${fast_env[@]}" TARGETS_DEF="$out/fast/moved.def" $PNR_RUN scripts/measure_targets.tcl
+
 # Release check: a release list whose sum for the base top differs from the build
 expect release_wrong_sum "FAIL plumbago: build/plumbago/7_final.gds is" \
   python3 scripts/release_check.py --release 9.9 --list "$here/release_bad.rst"
