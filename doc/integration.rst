@@ -6,13 +6,17 @@ hardened lanes inside it. These notes are for the team that places it in the
 controller. The block's behaviour at its ports is in *Plumbago-BSD interface*,
 and its floorplan and clocking in *Plumbago-BSD specification*.
 
-The block comes in two revisions. The base revision has the input stream's 75
-pins on the north edge. The ECO revision moves them to the west edge and gives
-them more of the period outside the block (*Plumbago-BSD specification*,
-section ECO revision). The outline, the clocks, the power grid, the lanes and
-every other pin are the same in both. Both revisions have the cell name
-``plumbago`` and Liberty libraries named ``plumbago_ss``, ``plumbago_tt`` and
-``plumbago_ff``, so the controller loads the views of one revision only.
+The block comes in two revisions in two speed grades. The base revision has
+the input stream's 75 pins on the north edge. The ECO revision moves them to
+the west edge and gives them more of the period outside the block
+(*Plumbago-BSD specification*, section ECO revision). The outline, the clocks,
+the power grid, the lanes and every other pin are the same in both. Both
+revisions run at 1.05 GHz (952 ps at SS), and these notes describe them first.
+The faster grade is the base revision laid out again for 1.15 GHz (869 ps at
+SS), with the same outline and pins (section Faster speed grade). Every
+revision and grade has the cell name ``plumbago`` and Liberty libraries named
+``plumbago_ss``, ``plumbago_tt`` and ``plumbago_ff``, so the controller loads
+the views of one of them only.
 
 
 Pins
@@ -243,15 +247,135 @@ The power of 781.4 mW therefore holds only as far as the memories' estimates
 do.
 
 
+Faster speed grade
+------------------
+
+The faster grade runs ``clk`` at 869 ps (1.15 GHz at SS) and ``axil_clk``,
+still ``clk`` divided by 2, at 1,738 ps. The top has the base revision's
+outline, 621.216 by 325.62 um, and every pin on the same edge and layer and at
+the same place, so the base revision's rows of section Pins and the supply
+straps of section Power hold for it as written. The floorplan check of the faster top (``make
+plumbago_fast-check``) compares its outline and every signal pin, with layer,
+shape and place, against the base top's floorplan and fails on any
+difference. The abstract LEF of the faster top is the same file as the base
+revision's, with the same SHA-256 in the manifest. There is no ECO revision in
+this grade, so the input stream stays on the north edge.
+
+For the controller, then, the change is the clock period, in its clock
+generator and in its constraints, and the set of views. The faster grade has
+its own GDS, netlist, SPEF, Liberty views and SDC of the top and its own lane
+views, under ``plumbago_fast`` and ``lane_fast`` in the hand-off. Their cells
+and libraries have the same names as those of release 1.0 (``plumbago``,
+``lane``, ``plumbago_ss``, ``lane_ss`` and so on), so the two grades must not
+be mixed. The top's netlist and SPEF of one grade are read with the lane views
+of the same grade, and the top's GDS of each grade has its own lanes merged
+in.
+
+The lanes start from the same synthesized netlist as in release 1.0 and are
+placed and routed again for the shorter period. In the top's RTL only the
+``m_axis`` output buffer differs, which in this grade drives the stream's data
+pins straight from registers. ``m_axis_tvalid`` is the same as in the base in
+every cycle, and the other ``m_axis`` outputs are the same whenever
+``m_axis_tvalid`` is high, so the behaviour of *Plumbago-BSD interface* holds.
+Resets, scan (28 chains on the same pins), the corners and the power grid are
+unchanged.
+
+Clock arrival at 1.15 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the rising edge's arrival at the faster top's own registers,
+measured as for section Clocks: on the final stage with the functional SDC,
+clocks propagated, the SPEF and the faster lane's view of the corner read, one
+corner a session. Both tables come from the timer's early and late arrival at
+the clock pin of every rising-edge register of the top, with the lanes, the
+clock gates and the clock divider left out. This is the measure that the
+sign-off SDC procedure ``at_mean_arrival`` takes to tie the port budgets to
+the mean arrival, and on the base revision it gives the table of section
+Clocks to 0.1 ps. The clock pin's driving cell gives a transition of 74 ps at
+SS and 35 ps at FF at ``clk``.
+
+============  ======  ==============  ============  ==========
+Clock         Corner  Earliest (ps)   Latest (ps)   Mean (ps)
+============  ======  ==============  ============  ==========
+``core_clk``  SS      343.1           413.0         377.9
+``core_clk``  FF      210.7           262.7         233.1
+``axil_clk``  SS      338.0           406.3         372.1
+``axil_clk``  FF      202.9           244.1         223.5
+============  ======  ==============  ============  ==========
+
+The mean arrivals are at most 5 ps later than the base's, while the period is
+83 ps shorter. The clock reaches the lanes' clock pins 180 to 217 ps after
+the block's ``clk`` pin at SS and 113 to 139 ps at FF, and the faster lane's
+own tree adds 142 to 205 ps at SS and 86 to 127 ps at FF for a sharp edge at
+its pin, as its Liberty view gives it.
+
+Budgets at 1.15 GHz
+~~~~~~~~~~~~~~~~~~~
+
+The stream budgets keep their picoseconds, so they take a larger share of the
+shorter period (44% for ``s_axis`` and 71% for ``m_axis``, against 40% and 65%
+at 1.05 GHz). The register bus keeps 45% of the ``axil_clk`` period, and each
+reset keeps half a period of its clock. At SS an ``s_axis_tdata`` bit must
+arrive at most 380 ps after the core clock's edge reaches the block's
+registers, which is about 378 + 380 = 758 ps after the edge at the ``clk``
+pin. Scan data, the shift mode, the driving cell and load, the uncertainties
+and the derates are those of section Budgets.
+
+=========================================  ============  =============  =============
+Ports                                      Clock         1.05 GHz (ps)  1.15 GHz (ps)
+=========================================  ============  =============  =============
+``s_axis_*`` in, ``s_axis_tready`` out     ``core_clk``  380            380
+``m_axis_*`` out, ``m_axis_tready`` in     ``core_clk``  620            620
+``s_axil_*`` in and out, ``irq``           ``axil_clk``  856.8          782.1
+``rst_n``                                  ``core_clk``  476            434.5
+``axil_rst_n``                             ``axil_clk``  952            869
+``scan_in`` in, ``scan_out`` out           ``core_clk``  100            100
+=========================================  ============  =============  =============
+
+The 1.05 GHz column is the base revision's.
+
+Power and drop at 1.15 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop limits are those of release 1.0, 2% at the top and 1% in each lane.
+The memories' power estimates of section Estimates are scaled with the clock
+to 3.29 mW for a 256x128, 1.97 mW for a 256x64, 1.53 mW for a 128x64 and
+0.99 mW for a 64x64. The 1.15 GHz figures will come from the whole sign-off
+run of ``plumbago_fast`` and of ``lane_fast``: the total of the ``power``
+check (the workload, functional mode, TT, with ``clk`` at 0.869 ns) and the
+``drop/VDD`` item of the ``ir`` check, in each level's report
+``build/signoff/LEVEL/report.json``. Until that run has passed, they stand
+as TBD.
+
+=========================================  ==========  ==========  =====
+Figure                                     1.05 GHz    1.15 GHz    Limit
+=========================================  ==========  ==========  =====
+Power on the workload, lanes included      781.4 mW    TBD mW
+Static IR drop at the top (VDD)            1.52%       TBD %       2%
+Static IR drop in the lane (VDD)           0.84%       TBD %       1%
+=========================================  ==========  ==========  =====
+
+Rebuilding the faster grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The faster grade is rebuilt with ``make lane_fast-final lane_fast-views
+plumbago_fast-final``. The faster lane takes the lane's synthesized netlist,
+and the faster top takes its pins from the base top's floorplan DEF, so make
+builds those two first where they are missing. ``make handoff`` then writes
+the faster grade's views beside those of release 1.0.
+
+
 Hand-off and rebuild
 --------------------
 
 ``make handoff`` writes every view into ``build/handoff`` from finished runs
-of both revisions and of the lane. It never starts the flow, so the runs come
-first: ``make lane-final lane-views plumbago-final plumbago_eco-final``. A
-missing database stops it with the target that makes it. Each step reruns only
-when the content of what it reads changes, and a whole run takes about 20 s at
-four threads.
+of every revision and lane of both grades. It never starts the flow, so the
+runs come first: ``make lane-final lane-views plumbago-final
+plumbago_eco-final`` for release 1.0 and ``make lane_fast-final
+lane_fast-views plumbago_fast-final`` for the faster grade. A missing database
+stops it with the target that makes it. Each step reruns only when the content
+of what it reads changes, and a whole run into an empty folder takes about
+30 s at four threads.
 
 ==============================  ===================================================
 File                            Content
@@ -263,8 +387,10 @@ File                            Content
 ``plumbago/plumbago.spef``      parasitics of the final stage, for every corner
 ``plumbago/plumbago_func.sdc``  resolved functional SDC, and likewise ``_shift``
 ``plumbago_eco/...``            the same files for the ECO revision
+``plumbago_fast/...``           the same files for the faster grade
 ``lane/lane.*``                 the lane's LEF, Liberty (SS, TT, FF), netlist, GDS
                                 and SPEF, copied from its final stage
+``lane_fast/lane.*``            the same files for the faster lane
 ``MANIFEST.csv``                one row a file and corner
 ==============================  ===================================================
 
@@ -281,4 +407,7 @@ belong to the hand-off.
 path, size in bytes, SHA-256, view, revision, corner and mode, then the make
 target, the rule that wrote it, the source file in the revision's run, and the
 commit of the checkout, with ``+changes`` when the working tree differed from
-it. A SPEF has a row for each corner, all with the same digest.
+it. A SPEF has a row for each corner, all with the same digest. The rows of
+release 1.0 come first, in the same order and with the same digests as
+before, and the faster grade's follow with ``plumbago_fast`` or ``lane_fast``
+as their revision.

@@ -1,4 +1,5 @@
-# Hand-off views of both top revisions and the lane, with their manifest
+# Hand-off views of the top revisions and the lane in both speed grades, with
+# their manifest
 
 # Included by the top Makefile after eco.mk, since the rules below take their
 # targets from the level folders that it sets
@@ -14,7 +15,14 @@ PYTHON ?= python3
 # Target that makes each source level's final stage
 handoff_maker.plumbago := plumbago-final
 handoff_maker.plumbago_eco := plumbago_eco-final
+handoff_maker.plumbago_fast := plumbago_fast-final
 handoff_maker.lane := lane-final lane-views
+handoff_maker.lane_fast := lane_fast-final lane_fast-views
+
+# Level whose lane views each revision reads
+handoff_blocks.plumbago := plumbago
+handoff_blocks.plumbago_eco := plumbago
+handoff_blocks.plumbago_fast := plumbago_fast
 
 # The hand-off reads finished runs and never starts the flow. Their files are
 # hashed here but never named as prerequisites, since the flow's rules for
@@ -44,7 +52,7 @@ endef
 
 handoff_env = LEVEL=$(1) DESIGN=plumbago FLOW_DIR=$(abspath $(FLOW_DIR)) \
   LEVEL_BUILD=$(abspath $(HANDOFF_WORK)/$(1)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-  BLOCK_LEFS="$(plumbago_BLOCK_LEFS)" BLOCK_LIBS="$(plumbago_BLOCK_LIBS)"
+  BLOCK_LEFS="$($(1)_HANDOFF_LEFS)" BLOCK_LIBS="$($(1)_HANDOFF_LIBS)"
 
 # Manifest rows, one a file: path in the hand-off, view, revision, corner,
 # mode, rule, source and a note
@@ -59,13 +67,15 @@ $(1)_HANDOFF_FUNC := $$(sort $(FLOW_DIR)/plumbago/func.sdc $(FLOW_DIR)/$(1)/func
 $(1)_HANDOFF_SDCS := $$($(1)_HANDOFF_FUNC) $$(sort $(FLOW_DIR)/plumbago/shift.sdc $(FLOW_DIR)/$(1)/shift.sdc)
 $(1)_HANDOFF_SETTINGS := $$(sort $(FLOW_DIR)/plumbago/settings.tcl $(FLOW_DIR)/$(1)/settings.tcl)
 $(1)_HANDOFF_STAGE := $$($(1)_BUILD)/7_final.odb $$($(1)_BUILD)/7_final.spef
+$(1)_HANDOFF_LEFS := $($(handoff_blocks.$(1))_BLOCK_LEFS)
+$(1)_HANDOFF_LIBS := $($(handoff_blocks.$(1))_BLOCK_LIBS)
 
 $(HANDOFF_WORK)/$(1)/views.hash: FORCE
-	$$(call handoff_hash,$$($(1)_HANDOFF_STAGE) $(plumbago_BLOCK_LEFS) $(plumbago_BLOCK_LIBS) \
+	$$(call handoff_hash,$$($(1)_HANDOFF_STAGE) $$($(1)_HANDOFF_LEFS) $$($(1)_HANDOFF_LIBS) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/views.tcl $$($(1)_HANDOFF_SETTINGS) $$($(1)_HANDOFF_FUNC),$(1))
 
 $(HANDOFF_WORK)/$(1)/sdc.hash: FORCE
-	$$(call handoff_hash,$$($(1)_HANDOFF_STAGE) $(plumbago_BLOCK_LEFS) $(plumbago_BLOCK_LIBS) \
+	$$(call handoff_hash,$$($(1)_HANDOFF_STAGE) $$($(1)_HANDOFF_LEFS) $$($(1)_HANDOFF_LIBS) \
 	  $(FLOW_DIR)/common.tcl $(FLOW_DIR)/handoff_sdc.tcl $$($(1)_HANDOFF_SETTINGS) $$($(1)_HANDOFF_SDCS),$(1))
 
 # Abstract and timing views, one corner a session
@@ -102,39 +112,55 @@ HANDOFF_FILES += $$(foreach name,plumbago.gds plumbago.lef plumbago.v plumbago.s
   $$(foreach mode,$(HANDOFF_MODES),plumbago_$$(mode).sdc),$$($(1)_HANDOFF)/$$(name))
 endef
 
-$(eval $(call handoff_revision,plumbago))
-$(eval $(call handoff_revision,plumbago_eco))
+$(foreach rev,plumbago plumbago_eco plumbago_fast,$(eval $(call handoff_revision,$(rev))))
 
-# Manifest rows of the revisions
-$(foreach rev,plumbago plumbago_eco, \
-  $(call handoff_row,$($(rev)_HANDOFF)/plumbago.gds,gds,$(rev),all,-,copy,$($(rev)_BUILD)/7_final.gds,layout with the lanes merged in) \
-  $(call handoff_row,$($(rev)_HANDOFF)/plumbago.lef,lef,$(rev),all,-,flow/views.tcl CORNERS=ss,$($(rev)_BUILD)/7_final.odb,abstract) \
-  $(foreach corner,$(HANDOFF_CORNERS), \
-    $(call handoff_row,$($(rev)_HANDOFF)/plumbago_$(corner).lib,liberty,$(rev),$(corner),func,flow/views.tcl CORNERS=$(corner),$($(rev)_BUILD)/7_final.odb,read with its SPEF and the lane view of the corner)) \
-  $(call handoff_row,$($(rev)_HANDOFF)/plumbago.v,netlist,$(rev),all,-,copy,$($(rev)_BUILD)/7_final.v,) \
-  $(foreach corner,$(HANDOFF_CORNERS), \
-    $(call handoff_row,$($(rev)_HANDOFF)/plumbago.spef,spef,$(rev),$(corner),-,copy,$($(rev)_BUILD)/7_final.spef,one extraction serves every corner since the kit has one set of extraction rules)) \
-  $(foreach mode,$(HANDOFF_MODES), \
-    $(call handoff_row,$($(rev)_HANDOFF)/plumbago_$(mode).sdc,sdc,$(rev),all,$(mode),flow/handoff_sdc.tcl MODE=$(mode),$($(rev)_BUILD)/7_final.odb,from flow/$(rev)/$(mode).sdc with reference pins chosen at ss)))
+# A lane of either grade: copies of its views and final stage. $(1) is the
+# lane's level, which names its folder in the hand-off.
+define handoff_lane
+$(1)_HANDOFF := $(HANDOFF_BUILD)/$(1)
+$(1)_HANDOFF_COPIES := lane.lef:$$($(1)_VIEWS)/lane.lef \
+  $$(foreach corner,$(HANDOFF_CORNERS),lane_$$(corner).lib:$$($(1)_VIEWS)/lane_$$(corner).lib) \
+  lane.v:$$($(1)_BUILD)/7_final.v lane.gds:$$($(1)_BUILD)/7_final.gds lane.spef:$$($(1)_BUILD)/7_final.spef
 
-# The lane as signed off: copies of its views and final stage
-HANDOFF_LANE := $(HANDOFF_BUILD)/lane
-HANDOFF_LANE_COPIES := lane.lef:$(LANE_VIEWS)/lane.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),lane_$(corner).lib:$(LANE_VIEWS)/lane_$(corner).lib) \
-  lane.v:$(lane_BUILD)/7_final.v lane.gds:$(lane_BUILD)/7_final.gds lane.spef:$(lane_BUILD)/7_final.spef
+$$(foreach copy,$$($(1)_HANDOFF_COPIES), \
+  $$(eval $$($(1)_HANDOFF)/$$(word 1,$$(subst :, ,$$(copy))): FORCE ; \
+    $$$$(call handoff_copy,$$(word 2,$$(subst :, ,$$(copy))),$(1))))
+HANDOFF_FILES += $$(foreach copy,$$($(1)_HANDOFF_COPIES),$$($(1)_HANDOFF)/$$(word 1,$$(subst :, ,$$(copy))))
+endef
 
-$(foreach copy,$(HANDOFF_LANE_COPIES), \
-  $(eval $(HANDOFF_LANE)/$(word 1,$(subst :, ,$(copy))): FORCE ; \
-    $$(call handoff_copy,$(word 2,$(subst :, ,$(copy))),lane)))
-HANDOFF_FILES += $(foreach copy,$(HANDOFF_LANE_COPIES),$(HANDOFF_LANE)/$(word 1,$(subst :, ,$(copy))))
+$(foreach level,lane lane_fast,$(eval $(call handoff_lane,$(level))))
 
-$(call handoff_row,$(HANDOFF_LANE)/lane.lef,lef,lane,all,-,copy,$(LANE_VIEWS)/lane.lef,abstract)
+# Manifest rows of a revision
+define handoff_revision_rows
+$(call handoff_row,$($(1)_HANDOFF)/plumbago.gds,gds,$(1),all,-,copy,$($(1)_BUILD)/7_final.gds,layout with the lanes merged in)
+$(call handoff_row,$($(1)_HANDOFF)/plumbago.lef,lef,$(1),all,-,flow/views.tcl CORNERS=ss,$($(1)_BUILD)/7_final.odb,abstract)
 $(foreach corner,$(HANDOFF_CORNERS), \
-  $(call handoff_row,$(HANDOFF_LANE)/lane_$(corner).lib,liberty,lane,$(corner),func,copy,$(LANE_VIEWS)/lane_$(corner).lib,))
-$(call handoff_row,$(HANDOFF_LANE)/lane.v,netlist,lane,all,-,copy,$(lane_BUILD)/7_final.v,)
-$(call handoff_row,$(HANDOFF_LANE)/lane.gds,gds,lane,all,-,copy,$(lane_BUILD)/7_final.gds,)
+  $(call handoff_row,$($(1)_HANDOFF)/plumbago_$(corner).lib,liberty,$(1),$(corner),func,flow/views.tcl CORNERS=$(corner),$($(1)_BUILD)/7_final.odb,read with its SPEF and the lane view of the corner))
+$(call handoff_row,$($(1)_HANDOFF)/plumbago.v,netlist,$(1),all,-,copy,$($(1)_BUILD)/7_final.v,)
 $(foreach corner,$(HANDOFF_CORNERS), \
-  $(call handoff_row,$(HANDOFF_LANE)/lane.spef,spef,lane,$(corner),-,copy,$(lane_BUILD)/7_final.spef,one extraction serves every corner since the kit has one set of extraction rules))
+  $(call handoff_row,$($(1)_HANDOFF)/plumbago.spef,spef,$(1),$(corner),-,copy,$($(1)_BUILD)/7_final.spef,one extraction serves every corner since the kit has one set of extraction rules))
+$(foreach mode,$(HANDOFF_MODES), \
+  $(call handoff_row,$($(1)_HANDOFF)/plumbago_$(mode).sdc,sdc,$(1),all,$(mode),flow/handoff_sdc.tcl MODE=$(mode),$($(1)_BUILD)/7_final.odb,from flow/$(1)/$(mode).sdc with reference pins chosen at ss))
+endef
+
+# Manifest rows of a lane
+define handoff_lane_rows
+$(call handoff_row,$($(1)_HANDOFF)/lane.lef,lef,$(1),all,-,copy,$($(1)_VIEWS)/lane.lef,abstract)
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_row,$($(1)_HANDOFF)/lane_$(corner).lib,liberty,$(1),$(corner),func,copy,$($(1)_VIEWS)/lane_$(corner).lib,))
+$(call handoff_row,$($(1)_HANDOFF)/lane.v,netlist,$(1),all,-,copy,$($(1)_BUILD)/7_final.v,)
+$(call handoff_row,$($(1)_HANDOFF)/lane.gds,gds,$(1),all,-,copy,$($(1)_BUILD)/7_final.gds,)
+$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_row,$($(1)_HANDOFF)/lane.spef,spef,$(1),$(corner),-,copy,$($(1)_BUILD)/7_final.spef,one extraction serves every corner since the kit has one set of extraction rules))
+endef
+
+# Release 1.0 at 1.05 GHz first, so that its rows keep their place, then the
+# faster grade
+$(call handoff_revision_rows,plumbago)
+$(call handoff_revision_rows,plumbago_eco)
+$(call handoff_lane_rows,lane)
+$(call handoff_revision_rows,plumbago_fast)
+$(call handoff_lane_rows,lane_fast)
 
 # Commit of the checkout, with +changes for a working tree that differs
 $(HANDOFF_WORK)/commit.hash: FORCE

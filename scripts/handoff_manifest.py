@@ -30,12 +30,21 @@ def main():
     args = parser.parse_args()
 
     digests = {}
+    listed = set()
     table = []
     for text in args.rows:
         fields = text.split("|")
         if len(fields) != len(ROW_FIELDS):
             sys.exit(f"manifest: row needs {len(ROW_FIELDS)} fields: {text}")
         row = dict(zip(ROW_FIELDS, fields))
+
+        # The grades share file names, so a level sent to another's folder
+        # would overwrite its files and show up here as a second row
+        key = (row["path"], row["corner"], row["mode"])
+        if key in listed:
+            sys.exit(f"manifest: {row['path']} is listed twice for corner {row['corner']} and mode {row['mode']}")
+        listed.add(key)
+
         full_path = os.path.join(args.root, row["path"])
         if not os.path.isfile(full_path):
             sys.exit(f"manifest: {full_path} is missing")
