@@ -83,6 +83,8 @@ foreach lane $lanes {
 
 # A south-row place that no lane takes (seven lanes in four columns) gets no
 # rows, so it holds no cells and the top's logic stays in the spine as planned
+# (a level may keep a pocket of rows in the first such place's south-west
+# corner, beside the output stream's pins: output_pocket, width and height in um)
 set block [ord::get_db_block]
 for {set column [expr {$lane_count - $columns}]} {$column < $columns} {incr column} {
   set slot_left [expr {round(($die_margin + $column * ($lane_width + $lane_channel)) * $dbu)}]
@@ -100,9 +102,14 @@ for {set column [expr {$lane_count - $columns}]} {$column < $columns} {incr colu
     set left [$box xMin]
     set right [$box xMax]
     set y [$box yMin]
+    set keep_right $slot_left
+    if {[info exists output_pocket] && $column == $lane_count - $columns
+        && [$box yMax] <= round(($south_y + [lindex $output_pocket 1]) * $dbu)} {
+      set keep_right [expr {$slot_left + round([lindex $output_pocket 0] * $dbu)}]
+    }
     odb::dbRow_destroy $row
-    if {$slot_left > $left} {
-      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($slot_left - $left) / $step}] $step
+    if {$keep_right > $left} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL [expr {($keep_right - $left) / $step}] $step
     }
     if {$right > $slot_right} {
       set start [expr {$left + (($slot_right - $left + $step - 1) / $step) * $step}]

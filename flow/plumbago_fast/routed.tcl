@@ -71,8 +71,8 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
 
-# Hold back on extracted wires, with the routed hook's margin
-run_hook routed
+# Hold back on extracted wires, and setup with 5 ps in hand
+run_hook routed_margin
 
 # The repair leaves the registers whose short path comes through the ready's
 # inverted branch (RSZ-0064), since their long path, through the other input

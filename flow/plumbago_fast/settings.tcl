@@ -17,3 +17,9 @@ set tree_hold_margin -20
 # Shift hold at the tree stage likewise: its 5 ps margin on estimated wires
 # padded the same trunk, so misses up to 20 ps are left to extraction here.
 set shift_hold_margin -20.0
+
+# Floorplan: rows in a pocket of the empty south-east lane place, beside the
+# output stream's pins, so that the output buffer's registers sit together by
+# their pins and on few clock leaves, where the 6 um channel spread them over
+# 60 um of its height
+set output_pocket {24.0 16.2}
