@@ -38,14 +38,15 @@ phases:
 WORST_BUILD := $(BUILD_ROOT)/worst_paths
 worst-paths:
 	@mkdir -p $(WORST_BUILD)
-	@status=0; for level in lane plumbago plumbago_eco; do for mode in func shift; do for corner in ss ff; do \
+	@status=0; for level in $(SIGNOFF_LEVELS); do for mode in func shift; do for corner in ss ff; do \
 	  $(MAKE) -s worst-path-$$level-$$mode-$$corner || status=1; done; done; done; exit $$status
 worst-path-%:
 	@set -- $(subst -, ,$*); level=$$1; mode=$$2; corner=$$3; \
 	code=$$(echo $$corner | tr a-z A-Z); \
 	LEVEL=$$level MODE=$$mode CORNER=$$corner DEF=$(BUILD_ROOT)/$$level/7_final.def \
 	  SPEF=$(BUILD_ROOT)/signoff/$$level/parasitics/$$code.spef SDC=$(FLOW_DIR)/$$level/$$mode.sdc \
-	  BLOCK_LEFS="$(if $(filter lane-%,$*),,$(plumbago_BLOCK_LEFS))" BLOCK_LIBS="$(if $(filter lane-%,$*),,$(plumbago_BLOCK_LIBS))" \
+	  BLOCK_LEFS="$(if $(filter lane%,$*),,$(if $(filter plumbago_fast-%,$*),$(plumbago_fast_BLOCK_LEFS),$(plumbago_BLOCK_LEFS)))" \
+	  BLOCK_LIBS="$(if $(filter lane%,$*),,$(if $(filter plumbago_fast-%,$*),$(plumbago_fast_BLOCK_LIBS),$(plumbago_BLOCK_LIBS)))" \
 	  OUT=$(abspath $(WORST_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEWER_RUN) scripts/worst_paths.tcl > $(WORST_BUILD)/$*.log 2>&1; status=$$?; grep '^WORST' $(WORST_BUILD)/$*.log; exit $$status
 
@@ -53,18 +54,35 @@ worst-path-%:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, the ECO revision included, a whole
-# sign-off run of each (one at a time), and the project's own checks. Runs outside CI; its failures are the next work.
-# Every step runs even after a failure, and the target fails if any step did.
-# SIGNOFF_ARGS=--release holds every run to the release bars.
+# Every level of both speed grades from a clean checkout to GDS, the ECO
+# revision included, a whole sign-off run of each (one at a time), the
+# project's own checks, and release 1.0's GDS against its sums. Runs outside
+# CI; its failures are the next work. Every step runs even after a failure,
+# and the target fails if any step did. SIGNOFF_ARGS=--release holds every
+# run to the release bars.
+SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast
 signoff:
-	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final
+	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final \
+	  lane_fast-final lane_fast-views plumbago_fast-final
 	status=0; \
-	signoff run signoff/lane.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/plumbago.toml $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/plumbago_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
 	$(MAKE) THREADS=$(THREADS) checks || status=1; \
+	$(MAKE) THREADS=$(THREADS) checks-fast || status=1; \
+	$(MAKE) formal || status=1; \
+	$(MAKE) release-check RELEASE=1.0 || status=1; \
 	exit $$status
+
+# The faster grade's output buffer against release 1.0's, and the proof on its
+# bad copy, which must fail
+FORMAL_BUILD := $(BUILD_ROOT)/formal
+formal:
+	@rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
+	cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/variant output_buffer.sby variant > $(abspath $(FORMAL_BUILD))/variant.log 2>&1; \
+	  status=$$?; tail -n 1 $(abspath $(FORMAL_BUILD))/variant.log; exit $$status
+	-cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/bad output_buffer.sby bad > $(abspath $(FORMAL_BUILD))/bad.log 2>&1
+	@grep -q "DONE (FAIL" $(abspath $(FORMAL_BUILD))/bad.log || { echo "FORMAL FAIL: the bad copy did not fail its proof"; exit 1; }
+	@echo "the bad copy fails its proof, as it must"
+.PHONY: formal
 
 # A rebuild's GDS files against the sums of a release in doc/releases.rst
 RELEASE ?= 1.0

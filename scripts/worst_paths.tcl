@@ -70,4 +70,22 @@ if {$::env(LEVEL) eq "lane" && $::env(MODE) eq "func" && $corner eq "ss"} {
     report_checks -path_delay max -to $ends -fields {cap slew fanout} -digits 1 > $out/${name}_$loop.rpt
   }
 }
+# At a top, the spine paths on their own: into the lanes' inputs and out of
+# the lanes' outputs, timed through the lanes' views
+set lanes [get_cells -quiet -filter "ref_name == lane" *]
+if {[llength $lanes]} {
+  set into [get_pins -of_objects $lanes -filter "direction == input"]
+  set out_of [get_pins -of_objects $lanes -filter "direction == output"]
+  report_checks -path_delay $check -to $into -fields {cap slew fanout} -digits 1 > $out/${name}_into_lanes.rpt
+  report_checks -path_delay $check -through $out_of -fields {cap slew fanout} -digits 1 > $out/${name}_out_of_lanes.rpt
+}
+
+# Every failing endpoint with its startpoint, for sorting into classes
+set failing [open $out/${name}_failing.txt w]
+foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  puts $failing [format "%.1f %s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $failing
+
 puts "WORST $name: [format %.1f [worst_slack -$check]] ps"
