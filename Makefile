@@ -79,9 +79,11 @@ formal:
 	@rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
 	cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/variant output_buffer.sby variant > $(abspath $(FORMAL_BUILD))/variant.log 2>&1; \
 	  status=$$?; tail -n 1 $(abspath $(FORMAL_BUILD))/variant.log; exit $$status
-	-cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/bad output_buffer.sby bad > $(abspath $(FORMAL_BUILD))/bad.log 2>&1
-	@grep -q "DONE (FAIL" $(abspath $(FORMAL_BUILD))/bad.log || { echo "FORMAL FAIL: the bad copy did not fail its proof"; exit 1; }
-	@echo "the bad copy fails its proof, as it must"
+	@for task in bad bad_data; do \
+	  (cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/$$task output_buffer.sby $$task > $(abspath $(FORMAL_BUILD))/$$task.log 2>&1); \
+	  grep -q "DONE (FAIL" $(abspath $(FORMAL_BUILD))/$$task.log || { echo "FORMAL FAIL: the copy of task $$task did not fail its proof"; exit 1; }; \
+	  echo "the copy of task $$task fails its proof, as it must"; \
+	done
 .PHONY: formal
 
 # A rebuild's GDS files against the sums of a release in doc/releases.rst

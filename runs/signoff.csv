@@ -15,6 +15,17 @@ lane,setup_slack_ns,0.046634
 lane,synth_cells,41904
 lane,timed_endpoints,67123
 lane,wire_length_um,327607
+lane_fast,bench_block_bytes_per_kcycle,2402
+lane_fast,bench_cycles,113797
+lane_fast,bench_incompressible_bytes_per_kcycle,1458.1
+lane_fast,bench_lanes,7
+lane_fast,excepted_endpoints,0
+lane_fast,exceptions,1
+lane_fast,hold_slack_ns,0.005861
+lane_fast,period_ns,0.869
+lane_fast,power_mw,120.402
+lane_fast,setup_slack_ns,0.030719
+lane_fast,synth_cells,41904
 plumbago,bench_block_bytes_per_kcycle,2402
 plumbago,bench_cycles,113797
 plumbago,bench_incompressible_bytes_per_kcycle,1458.1
@@ -50,3 +61,14 @@ plumbago_eco,setup_slack_ns,0.038566
 plumbago_eco,synth_cells,22472
 plumbago_eco,timed_endpoints,32897
 plumbago_eco,wire_length_um,318040
+plumbago_fast,bench_block_bytes_per_kcycle,2402
+plumbago_fast,bench_cycles,113797
+plumbago_fast,bench_incompressible_bytes_per_kcycle,1458.1
+plumbago_fast,bench_lanes,7
+plumbago_fast,excepted_endpoints,0
+plumbago_fast,exceptions,5
+plumbago_fast,hold_slack_ns,0.005326
+plumbago_fast,period_ns,0.869
+plumbago_fast,power_mw,857.13
+plumbago_fast,setup_slack_ns,0.004401
+plumbago_fast,synth_cells,22354
