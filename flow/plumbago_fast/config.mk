@@ -8,4 +8,7 @@ plumbago_fast_BLACKBOXES :=
 plumbago_fast_BLOCK_LEFS := $(BUILD_ROOT)/lane_fast/views/lane.lef
 plumbago_fast_BLOCK_LIBS := $(foreach corner,ss tt ff,$(BUILD_ROOT)/lane_fast/views/lane_$(corner).lib)
 plumbago_fast_BLOCK_GDS := $(BUILD_ROOT)/lane_fast/7_final.gds
-plumbago_fast_FLOORPLAN_INPUTS := $(BUILD_ROOT)/plumbago/2_floorplan.def
+# The base top's pins, and its floorplan and settings, which this level's own
+# files source
+plumbago_fast_FLOORPLAN_INPUTS := $(BUILD_ROOT)/plumbago/2_floorplan.def $(ROOT_DIR)/flow/plumbago/floorplan.tcl \
+  $(ROOT_DIR)/flow/plumbago/settings.tcl $(ROOT_DIR)/flow/plumbago/pdn.tcl $(ROOT_DIR)/flow/copy_pins.tcl
