@@ -233,3 +233,111 @@ whose bus turns east would both give; a mirrored engine would give the reverse,
 so the chip's floorplan owner should confirm it), the other 246 pins, the
 outline, the instance count or the router's work (no DRC marker, wiring fault
 or antenna violation).
+
+Faster speed grade
+------------------
+
+The faster grade's plan (*Plumbago-BSD specification*, section Faster speed
+grade) was given, with the rest of the specification, to a reviewer who had
+no part in it. The reviewer worked each class of release 1.0's paths at 869
+ps, the ``m_axis_tready`` path from its pin to the output registers, the
+lane's port budgets against the spine paths, and power and IR drop at
+1.15 GHz, with timing sessions of their own on the layouts of the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The faster top keeps rows in a pocket of the empty south-east place,
+       which the Floorplan section says gets no rows, and the plan said the
+       top's floorplan was unchanged.
+     - high
+     - The plan's Floorplan and Faster speed grade sections describe the
+       pocket, which is what closed the ready's hold. Die and pins stay the
+       base's.
+     - the faster top's floorplan check (every pin and the die against the
+       base); run 12
+   * - F2
+     - The plan's window for the ready did not match the reports: the path
+       is 118 to 144 ps at SS, not 95; the least delay at FF 49 to 61 ps; the
+       SS to FF ratio 1.8 to 2.4; the window 10 to 25 ps wide, and its size
+       set by the skew to a reference register that sign-off picks a corner.
+     - high
+     - The plan gives the measured ranges and names the term.
+     - run 12 (sign-off slack of the faster top, +4.4 / +5.3 ps)
+   * - F3
+     - The flow read the ready's setup 3 ps better than sign-off, most of the
+       margin.
+     - medium
+     - The routed ECO repairs setup with 5 ps in hand.
+     - run 12
+   * - F4
+     - The ECO refused a delay cell wherever the long path shares the pin,
+       and the plan said otherwise; on the layout of the time it left
+       ``out_data[39]`` at -8.8 ps of hold with 25 ps of setup to spare.
+     - medium
+     - The plan states the rule as the script has it. The pocket removed the
+       late leaf, and the ECO now needs no delay cell.
+     - run 12
+   * - F5
+     - No power or IR drop figure at 1.15 GHz; the lane's drop is 0.92%
+       against 1%.
+     - medium
+     - The figures come from the sign-off runs and stand in the README and
+       the integration notes.
+     - sign-off ``power`` and ``ir`` of both faster levels
+   * - F6
+     - The proof covers the RTL only, the data pins differ from release 1.0's
+       while ``m_axis_tvalid`` is low, and no bad input showed that the data
+       assertion can fail.
+     - medium
+     - The plan says what the proof covers, and a second bad copy, whose
+       output takes the wrong register's data, fails it. Each netlist is
+       proved against its RTL by the equivalence checks.
+     - ``make formal`` (tasks ``bad`` and ``bad_data``); sign-off ``equiv``
+       and ``rtl``
+   * - F7
+     - The row named for the Huffman length decode loop is the decoder's
+       ``stage1_length`` to ``stage2_row`` path; the loop's own failing paths
+       start at the bit reader (down to -17.4 ps).
+     - low
+     - Row renamed, and the lane paragraph says where the loop's paths are.
+     - none needed
+   * - F8
+     - The SLVT headroom argument ignored paths that are mostly SLVT already
+       (85 ps of LVT left against a 24 ps need).
+     - low
+     - Restated in the plan.
+     - the faster lane's sign-off (+30.7 ps)
+   * - F9
+     - "+68.7 ps into the lanes" is the ``scan_in`` port's path; the spine's
+       own worst is +238.2 ps.
+     - low
+     - Restated in the plan.
+     - none needed
+   * - F10
+     - "About 70 flops" was wrong: the faster buffer has 148 flops against
+       150.
+     - low
+     - Corrected.
+     - none needed
+   * - F11
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` leave through the reset gating,
+       not through their port buffers alone.
+     - low
+     - Restated in the plan.
+     - none needed
+
+The reviewer found the table's rows and endpoint counts equal to the failing
+lists, hold at FF sound for every class, the spine budgets with about 111 ps
+to spare even with the lane using its whole 250 ps, the lane's netlist,
+outline and pins and the top's pins and die equal to release 1.0's, and the
+faster top's bench equal in cycles to release 1.0's. The faster top's power,
+IR drop, LVS, gate simulation and equivalence had not been run then; run 12
+gives them.

@@ -25,6 +25,10 @@ lane      ``lane``      signoff/lane.toml            36,000 cells, 14 macros
 top       ``plumbago``  signoff/plumbago.toml        30,000 cells and 8 lanes
 ECO top   ``plumbago``  signoff/plumbago_eco.toml    the top's, at most 2,000 cells
                                                      added or moved
+lane,     ``lane``      signoff/lane_fast.toml       the lane's netlist, at 869 ps
+faster
+top,      ``plumbago``  signoff/plumbago_fast.toml   the top's, with the faster
+faster                                               output buffer, at 869 ps
 ========  ============  ===========================  ===============================
 
 ``NUM_LANES`` on ``plumbago`` sizes the design (5 to 8 are allowed). The lane has
@@ -252,7 +256,8 @@ Two lane rows, the spine and the margins give 325.62 um, so the die is 621.22 by
 
 At seven lanes the south-east place (22,133 um2, about 11% of the die) stays
 empty. It gets no rows, so it holds no cells and the top's logic stays in the
-spine. An eighth lane there would bring the design to about 374,000 cells, 17%
+spine. The faster grade's top is the one exception: it keeps rows in a pocket
+of 24 by 16.2 um of that place beside the output pins (see Faster speed grade). An eighth lane there would bring the design to about 374,000 cells, 17%
 over the estimate of 320,000. Moving the merger or the register file into it would
 take them off the spine, so every link from a north-row lane would cross a
 south-row lane's edge and grow by up to 150 um. A single row of seven lanes would
@@ -415,6 +420,165 @@ delays to 0.52 x 952 = 495.04 ps, and the targets check reads them back from
 the timer (at least 495.04 ps, and a least delay of 0). Each of these checks
 fails on its own bad input.
 
+
+Faster speed grade
+------------------
+
+The faster grade is the same block at 1.15 GHz: 869 ps at SS, against 952 ps
+for release 1.0. Function, outline, pins and the budgets outside the block stay
+as they are, so that the chip can take either grade in one floorplan. Its two
+levels are ``lane_fast`` and ``plumbago_fast`` (``signoff/lane_fast.toml``,
+``signoff/plumbago_fast.toml``), built by ``make lane_fast-final
+lane_fast-views plumbago_fast-final``. Release 1.0's levels keep their RTL,
+constraints and layouts.
+
+=====================  ==============================  ==============================
+Item                   Release 1.0                     Faster grade
+=====================  ==============================  ==============================
+``core_clk``           952 ps                          869 ps
+``axil_clk``           1,904 ps                        1,738 ps
+``s_axis_*`` outside   380 ps                          380 ps (in ps, not a share)
+``m_axis_*`` outside   620 ps                          620 ps, ``m_axis_tready`` too
+Register bus, ``irq``  45% of ``axil_clk``             45% of ``axil_clk``
+Lane ports             250 ps inside, 702 ps spine     250 ps inside, 619 ps spine
+Outline, pins          621.216 x 325.62 um             the same die and every pin in
+                                                       the same place, layer and edge
+=====================  ==============================  ==============================
+
+Release 1.0 at 869 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.0's routed lane and top at 869 ps with the faster grade's
+constraints and the parasitics of their sign-off runs (run 12). Hold does not
+depend on the period and stays at +3.7 ps (lane) and +9.3 ps (top) at FF. The
+lane's own port paths keep their slack, since the lane keeps 250 ps each way,
+and the spine paths take the 83 ps: out of the lanes they still had +134.2 ps
+at SS, and into them more than that (the worst path into a lane, +68.7 ps, is
+the ``scan_in`` port's own path in ``func``, whose budget outside is 100 ps).
+
+=======================================  =========  ==========  =========================
+Class                                    Endpoints  Worst (ps)  Fix
+=======================================  =========  ==========  =========================
+Lane, drain byte packer                  18         -35.7       Vt and sizing
+Lane, header and decoder from the        15         -27.7       Vt and sizing
+bit reader's offset
+Lane, bit reader queue and table gate    21         -23.6       Vt and sizing
+Lane, table builder                      6          -14.9       Vt and sizing
+Lane, receive to the pointer banks       1          -14.3       Vt and sizing
+Lane, move-to-front run length           2          -11.3       Vt and sizing
+Lane, symbol counts to the counts bank   2          -11.0       Vt and sizing
+Lane, decoder ``stage1_length`` to       2          -8.2        Vt and sizing
+``stage2_row``
+Lane, pointer chase (loop two)           0          +202.1      none
+Lane, input port registers               0          +43.3       none (budget in ps)
+Lane, scan inputs in ``func``            0          +51.3       none (budget in ps)
+Top, ``m_axis_tready`` to the output     3          -44.5       output register (RTL
+buffer's count and read pointer                                 variant), ECO
+Top, resolver ``expect_start``,          5          -44.1       Vt and sizing
+``start_early``
+Top, read pointer to ``m_axis`` outputs  6          -7.6        output register (RTL
+                                                                variant)
+=======================================  =========  ==========  =========================
+
+Lane
+~~~~
+
+Every lane class is logic that the repair can speed up with SLVT cells and
+larger drives. The worst needs 36 ps out of paths of 700 to 800 ps of cells,
+about 5% of their delay. Some of them are mostly SLVT already (the bit reader
+queue's path to the table gate has 85 ps of LVT cells left against a 24 ps
+need), so the margin there rests on sizing as much as on Vt. The Huffman
+length decode loop's own paths start at the bit reader and are in its rows of
+the table. The faster lane therefore keeps the lane's netlist (the flow takes the lane's
+synthesis unchanged), so its floorplan, outline and pins are the lane's, byte
+for byte, and the top's floorplan with them. Only placement, the tree, routing
+and the repairs run again, at 869 ps. Both loops stay one cycle each, with no
+RTL change. The lane's port budget stays at 250 ps inside, which its port
+registers meet with 43 ps to spare, and which leaves the spine 619 ps, enough
+for the spine paths above.
+
+Top
+~~~
+
+The resolver's paths are logic, fixed by Vt and sizing like the lane's. The
+output stream is not. Its budgets outside the block stay 620 ps, so 249 ps of
+the period are left inside, less 30 ps of uncertainty. A port path also gets no
+common-path credit from the clock tree: its external delay counts from the
+late arrival of the reference register that sign-off picks for each corner,
+anywhere on the die, and its capture from the register's own early arrival.
+With 5% on each side of the top's 400 ps insertion delay and the leaves'
+skew, that term took 45 to 57 ps at SS and 33 to 46 ps at FF in the layouts
+below. With the 8 ps hold uncertainty and the register's hold time, the
+least delay from ``m_axis_tready`` came to 49 to 61 ps at FF, and a path's
+SS to FF delay ratio was 1.8 to 2.4. The window for the ready's path into
+each register it steers was thus 10 to 25 ps wide at SS, below about 143 ps,
+and it moves with each register's leaf. The flow also picks one reference
+register where sign-off picks one a corner, and read the ready's setup 2.5 to
+3 ps better than sign-off.
+
+Release 1.0's buffer reads its two entries through a read pointer, so the
+pointer both captures the ready (through a full adder into the count) and
+launches all 73 data pins through a 2:1 mux. No clock skew serves both. The
+faster grade takes ``rtl/fast/axis_output_buffer.sv`` in place of
+``rtl/top/axis_output_buffer.sv``: an output register drives the data pins
+through their port buffers alone (``m_axis_tvalid`` and ``m_axis_tlast`` still
+pass the reset gating of the output path), and the ready is the last select
+in front of the 73 data registers and the valid and skid flags, behind one OR
+gate and a two-level buffer tree (118 to 144 ps at SS with the port buffer,
+in the layouts below). The skid register follows the input while it is empty,
+so the ready does not reach it. The two buffers are proved equal at their
+ports (``tests/formal``: ``in_ready`` and ``out_valid`` in every cycle, and
+``out_data`` whenever it is valid) for every input sequence after a reset.
+While ``m_axis_tvalid`` is low the data pins may differ from release 1.0's,
+which the interface allows. The proof covers the RTL; each netlist is proved
+equal to its own RTL by the equivalence checks. Release 1.0 does not read the
+file. The faster buffer has 148 flops against 150.
+
+Hold then needs 10 to 20 ps of delay on the ready's short branches, and the
+tree stage's hold repair on estimated wires put two cells (40 ps at SS) on its
+trunk instead, in the functional and the shift repair alike. So the faster top
+fixes at the tree stage only hold misses beyond 20 ps, and a scripted ECO on the
+routed database (``flow/plumbago_fast/routed.tcl``) sizes the port buffer up,
+takes every hold cell out of the ready's cone, lets the routed repair put back
+what extraction shows with 5 ps of setup in hand (for the gap to sign-off),
+and puts a delay cell on a register's short branch where the repair refuses
+(RSZ-0064), but only on a load pin that the register's long path does not
+use, with each round's parasitics read back for both corners.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, about 9.5%. The SRAMs' powers in the
+limits are scaled to 1.15 GHz. The lane's drop, 0.84% at 1.05 GHz, is the
+tightest, with a limit of 1%. Leakage grows with the SLVT share, which the
+faster grade keeps under 5% of cells, far inside the 32% limit.
+
+Output pocket
+~~~~~~~~~~~~~
+
+Even so, the output buffer's registers missed hold at FF by up to 7.5 ps. The
+placer had put them in the 6 um channel west of the empty south-east lane
+place, spread over 60 um of its height and on several clock leaves, so one
+register was clocked 15 ps after its neighbours and its short and long paths
+entered one pin of the select. The empty place has no rows, so that the top's
+logic stays in the spine. The faster top keeps rows in a pocket of it, 24 by
+16.2 um in its south-west corner beside the output pins (``output_pocket``).
+The placer moved the output pins' port buffers into the pocket, and the
+registers moved 20 um down the channel, to y = 23 to 63 um (from 46 to 82 um),
+nearer their pins. They stay in the channel, so a larger pocket, or a region
+that holds the output buffer, is the next step if the margin is needed.
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+The faster lane meets 869 ps with its netlist unchanged: sign-off reads +30.7
+ps of setup at SS and +5.9 ps of hold at FF. The faster top reads +4.4 ps of
+setup and +5.3 ps of hold (run 12). Four attempts were made at the top: the
+base netlist laid out again (setup -6.2 ps at the count behind the ready), a
+read pointer in four copies (outputs -10.4 ps in the flow), the output
+register with the routed ECO (hold -7.5 ps), and the same with the output
+pocket, which closed. The ready's margin is thin by construction, since the
+window scales with the tree's insertion delay.
 
 Protocol model
 --------------
