@@ -340,19 +340,18 @@ Power and drop at 1.15 GHz
 The drop limits are those of release 1.0, 2% at the top and 1% in each lane.
 The memories' power estimates of section Estimates are scaled with the clock
 to 3.29 mW for a 256x128, 1.97 mW for a 256x64, 1.53 mW for a 128x64 and
-0.99 mW for a 64x64. The 1.15 GHz figures will come from the whole sign-off
+0.99 mW for a 64x64. The 1.15 GHz figures come from the whole sign-off
 run of ``plumbago_fast`` and of ``lane_fast``: the total of the ``power``
 check (the workload, functional mode, TT, with ``clk`` at 0.869 ns) and the
 ``drop/VDD`` item of the ``ir`` check, in each level's report
-``build/signoff/LEVEL/report.json``. Until that run has passed, they stand
-as TBD.
+``build/signoff/LEVEL/report.json``, of the whole sign-off runs of run 12.
 
 =========================================  ==========  ==========  =====
 Figure                                     1.05 GHz    1.15 GHz    Limit
 =========================================  ==========  ==========  =====
-Power on the workload, lanes included      781.4 mW    TBD mW
-Static IR drop at the top (VDD)            1.52%       TBD %       2%
-Static IR drop in the lane (VDD)           0.84%       TBD %       1%
+Power on the workload, lanes included      781.4 mW    857.1 mW
+Static IR drop at the top (VDD)            1.52%       1.67%       2%
+Static IR drop in the lane (VDD)           0.84%       0.92%       1%
 =========================================  ==========  ==========  =====
 
 Rebuilding the faster grade

@@ -41,3 +41,43 @@ machine match them. How long a rebuild takes depends on the machine: run 11
 took 53 minutes here, and the same command in a clean checkout of 99ddbe5 was
 reported to take 152 minutes, with these three sums, on another machine of
 the same kind.
+
+Release 1.1 (candidate)
+-----------------------
+
+:Layouts and sign-off runs: commit 1311dd6 (the faster levels' layouts were
+   built from the scripts of commit 0f95970, which later commits do not change)
+:Records: the commit that adds run 12's record
+:Run: run 12 (``runs/012_faster_grade.rst``): a whole sign-off run of each
+   faster level in the working tree, SIGNOFF PASS. The clean-checkout ``make
+   signoff`` of all five levels, which a release needs, has not been run.
+:Delivers: release 1.0 unchanged, and the faster grade at 1.15 GHz (869 ps at
+   SS): ``lane_fast`` and ``plumbago_fast``, same die and pins as the base top,
+   with their hand-off views (``make handoff``) and the integration notes'
+   section on the grade
+
+.. list-table:: Release 1.1, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - 61db2c26091991501eab48926cbf756ef577bd4479d3281caba89bf2aed8e6b6
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - b67c2ee80e5af404d440af52d1098929e8c23099727ccda691e975b6a4738beb
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - b0669b5e3be86d166bdc8260133a2bcb88c6eefdee1abdcd0b83db79aea5400f
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
+
+The faster levels' sums are those of the working builds that run 12 signed
+off. A candidate becomes a release once a clean-checkout ``make signoff``
+rebuilds every level to these sums and passes.

@@ -19,6 +19,9 @@ lane_fast,bench_block_bytes_per_kcycle,2402
 lane_fast,bench_cycles,113797
 lane_fast,bench_incompressible_bytes_per_kcycle,1458.1
 lane_fast,bench_lanes,7
+lane_fast,cell_area_um2,8026.71
+lane_fast,core_area_um2,21494.5
+lane_fast,die_area_um2,22132.5
 lane_fast,excepted_endpoints,0
 lane_fast,exceptions,1
 lane_fast,hold_slack_ns,0.005861
@@ -26,6 +29,8 @@ lane_fast,period_ns,0.869
 lane_fast,power_mw,120.402
 lane_fast,setup_slack_ns,0.030719
 lane_fast,synth_cells,41904
+lane_fast,timed_endpoints,67123
+lane_fast,wire_length_um,329145
 plumbago,bench_block_bytes_per_kcycle,2402
 plumbago,bench_cycles,113797
 plumbago,bench_incompressible_bytes_per_kcycle,1458.1
@@ -65,10 +70,16 @@ plumbago_fast,bench_block_bytes_per_kcycle,2402
 plumbago_fast,bench_cycles,113797
 plumbago_fast,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago_fast,bench_lanes,7
+plumbago_fast,cell_area_um2,4248.28
+plumbago_fast,core_area_um2,103132
+plumbago_fast,die_area_um2,202280
 plumbago_fast,excepted_endpoints,0
 plumbago_fast,exceptions,5
 plumbago_fast,hold_slack_ns,0.005326
+plumbago_fast,lane_block_bytes_per_kcycle,343.143
 plumbago_fast,period_ns,0.869
 plumbago_fast,power_mw,857.13
 plumbago_fast,setup_slack_ns,0.004401
 plumbago_fast,synth_cells,22354
+plumbago_fast,timed_endpoints,32887
+plumbago_fast,wire_length_um,319695
