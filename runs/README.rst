@@ -212,3 +212,23 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 82 cells moved, 8 sized, 0 added
+   * - 12
+     - lane at 869 ps
+     - 1311dd6
+     - sign-off, PASS
+     - +30.7
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - 46,317 cells, die 22,133 um2
+   * - 12
+     - top at 869 ps
+     - 1311dd6
+     - sign-off, PASS
+     - +4.4
+     - 0
+     - +5.3 (FF)
+     - none
+     - 0
+     - 25,960 cells, die 202,280 um2

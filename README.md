@@ -8,7 +8,9 @@ one hard block in ASAP7 at 1.05 GHz: a top level that finds block markers and
 merges results in order, and seven copies of one hardened lane that each decode a
 whole block. It comes in two revisions. The base revision has the input stream's
 pins on the north edge. The ECO revision moves them to the west edge, by a script
-on the base's routed database.
+on the base's routed database. A faster speed grade of the base revision runs at
+1.15 GHz (869 ps at SS) with the same function, outline, pins and budgets outside
+the block, so that the chip can take either grade in one floorplan.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_final.png)
 
@@ -18,48 +20,58 @@ on the base's routed database.
 
 The whole ECO top is in [doc/images/plumbago_eco_final.png](doc/images/plumbago_eco_final.png).
 
-**Status: both revisions are signed off and released as release 1.0** (see
-[doc/releases.rst](doc/releases.rst)). `make signoff
-SIGNOFF_ARGS=--release` in a clean checkout of commit 6d17c74 rebuilt every
-level to GDS, the ECO revision included, and gave SIGNOFF PASS with the release
-bars for the lane, the base top and the ECO top, and every own check passed
-(run 11). See *Closed and open* and *Release 1.0* below.
+**Status.** Release 1.0 (both revisions at 1.05 GHz) is signed off and
+released (see [doc/releases.rst](doc/releases.rst)): `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of commit 6d17c74 gave SIGNOFF
+PASS with the release bars for the lane, the base top and the ECO top, and
+every own check passed (run 11). The faster grade's two levels, `lane_fast`
+and `plumbago_fast`, each gave SIGNOFF PASS in a whole sign-off run in the
+working tree at commit 1311dd6 (run 12), with setup +30.7 ps (lane) and +4.4
+ps (top) at 869 ps. The one clean-checkout `make signoff` of all five levels
+that release 1.1 asks for has not been run yet, so release 1.1 stands in the
+release list as a candidate. See *Closed and open* and *Releases* below.
+
+![Faster top, routed](doc/images/plumbago_fast_final.png)
 
 ## Targets and measured results
 
-Every figure comes from run 11, `make signoff SIGNOFF_ARGS=--release` in a clean
+Every figure of release 1.0 comes from run 11, `make signoff SIGNOFF_ARGS=--release` in a clean
 checkout of commit 6d17c74: its whole sign-off runs (sign-off), the project's own
 checks that it ran (`make checks`: targets, floorplan, scan, four-state and flat
 timing), and the flow's final stage, except where another run is named. Timing is at SS (0.63 V,
 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty, and hold
 at FF. SRAM timing and power rest on the kit's typical-only views, so they are
-estimates.
+estimates. The faster grade's figures come from run 12: whole sign-off runs of
+`lane_fast` and `plumbago_fast` in the working tree at commit 1311dd6, the own
+checks `make checks-fast` on the same layouts, and the flow's final stage.
+Power at the workload (sign-off, TT): lane 109.7 mW, top 781.4 mW at 1.05 GHz;
+lane 120.4 mW, top 857.1 mW at 1.15 GHz.
 
-| Target | Specification | Base revision | ECO revision | Run 11 check |
-|---|---|---|---|---|
-| Clock | 952 ps at SS | setup +46.6 ps (lane), +38.5 ps (top) | +38.6 ps (top), lane as base | sign-off |
-| Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), at FF | +9.3 ps at FF | sign-off |
-| Shift mode (10 ns scan clock) | met at every corner | setup +3,064.9 ps (lane), +3,002.6 ps (top); hold as above | setup +3,002.3 ps, hold +9.3 ps | sign-off |
-| Input stream pins | north above the west lane (base); west edge, same order (ECO) | 75 on the north edge, x = 118.4 to 152.8 um | 75 on the west edge at the spine, y = 153.9 to 171.7 um, base order | floorplan and targets checks |
-| Input stream budget | 40% (base), 52% (ECO) of the period outside | 380 ps | 495.04 ps | targets check (ECO), SDC |
-| ECO instances | at most 2,000 added or moved | | 82 moved, 0 added, 8 sized, 0 removed | sign-off goal, frozen |
-| ECO frozen items | lanes, clock tree, other pins, outline | | 0 changes; clock nets' wires and cells equal to the base's | sign-off frozen, floorplan check |
-| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off equiv and rtl; the equivalence checker in CI on 8477836 |
-| Outline goal | top at most 206,000 um2, lane at most 22,600 um2 | 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2 | same outline | sign-off goals |
-| Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | same RTL | sign-off goal |
-| Incompressible data | listed result | 208.3 a lane over the 17-block case; 278.3 in steady state (`make phases`, on the frozen RTL) | same RTL | bench |
-| Lanes | 8 planned, 5 to 8 accepted | 7 (run 1) | 7 | |
-| Cells, all levels | about 320,000 | 345,952 (7 x 45,745 + 25,737), 8% over | 345,952 | targets check |
-| Macros | 112 at eight lanes | 98 (14 a lane) | 98 | targets check |
-| SLVT share | at most 32% | 3.0% (lane), 3.5% (top) | 3.6% (top) | targets check |
-| Static IR drop | 1% lane, 2% top | 0.84% (lane), 1.52% (top) | 1.52% (top) | sign-off |
-| Router violations, overflow | none | 0 and 0 at both levels | 0 and 0 | flow's final stage, sign-off routing |
-| Register bus tree against core tree | within 30 ps at the register file | 9.5 ps | 9.5 ps | targets check |
-| Flat timing across the levels | no negative slack | setup +14.6 ps at SS, hold +1.3 ps at FF | not run: no register or lane changed | flat timing check |
-| Chase banks' clock | one leaf within 20 ps | 12.2 ps | lane as base | targets check |
-| Scan | full scan, 4 chains a lane, top chains through the lanes | every chain shifted (4 a lane, 28 at the top) | not run: chains unchanged | scan shift check |
-| Coverage | 90% of lines and branches | 97.1 / 96.4% (lane), 97.9 / 97.0% (top) | 97.9 / 97.0% | sign-off |
-| Mutants | 85%, and 70% in control | 100 / 85% (lane), 96.7 / 95% (top) | 96.7 / 95% | sign-off |
+| Target | Specification | Base revision | ECO revision | Run 11 check | Faster grade, 1.15 GHz (run 12, commit 1311dd6) |
+|---|---|---|---|---|---|
+| Clock | 952 ps at SS | setup +46.6 ps (lane), +38.5 ps (top) | +38.6 ps (top), lane as base | sign-off | 869 ps: setup +30.7 ps (lane), +4.4 ps (top) |
+| Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), at FF | +9.3 ps at FF | sign-off | +5.9 ps (lane), +5.3 ps (top), at FF |
+| Shift mode (10 ns scan clock) | met at every corner | setup +3,064.9 ps (lane), +3,002.6 ps (top); hold as above | setup +3,002.3 ps, hold +9.3 ps | sign-off | setup +2,935.3 ps (lane), +2,962.3 ps (top); hold as above |
+| Input stream pins | north above the west lane (base); west edge, same order (ECO) | 75 on the north edge, x = 118.4 to 152.8 um | 75 on the west edge at the spine, y = 153.9 to 171.7 um, base order | floorplan and targets checks | every top pin where the base has it (319 of 319) |
+| Input stream budget | 40% (base), 52% (ECO) of the period outside | 380 ps | 495.04 ps | targets check (ECO), SDC | 380 ps |
+| ECO instances | at most 2,000 added or moved | | 82 moved, 0 added, 8 sized, 0 removed | sign-off goal, frozen | not part of this grade (open) |
+| ECO frozen items | lanes, clock tree, other pins, outline | | 0 changes; clock nets' wires and cells equal to the base's | sign-off frozen, floorplan check | not part of this grade (open) |
+| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off equiv and rtl; the equivalence checker in CI on 8477836 | proved at both levels; output buffer proved equal to release 1.0's at its ports |
+| Outline goal | top at most 206,000 um2, lane at most 22,600 um2 | 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2 | same outline | sign-off goals | same die, lane 22,133 um2 |
+| Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | same RTL | sign-off goal | 343.1 a lane, 9.5% more bytes a second |
+| Incompressible data | listed result | 208.3 a lane over the 17-block case; 278.3 in steady state (`make phases`, on the frozen RTL) | same RTL | bench | 1,458.1 with 7 lanes over the 17-block case, as release 1.0 |
+| Lanes | 8 planned, 5 to 8 accepted | 7 (run 1) | 7 | | 7 |
+| Cells, all levels | about 320,000 | 345,952 (7 x 45,745 + 25,737), 8% over | 345,952 | targets check | 350,179 (7 x 46,317 + 25,960) |
+| Macros | 112 at eight lanes | 98 (14 a lane) | 98 | targets check | 98 |
+| SLVT share | at most 32% | 3.0% (lane), 3.5% (top) | 3.6% (top) | targets check | 4.0% (lane), 3.0% (top) |
+| Static IR drop | 1% lane, 2% top | 0.84% (lane), 1.52% (top) | 1.52% (top) | sign-off | 0.92% (lane), 1.67% (top) |
+| Router violations, overflow | none | 0 and 0 at both levels | 0 and 0 | flow's final stage, sign-off routing | 0 and 0 at both levels |
+| Register bus tree against core tree | within 30 ps at the register file | 9.5 ps | 9.5 ps | targets check | 3.2 ps |
+| Flat timing across the levels | no negative slack | setup +14.6 ps at SS, hold +1.3 ps at FF | not run: no register or lane changed | flat timing check | setup +8.1 ps at SS, hold +4.4 ps at FF (+0.1 ps at SS) |
+| Chase banks' clock | one leaf within 20 ps | 12.2 ps | lane as base | targets check | 11.5 ps |
+| Scan | full scan, 4 chains a lane, top chains through the lanes | every chain shifted (4 a lane, 28 at the top) | not run: chains unchanged | scan shift check | every chain shifted (4 a lane, 28 at the top) |
+| Coverage | 90% of lines and branches | 97.1 / 96.4% (lane), 97.9 / 97.0% (top) | 97.9 / 97.0% | sign-off | 97.1 / 96.4% (lane), 97.9 / 97.1% (top) |
+| Mutants | 85%, and 70% in control | 100 / 85% (lane), 96.7 / 95% (top) | 96.7 / 95% | sign-off | 100 / 85% (lane), 96.7 / 95% (top) |
 
 ## Closed and open
 
@@ -90,6 +102,15 @@ Closed:
   handoff`) and the integration notes;
 * sign-off of every level of both revisions, with the pending list empty
   (it now stands in `tb/pending`).
+* the faster grade (`lane_fast`, `plumbago_fast`, 869 ps): release 1.0's
+  layouts timed at 869 ps and sorted into classes (run 12), the plan section
+  *Faster speed grade* with its review (F1 to F11 in *Plumbago-BSD design
+  review*), the lane's netlist laid out again, the faster top with its own
+  output buffer (`rtl/fast`, proved equal at its ports, `make formal`), its
+  output pocket and its scripted ECO on the routed database, the same die and
+  every pin as the base top, whole sign-off runs of both levels in the working
+  tree (SIGNOFF PASS, run 12), the own checks of both levels, equivalence, and
+  hand-off views with the integration notes' section.
 
 Open, and noticed:
 
@@ -138,8 +159,26 @@ Open, and noticed:
   ECO changes no register, chain or lane.
 * tests/unit/*_run.sh list their RTL files by hand, and register_clock.tcl tells
   the register clock mux's inputs apart by the tree builder's net names.
+* The clean-checkout `make signoff` of all five levels (release 1.0's three and
+  the faster grade's two) has not been run, so release 1.0's GDS files are
+  shown equal to its sums by rebuilds in the working tree only (`make
+  release-check` after the base scripts changed), and release 1.1 is a
+  candidate. Each level's own whole sign-off run passed (runs 11 and 12).
+* The faster top's margins on the `m_axis_tready` paths are thin: +4.4 ps of
+  setup and +5.3 ps of hold at sign-off. The 620 ps budget outside leaves a
+  window of 10 to 25 ps between setup at SS and hold at FF once the clock
+  tree's variation is taken, and it scales with the tree's 400 ps insertion
+  delay (*Plumbago-BSD specification*, section Faster speed grade).
+* The output pocket holds the output pins' port buffers, and the output
+  registers stay in the channel beside it, 20 um nearer their pins than
+  before. A region for the output buffer would give more margin.
+* The faster grade's west-edge ECO is not part of this work.
+* The faster top's two surviving mutants are those of the base top
+  (input_path.sv:392, lane.sv:199), argued equivalent above.
 
-## Release 1.0
+## Releases
+
+### Release 1.0
 
 Release 1.0 is marked in the release list, `doc/releases.rst`, with the
 SHA-256 sum of each level's GDS (`make release-check RELEASE=1.0` compares a
@@ -164,14 +203,25 @@ power are estimates, since the kit's SRAM views are typical only. The open items
 equivalent without a complete proof, the incompressible rate, and the ECO items
 that rest on our own checks rather than on sign-off.
 
+### Release 1.1 (candidate)
+
+Release 1.1 adds the faster grade at 1.15 GHz beside release 1.0, which stays
+as it is and keeps building to the same GDS. Its levels, `lane_fast` and
+`plumbago_fast`, are built by `make lane_fast-final lane_fast-views
+plumbago_fast-final` and signed off by `signoff/lane_fast.toml` and
+`signoff/plumbago_fast.toml`; `make handoff` adds their views, and the
+integration notes have a section on the grade (nothing changes at the pins).
+It is listed in `doc/releases.rst` as a candidate until one clean-checkout
+`make signoff` of all five levels has passed.
+
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/` |
+| `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/`, and `fast/`, the faster grade's output buffer |
 | `tb/` | the self-checking top-level testbench (locked, as released) and the pending list `tb/pending` |
 | `model/` | reference model and encoder (Python), protocol model (Murphi) |
-| `tests/` | generated test cases, unit benches of each part, bad inputs of the own checks |
+| `tests/` | generated test cases, unit benches of each part, bad inputs of the own checks, the output buffer proof (`formal/`) |
 | `flow/` | constraints by level and mode, and one script a stage of the flow |
 | `tools/` | the tool layer: invocations, synthesis script, versions (see `tools/README.rst`) |
 | `scripts/` | the project's own checks and the CI driver |
@@ -187,11 +237,15 @@ Verilator, Python 3, and the sign-off command `signoff`, which judges every leve
 
 | Command | What it does |
 |---|---|
-| `.ci/run`, which runs `make ci` | the test command: model tests, function checks, the flow at full size through routing for the lane, the base top and the ECO, floorplan checks, flow gate, the own checks and their bad inputs, equivalence and early sign-off of every level |
+| `.ci/run`, which runs `make ci` | the test command: model tests, function checks (the faster top's bench, its coverage and mutants left to `make signoff`), the flow at full size through routing for all five levels, floorplan checks, flow gate, the output buffer proof, the own checks of both grades and their bad inputs, equivalence of release 1.0's levels (the faster levels' equivalence is left to `make signoff`, whose `equiv` and `rtl` checks cover it too) and early sign-off of every level |
 | `make lane-final plumbago-final` | the flow of each level to GDS; stages are `synth floorplan pdn place cts route final` |
+| `make lane_fast-final lane_fast-views plumbago_fast-final` | the faster grade's levels to GDS |
+| `make checks-fast` | the own checks of the faster grade |
+| `make formal` | the proof that the faster grade's output buffer equals release 1.0's at its ports, and its two bad copies |
+| `make release-check RELEASE=1.0` | the GDS files under `build/` against a release's sums |
 | `make plumbago_eco-final` | the ECO revision, a script on the base top's routed database |
 | `make checks` | the own checks: scan shift, four-state reset, targets, flat timing, and the ECO's pins and clock nets |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, a whole sign-off run of each, and the own checks (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | all five levels from a clean checkout to GDS, a whole sign-off run of each, the own checks of both grades, the proof and the release 1.0 GDS check (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | the hand-off views of both revisions and the lane, with `build/handoff/MANIFEST.csv` |
 | `make worst-paths` | the worst endpoints and paths of each level, mode and corner, with the last sign-off run's parasitics |
 | `make phases` | the lane's cycles per phase on full blocks, on the RTL |
