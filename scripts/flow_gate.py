@@ -4,7 +4,8 @@
 Reads what the flow's final stage writes under build/LEVEL: reports/7_final_layout.rpt,
 the timing report of each mode and corner, the unconstrained endpoints of each mode,
 and the timing sessions' logs for SDC lines that matched nothing. A row
-'LEVEL:flow:ITEM reason' in tb/pending lets that item miss.
+'LEVEL:flow:ITEM reason' in flow/flow_gate.pending lets that item miss; each such
+row is printed with its reason.
 """
 import argparse
 import re
@@ -92,7 +93,7 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build", type=Path, help="folder holding one folder a level")
-    parser.add_argument("--pending", default="tb/pending", type=Path)
+    parser.add_argument("--pending", default="flow/flow_gate.pending", type=Path)
     parser.add_argument("levels", nargs="*",
                         default=["lane", "plumbago", "plumbago_eco", "lane_fast", "plumbago_fast"])
     args = parser.parse_args()
