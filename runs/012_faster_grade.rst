@@ -100,4 +100,13 @@ targets (SLVT 4.0% lane, 3.0% top; every top pin where the base has it, 319 of
 319) and flat timing (setup +8.1 ps at SS, hold +4.4 ps at FF and +0.1 ps at
 SS). ``make formal`` proved the output buffer and failed both bad copies.
 
+The flow gate reads the faster top's shift-mode hold at SS as -4.7 ps in the
+flow's own report (from ``m_axis_tready`` to ``out_data[30]``, with a reference
+register 69 ps earlier than the capture), where sign-off reads +9.4 ps; the
+item stands with its reason in ``flow/flow_gate.pending``.
+
+A clean clone of commit e10b29c, built from an empty folder by the CI driver,
+gave all five GDS files with exactly the sums of release 1.1 in
+``doc/releases.rst`` (``sha256sum`` of each).
+
 Not run: the clean-checkout ``make signoff`` of all five levels.

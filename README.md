@@ -160,10 +160,14 @@ Open, and noticed:
 * tests/unit/*_run.sh list their RTL files by hand, and register_clock.tcl tells
   the register clock mux's inputs apart by the tree builder's net names.
 * The clean-checkout `make signoff` of all five levels (release 1.0's three and
-  the faster grade's two) has not been run, so release 1.0's GDS files are
-  shown equal to its sums by rebuilds in the working tree only (`make
-  release-check` after the base scripts changed), and release 1.1 is a
-  candidate. Each level's own whole sign-off run passed (runs 11 and 12).
+  the faster grade's two) has not been run, so release 1.1 is a candidate and
+  the two new configurations have not been run with `--release`. Each level's
+  own whole sign-off run passed (runs 11 and 12). A clean clone of commit
+  e10b29c, built by the CI driver from an empty folder, gave all five GDS
+  files with exactly release 1.1's sums, release 1.0's three among them.
+* The flow gate lets one item of the flow's own reports miss, listed with its
+  reason in `flow/flow_gate.pending`: the faster top's shift-mode hold at SS,
+  which the flow's report reads -4.7 ps and sign-off +9.4 ps.
 * The faster top's margins on the `m_axis_tready` paths are thin: +4.4 ps of
   setup and +5.3 ps of hold at sign-off. The 620 ps budget outside leaves a
   window of 10 to 25 ps between setup at SS and hold at FF once the clock
