@@ -72,15 +72,25 @@ signoff:
 	$(MAKE) release-check RELEASE=1.0 || status=1; \
 	exit $$status
 
-# The faster grade's output buffer against release 1.0's, and the proof on its
-# bad copy, which must fail
+# The faster grade's output buffer against release 1.0's, and the proof on two
+# bad copies made here from it, which must fail
 FORMAL_BUILD := $(BUILD_ROOT)/formal
+FORMAL_SOURCE := $(FORMAL_BUILD)/source
 formal:
-	@rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_BUILD)
-	cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/variant output_buffer.sby variant > $(abspath $(FORMAL_BUILD))/variant.log 2>&1; \
+	@rm -rf $(FORMAL_BUILD) && mkdir -p $(FORMAL_SOURCE)
+	cp tests/formal/output_buffer.sby tests/formal/output_buffer_miter.sv $(FORMAL_SOURCE)/
+	cp rtl/top/axis_output_buffer.sv $(FORMAL_SOURCE)/base.sv
+	cp rtl/fast/axis_output_buffer.sv $(FORMAL_SOURCE)/fast.sv
+	sed 's/out_valid <= skid_valid || take;/out_valid <= skid_valid;/' rtl/fast/axis_output_buffer.sv > $(FORMAL_SOURCE)/fast_bad.sv
+	sed 's/assign fill   = skid_valid ? skid_data : in_data;/assign fill   = skid_valid ? in_data : skid_data;/' \
+	  rtl/fast/axis_output_buffer.sv > $(FORMAL_SOURCE)/fast_bad_data.sv
+	@for copy in fast_bad fast_bad_data; do \
+	  if cmp -s $(FORMAL_SOURCE)/fast.sv $(FORMAL_SOURCE)/$$copy.sv; then echo "FORMAL FAIL: $$copy.sv is not changed"; exit 1; fi; \
+	done
+	cd $(FORMAL_SOURCE) && sby -d $(abspath $(FORMAL_BUILD))/variant output_buffer.sby variant > $(abspath $(FORMAL_BUILD))/variant.log 2>&1; \
 	  status=$$?; tail -n 1 $(abspath $(FORMAL_BUILD))/variant.log; exit $$status
 	@for task in bad bad_data; do \
-	  (cd tests/formal && sby -d $(abspath $(FORMAL_BUILD))/$$task output_buffer.sby $$task > $(abspath $(FORMAL_BUILD))/$$task.log 2>&1); \
+	  (cd $(FORMAL_SOURCE) && sby -d $(abspath $(FORMAL_BUILD))/$$task output_buffer.sby $$task > $(abspath $(FORMAL_BUILD))/$$task.log 2>&1); \
 	  grep -q "DONE (FAIL" $(abspath $(FORMAL_BUILD))/$$task.log || { echo "FORMAL FAIL: the copy of task $$task did not fail its proof"; exit 1; }; \
 	  echo "the copy of task $$task fails its proof, as it must"; \
 	done
