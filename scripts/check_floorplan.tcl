@@ -282,22 +282,10 @@ if {$level eq "plumbago_fast"} {
     lappend faults "outline: die area [lindex $areas 0], where the base top has [lindex $areas 1]"
   }
 
-  if {[catch {list [def_pins $def_file] [def_pins $base_def]} pin_sets]} {
-    lappend faults "pins: $pin_sets"
+  if {[catch {same_pin_faults $def_file $base_def} pin_faults]} {
+    lappend faults "pins: $pin_faults"
   } else {
-    lassign $pin_sets pins base_pins
-    dict for {name pin} $base_pins {
-      if {![dict exists $pins $name]} {
-        lappend faults "pins: $name is missing"
-      } elseif {[dict get $pins $name] ne $pin} {
-        lappend faults "pins: $name is {[dict get $pins $name]}, where the base top has {$pin}"
-      }
-    }
-    dict for {name pin} $pins {
-      if {![dict exists $base_pins $name]} {
-        lappend faults "pins: $name is not in the base top"
-      }
-    }
+    lappend faults {*}$pin_faults
   }
   foreach fault $faults {
     lappend misses $fault

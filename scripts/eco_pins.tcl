@@ -139,3 +139,24 @@ proc clock_net_faults {eco_def base_def} {
   }
   return $faults
 }
+
+# Every pin of a DEF against another's (the faster top against the base top):
+# a fault for each pin missing, moved or added
+proc same_pin_faults {def_file base_def} {
+  set pins [def_pins $def_file]
+  set base [def_pins $base_def]
+  set faults {}
+  dict for {name pin} $base {
+    if {![dict exists $pins $name]} {
+      lappend faults "pins: $name is missing"
+    } elseif {[dict get $pins $name] ne $pin} {
+      lappend faults "pins: $name is {[dict get $pins $name]}, where the base top has {$pin}"
+    }
+  }
+  dict for {name pin} $pins {
+    if {![dict exists $base $name]} {
+      lappend faults "pins: $name is not in the base top"
+    }
+  }
+  return $faults
+}

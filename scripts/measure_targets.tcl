@@ -273,27 +273,14 @@ if {$level in {lane lane_fast}} {
       miss "outline: die area [lindex $areas 0], where the base top has [lindex $areas 1]"
     }
 
-    if {[catch {list [def_pins $layout_def] [def_pins $base_def]} pin_sets]} {
-      miss "pins: $pin_sets"
+    if {[catch {list [dict size [def_pins $base_def]] [same_pin_faults $layout_def $base_def]} result]} {
+      miss "pins: $result"
     } else {
-      lassign $pin_sets pins base_pins
-      set differing 0
-      dict for {name pin} $base_pins {
-        if {![dict exists $pins $name]} {
-          miss "pins: $name is missing"
-          incr differing
-        } elseif {[dict get $pins $name] ne $pin} {
-          miss "pins: $name is {[dict get $pins $name]}, where the base top has {$pin}"
-          incr differing
-        }
+      lassign $result base_count pin_faults
+      foreach fault $pin_faults {
+        miss $fault
       }
-      dict for {name pin} $pins {
-        if {![dict exists $base_pins $name]} {
-          miss "pins: $name is not in the base top"
-          incr differing
-        }
-      }
-      figure plumbago_fast_pins_as_base "[expr {[dict size $base_pins] - $differing}]/[dict size $base_pins]"
+      figure plumbago_fast_pins_as_base "[expr {$base_count - [llength $pin_faults]}]/$base_count"
     }
   }
 
