@@ -33,6 +33,8 @@ release list as a candidate. See *Closed and open* and *Releases* below.
 
 ![Faster top, routed](doc/images/plumbago_fast_final.png)
 
+The faster lane is in [doc/images/lane_fast_final.png](doc/images/lane_fast_final.png), and the output buffer's corner of the faster top before and after the output pocket in [doc/images/plumbago_fast_output_before.png](doc/images/plumbago_fast_output_before.png) and [doc/images/plumbago_fast_output.png](doc/images/plumbago_fast_output.png).
+
 ## Targets and measured results
 
 Every figure of release 1.0 comes from run 11, `make signoff SIGNOFF_ARGS=--release` in a clean
