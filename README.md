@@ -136,8 +136,12 @@ Open, and noticed:
     column holds the value one cycle early, and the dispatcher never changes a
     lane's start bit in the cycle after it starts that lane.
   A fifth, top lane.sv:199 (`cancel_back` dropped from the bank owner's clear),
-  is equivalent because `cancel_back` implies `cancel_middle`; a SAT proof of
-  that term, copied from the RTL, passed once and is not part of the project.
+  is proved equal to the lane as written by `make formal`
+  (`tests/formal/lane_equiv.sh`: the whole lane read twice, once with that
+  line changed, every matched register and net proved equal over two cycles
+  of its cone; 20,867 of 20,867 proved, and a bad copy that clears on
+  `cancel_back` alone leaves 2 unproven and fails, as it must). Sign-off still
+  counts it as a survivor, since its own proof does not finish at the top.
   The other two survivors are killed by new bench cases (`open_codes`, and the
   `starved` run).
 * Incompressible data runs at 278.3 bytes per 1,000 cycles a lane in steady
@@ -180,7 +184,8 @@ Open, and noticed:
   before. A region for the output buffer would give more margin.
 * The faster grade's west-edge ECO is not part of this work.
 * The faster top's two surviving mutants are those of the base top
-  (input_path.sv:392, lane.sv:199), argued equivalent above.
+  (input_path.sv:392, argued equivalent above, and lane.sv:199, proved
+  equal by `make formal`).
 
 ## Releases
 
@@ -205,8 +210,8 @@ minutes was reported for the same run on another machine of the same kind). For 
 
 Both revisions carry the same lane (`build/lane/7_final.*` and its views, SIGNOFF
 PASS, 29 checks), placed seven times, and the run records in `runs/`. SRAM timing and
-power are estimates, since the kit's SRAM views are typical only. The open items are those under *Closed and open*: five mutants argued
-equivalent without a complete proof, the incompressible rate, and the ECO items
+power are estimates, since the kit's SRAM views are typical only. The open items are those under *Closed and open*: four mutants argued
+equivalent without a complete proof (a fifth is now proved by `make formal`), the incompressible rate, and the ECO items
 that rest on our own checks rather than on sign-off.
 
 ### Release 1.1 (candidate)
@@ -227,7 +232,7 @@ It is listed in `doc/releases.rst` as a candidate until one clean-checkout
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/`, `top/`, and `fast/`, the faster grade's output buffer |
 | `tb/` | the self-checking top-level testbench (locked, as released) and the pending list `tb/pending` |
 | `model/` | reference model and encoder (Python), protocol model (Murphi) |
-| `tests/` | generated test cases, unit benches of each part, bad inputs of the own checks, the output buffer proof (`formal/`) |
+| `tests/` | generated test cases, unit benches of each part, bad inputs of the own checks, the output buffer and lane mutant proofs (`formal/`) |
 | `flow/` | constraints by level and mode, and one script a stage of the flow |
 | `tools/` | the tool layer: invocations, synthesis script, versions (see `tools/README.rst`) |
 | `scripts/` | the project's own checks and the CI driver |
@@ -243,11 +248,11 @@ Verilator, Python 3, and the sign-off command `signoff`, which judges every leve
 
 | Command | What it does |
 |---|---|
-| `.ci/run`, which runs `make ci` | the test command: model tests, function checks (the faster top's bench, its coverage and mutants left to `make signoff`), the flow at full size through routing for all five levels, floorplan checks, flow gate, the output buffer proof, the own checks of both grades and their bad inputs, equivalence of release 1.0's levels (the faster levels' equivalence is left to `make signoff`, whose `equiv` and `rtl` checks cover it too) and early sign-off of every level |
+| `.ci/run`, which runs `make ci` | the test command: model tests, function checks (the faster top's bench, its coverage and mutants left to `make signoff`), the flow at full size through routing for all five levels, floorplan checks, flow gate, the output buffer and lane mutant proofs (`make formal`), the own checks of both grades and their bad inputs, equivalence of release 1.0's levels (the faster levels' equivalence is left to `make signoff`, whose `equiv` and `rtl` checks cover it too) and early sign-off of every level |
 | `make lane-final plumbago-final` | the flow of each level to GDS; stages are `synth floorplan pdn place cts route final` |
 | `make lane_fast-final lane_fast-views plumbago_fast-final` | the faster grade's levels to GDS |
 | `make checks-fast` | the own checks of the faster grade |
-| `make formal` | the proof that the faster grade's output buffer equals release 1.0's at its ports, and its two bad copies |
+| `make formal` | the proof that the faster grade's output buffer equals release 1.0's at its ports, and its two bad copies; the proof that the lane mutant at lane.sv line 199 equals the lane, and its bad copy |
 | `make release-check RELEASE=1.0` | the GDS files under `build/` against a release's sums |
 | `make plumbago_eco-final` | the ECO revision, a script on the base top's routed database |
 | `make checks` | the own checks: scan shift, four-state reset, targets, flat timing, and the ECO's pins and clock nets |
