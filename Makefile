@@ -56,7 +56,8 @@ ci:
 
 # Every level of both speed grades from a clean checkout to GDS, the ECO
 # revision included, a whole sign-off run of each (one at a time), the
-# project's own checks, and release 1.0's GDS against its sums. Runs outside
+# project's own checks, and the GDS against the sums of releases 1.0 and 1.1
+# (release 1.1 holds release 1.0's three unchanged and the faster two). Runs outside
 # CI; its failures are the next work. Every step runs even after a failure,
 # and the target fails if any step did. SIGNOFF_ARGS=--release holds every
 # run to the release bars.
@@ -70,6 +71,7 @@ signoff:
 	$(MAKE) THREADS=$(THREADS) checks-fast || status=1; \
 	$(MAKE) formal || status=1; \
 	$(MAKE) release-check RELEASE=1.0 || status=1; \
+	$(MAKE) release-check RELEASE=1.1 || status=1; \
 	exit $$status
 
 # The faster grade's output buffer against release 1.0's, and the proof on two

@@ -42,15 +42,19 @@ took 53 minutes here, and the same command in a clean checkout of 99ddbe5 was
 reported to take 152 minutes, with these three sums, on another machine of
 the same kind.
 
-Release 1.1 (candidate)
------------------------
+Release 1.1
+-----------
 
-:Layouts and sign-off runs: commit 1311dd6 (the faster levels' layouts were
-   built from the scripts of commit 0f95970, which later commits do not change)
-:Records: the commit that adds run 12's record
-:Run: run 12 (``runs/012_faster_grade.rst``): a whole sign-off run of each
-   faster level in the working tree, SIGNOFF PASS. The clean-checkout ``make
-   signoff`` of all five levels, which a release needs, has not been run.
+:Layouts and sign-off runs: commit d4a14bc (its layouts are built from the
+   same scripts as those of run 12 at commit 1311dd6, to the same GDS)
+:Records: the commit that adds run 13's record (``runs/013_release_1_1.rst``),
+   README and this list; the commits between change no layout, constraint or
+   RTL (the lane mutant proof in ``make formal``, the release 1.1 GDS check in
+   ``make signoff``, records)
+:Run: run 13 (``runs/013_release_1_1.rst``): ``make signoff
+   SIGNOFF_ARGS=--release`` in a clean checkout of d4a14bc, SIGNOFF PASS with
+   the release bars at all five levels and every own check passing; run 12
+   (``runs/012_faster_grade.rst``) holds the faster grade's closure
 :Delivers: release 1.0 unchanged, and the faster grade at 1.15 GHz (869 ps at
    SS): ``lane_fast`` and ``plumbago_fast``, same die and pins as the base top,
    with their hand-off views (``make handoff``) and the integration notes'
@@ -78,6 +82,7 @@ Release 1.1 (candidate)
      - build/plumbago_fast/7_final.gds
      - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
 
-The faster levels' sums are those of the working builds that run 12 signed
-off. A candidate becomes a release once a clean-checkout ``make signoff``
-rebuilds every level to these sums and passes.
+These sums are those of run 13's clean-checkout build, which equal those of
+the working builds that run 12 signed off and of a CI rehearsal's build of
+commit e10b29c. Run 13 took 239 minutes on a machine of 15 cores and 47 GB
+(42 to 47 minutes for each level's whole sign-off run).

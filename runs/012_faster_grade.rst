@@ -109,4 +109,5 @@ A clean clone of commit e10b29c, built from an empty folder by the CI driver,
 gave all five GDS files with exactly the sums of release 1.1 in
 ``doc/releases.rst`` (``sha256sum`` of each).
 
-Not run: the clean-checkout ``make signoff`` of all five levels.
+Not run here: the clean-checkout ``make signoff`` of all five levels, which
+run 13 ran (``runs/013_release_1_1.rst``).

@@ -232,3 +232,53 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 25,960 cells, die 202,280 um2
+   * - 13
+     - lane
+     - d4a14bc
+     - release sign-off, PASS
+     - +46.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0
+     - 45,745 cells, die 22,133 um2
+   * - 13
+     - top, 7 lanes
+     - d4a14bc
+     - release sign-off, PASS
+     - +38.5
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 25,737 cells, die 202,280 um2
+   * - 13
+     - ECO top
+     - d4a14bc
+     - release sign-off, PASS
+     - +38.6
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 82 cells moved, 8 sized, 0 added
+   * - 13
+     - lane_fast (869 ps)
+     - d4a14bc
+     - release sign-off, PASS
+     - +30.7
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - 46,317 cells, die 22,133 um2
+   * - 13
+     - plumbago_fast (869 ps)
+     - d4a14bc
+     - release sign-off, PASS
+     - +4.4
+     - 0
+     - +5.3 (FF)
+     - none
+     - 0
+     - 25,960 cells, die 202,280 um2

@@ -24,12 +24,13 @@ The whole ECO top is in [doc/images/plumbago_eco_final.png](doc/images/plumbago_
 released (see [doc/releases.rst](doc/releases.rst)): `make signoff
 SIGNOFF_ARGS=--release` in a clean checkout of commit 6d17c74 gave SIGNOFF
 PASS with the release bars for the lane, the base top and the ECO top, and
-every own check passed (run 11). The faster grade's two levels, `lane_fast`
-and `plumbago_fast`, each gave SIGNOFF PASS in a whole sign-off run in the
-working tree at commit 1311dd6 (run 12), with setup +30.7 ps (lane) and +4.4
-ps (top) at 869 ps. The one clean-checkout `make signoff` of all five levels
-that release 1.1 asks for has not been run yet, so release 1.1 stands in the
-release list as a candidate. See *Closed and open* and *Releases* below.
+every own check passed (run 11). Release 1.1 adds the faster grade at 1.15
+GHz and is released too: `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of commit d4a14bc rebuilt all five levels (release 1.0's three, with
+unchanged GDS, and `lane_fast` and `plumbago_fast`) and gave SIGNOFF PASS with
+the release bars at each, with every own check passing (run 13); the faster
+levels have setup +30.7 ps (lane) and +4.4 ps (top) at 869 ps. See *Closed
+and open* and *Releases* below.
 
 ![Faster top, routed](doc/images/plumbago_fast_final.png)
 
@@ -43,13 +44,16 @@ checks that it ran (`make checks`: targets, floorplan, scan, four-state and flat
 timing), and the flow's final stage, except where another run is named. Timing is at SS (0.63 V,
 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty, and hold
 at FF. SRAM timing and power rest on the kit's typical-only views, so they are
-estimates. The faster grade's figures come from run 12: whole sign-off runs of
-`lane_fast` and `plumbago_fast` in the working tree at commit 1311dd6, the own
-checks `make checks-fast` on the same layouts, and the flow's final stage.
+estimates. The faster grade's figures come from run 13, `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout of commit d4a14bc: the whole
+sign-off runs of `lane_fast` and `plumbago_fast`, the own checks `make
+checks-fast`, and the flow's final stage. Run 13 also repeated every figure
+of release 1.0's three levels to the last digit shown, and every faster-grade
+figure of run 12.
 Power at the workload (sign-off, TT): lane 109.7 mW, top 781.4 mW at 1.05 GHz;
 lane 120.4 mW, top 857.1 mW at 1.15 GHz.
 
-| Target | Specification | Base revision | ECO revision | Run 11 check | Faster grade, 1.15 GHz (run 12, commit 1311dd6) |
+| Target | Specification | Base revision | ECO revision | Run 11 check | Faster grade, 1.15 GHz (run 13, clean checkout of d4a14bc) |
 |---|---|---|---|---|---|
 | Clock | 952 ps at SS | setup +46.6 ps (lane), +38.5 ps (top) | +38.6 ps (top), lane as base | sign-off | 869 ps: setup +30.7 ps (lane), +4.4 ps (top) |
 | Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), at FF | +9.3 ps at FF | sign-off | +5.9 ps (lane), +5.3 ps (top), at FF |
@@ -112,7 +116,11 @@ Closed:
   output pocket and its scripted ECO on the routed database, the same die and
   every pin as the base top, whole sign-off runs of both levels in the working
   tree (SIGNOFF PASS, run 12), the own checks of both levels, equivalence, and
-  hand-off views with the integration notes' section.
+  hand-off views with the integration notes' section;
+* release 1.1: one clean-checkout `make signoff SIGNOFF_ARGS=--release` of all
+  five levels (run 13), SIGNOFF PASS with the release bars at each, every own
+  check passing, and all five GDS files equal to the sums in the release list
+  (release 1.0's three unchanged).
 
 Open, and noticed:
 
@@ -165,12 +173,9 @@ Open, and noticed:
   ECO changes no register, chain or lane.
 * tests/unit/*_run.sh list their RTL files by hand, and register_clock.tcl tells
   the register clock mux's inputs apart by the tree builder's net names.
-* The clean-checkout `make signoff` of all five levels (release 1.0's three and
-  the faster grade's two) has not been run, so release 1.1 is a candidate and
-  the two new configurations have not been run with `--release`. Each level's
-  own whole sign-off run passed (runs 11 and 12). A clean clone of commit
-  e10b29c, built by the CI driver from an empty folder, gave all five GDS
-  files with exactly release 1.1's sums, release 1.0's three among them.
+* A whole `make signoff` takes long on this machine: run 13 took 239
+  minutes (42 to 47 minutes a level), where run 11 took 53 for three levels
+  on an earlier machine.
 * The flow gate lets one item of the flow's own reports miss, listed with its
   reason in `flow/flow_gate.pending`: the faster top's shift-mode hold at SS,
   which the flow's report reads -4.7 ps and sign-off +9.4 ps.
@@ -214,7 +219,7 @@ power are estimates, since the kit's SRAM views are typical only. The open items
 equivalent without a complete proof (a fifth is now proved by `make formal`), the incompressible rate, and the ECO items
 that rest on our own checks rather than on sign-off.
 
-### Release 1.1 (candidate)
+### Release 1.1
 
 Release 1.1 adds the faster grade at 1.15 GHz beside release 1.0, which stays
 as it is and keeps building to the same GDS. Its levels, `lane_fast` and
@@ -222,8 +227,12 @@ as it is and keeps building to the same GDS. Its levels, `lane_fast` and
 plumbago_fast-final` and signed off by `signoff/lane_fast.toml` and
 `signoff/plumbago_fast.toml`; `make handoff` adds their views, and the
 integration notes have a section on the grade (nothing changes at the pins).
-It is listed in `doc/releases.rst` as a candidate until one clean-checkout
-`make signoff` of all five levels has passed.
+Its layouts and sign-off runs are those of commit d4a14bc (run 13: `make
+signoff SIGNOFF_ARGS=--release` in a clean checkout, SIGNOFF PASS with the
+release bars at all five levels), and `doc/releases.rst` gives the SHA-256
+sum of each level's GDS (`make release-check RELEASE=1.1`). The commits after
+d4a14bc add the lane mutant proof to `make formal`, the release 1.1 GDS check
+to `make signoff`, and records; none changes a layout.
 
 ## Layout of the repository
 
@@ -253,10 +262,10 @@ Verilator, Python 3, and the sign-off command `signoff`, which judges every leve
 | `make lane_fast-final lane_fast-views plumbago_fast-final` | the faster grade's levels to GDS |
 | `make checks-fast` | the own checks of the faster grade |
 | `make formal` | the proof that the faster grade's output buffer equals release 1.0's at its ports, and its two bad copies; the proof that the lane mutant at lane.sv line 199 equals the lane, and its bad copy |
-| `make release-check RELEASE=1.0` | the GDS files under `build/` against a release's sums |
+| `make release-check RELEASE=1.0` (or 1.1) | the GDS files under `build/` against a release's sums |
 | `make plumbago_eco-final` | the ECO revision, a script on the base top's routed database |
 | `make checks` | the own checks: scan shift, four-state reset, targets, flat timing, and the ECO's pins and clock nets |
-| `make signoff` | all five levels from a clean checkout to GDS, a whole sign-off run of each, the own checks of both grades, the proof and the release 1.0 GDS check (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | all five levels from a clean checkout to GDS, a whole sign-off run of each, the own checks of both grades, the proofs and the GDS checks of releases 1.0 and 1.1 (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | the hand-off views of both revisions and the lane, with `build/handoff/MANIFEST.csv` |
 | `make worst-paths` | the worst endpoints and paths of each level, mode and corner, with the last sign-off run's parasitics |
 | `make phases` | the lane's cycles per phase on full blocks, on the RTL |
