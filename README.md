@@ -175,7 +175,11 @@ Open, and noticed:
   the register clock mux's inputs apart by the tree builder's net names.
 * A whole `make signoff` takes long on this machine: run 13 took 239
   minutes (42 to 47 minutes a level), where run 11 took 53 for three levels
-  on an earlier machine.
+  on an earlier machine. CI takes longer here too: `.ci/run` in a clean clone
+  of commit 0ec909b with an empty HOME passed (22 passed, 0 failed) in 54
+  minutes, over the 45 minutes that the faster grade's steps were meant to
+  fit in; the same steps took 24 minutes on the earlier machine. It leaves
+  the faster levels' coverage, mutants and equivalence to `make signoff`.
 * The flow gate lets one item of the flow's own reports miss, listed with its
   reason in `flow/flow_gate.pending`: the faster top's shift-mode hold at SS,
   which the flow's report reads -4.7 ps and sign-off +9.4 ps.
