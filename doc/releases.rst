@@ -36,9 +36,9 @@ Release 1.0
      - build/plumbago_eco/7_final.gds
      - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
 
-These sums are those of run 11's build, and the working builds of this
-machine match them. How long a rebuild takes depends on the machine: run 11
-took 53 minutes here, and the same command in a clean checkout of 99ddbe5 was
+These sums are those of run 11's build, and the working builds of that
+machine matched them, as did run 13's. How long a rebuild takes depends on
+the machine: run 11 took 53 minutes on the machine it ran on, and the same command in a clean checkout of 99ddbe5 was
 reported to take 152 minutes, with these three sums, on another machine of
 the same kind.
 

@@ -9,8 +9,8 @@ ECO revision, the faster lane and the faster top), ran a whole sign-off of each
 with the release bars, one at a time, and then the own checks of both grades,
 the output buffer proof and the GDS check of release 1.0. It took
 239 minutes and exited 0; each whole sign-off run took 42 to 47 minutes
-on this machine, against 15 to 25 in run 11, so that a rebuild's time depends
-on the machine. ``tb/pending`` was empty, and every ``record`` check compared
+on this machine, where run 11 took 53 minutes in all for its three levels on
+an earlier machine, so that a rebuild's time depends on the machine. ``tb/pending`` was empty, and every ``record`` check compared
 the run's figures with ``runs/signoff.csv`` and passed, so nothing was
 recorded again.
 

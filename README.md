@@ -204,9 +204,10 @@ Release 1.0 is marked in the release list, `doc/releases.rst`, with the
 SHA-256 sum of each level's GDS (`make release-check RELEASE=1.0` compares a
 rebuild with them). Its layouts and sign-off runs are those of commit 6d17c74
 (run 11), and its records those of commit 99ddbe5; the commits between them
-change only the README and the run records. Run 11 took 53 minutes on this
-machine; how long `make signoff` takes depends on the machine (about 150
-minutes was reported for the same run on another machine of the same kind). For each revision it delivers:
+change only the README and the run records. Run 11 took 53 minutes on the
+machine it ran on; how long `make signoff` takes depends on the machine (about 150
+minutes was reported for the same run on another machine of the same kind, and
+run 13 of all five levels took 239 minutes on the present one). For each revision it delivers:
 
 | | Base revision | ECO revision |
 |---|---|---|
