@@ -13,12 +13,48 @@ Release 1.0
 -----------
 
 :Layouts and sign-off run: commit 6d17c74
-:Records: commit 99ddbe5 (run record, README and plan after the run)
+:Records: commit 99ddbe5 (run record, README and plan after the run). The
+   commits between 6d17c74 and 99ddbe5 change only the README and the run
+   records.
 :Run: run 11 (``runs/011_release.rst``): ``make signoff SIGNOFF_ARGS=--release``
    in a clean checkout, SIGNOFF PASS with the release bars at every level
 :Delivers: the lane, the base top (input stream on the north edge) and the ECO
    top (input stream on the west edge) at 1.05 GHz (952 ps at SS), with their
    hand-off views (``make handoff``) and the integration notes
+
+.. list-table:: Release 1.0, what each revision delivers
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - Built by
+     - ``make plumbago-final``
+     - ``make plumbago_eco-final``, a script on the base's routed database
+   * - Routed database, GDS, netlist, SPEF
+     - ``build/plumbago/7_final.*``
+     - ``build/plumbago_eco/7_final.*``
+   * - Sign-off configuration
+     - ``signoff/plumbago.toml``
+     - ``signoff/plumbago_eco.toml``, with its frozen table and instance goal
+   * - Constraints
+     - ``flow/plumbago/func.sdc``, ``shift.sdc``
+     - ``flow/plumbago_eco/func.sdc`` (stream at 52%), ``shift.sdc``
+   * - Verdict, run 11
+     - SIGNOFF PASS, 30 checks, release bars
+     - SIGNOFF PASS, 31 checks, release bars
+   * - Hand-off views
+     - ``make handoff``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+       SDC per mode
+     - the same, for the ECO
+
+Both revisions carry the same lane (``build/lane/7_final.*`` and its views,
+SIGNOFF PASS with 29 checks), placed seven times, and the run records in
+``runs/``. SRAM timing and power are estimates, because the kit's SRAM views
+are typical only. The open items are those of *Plumbago-BSD status*: four
+mutants argued equivalent without a complete proof (a fifth is now proved by
+``make formal``), the incompressible rate, and the ECO items that rest on our
+own checks rather than on sign-off.
 
 .. list-table:: Release 1.0, GDS of each level
    :header-rows: 1
@@ -38,9 +74,10 @@ Release 1.0
 
 These sums are those of run 11's build, and the working builds of that
 machine matched them, as did run 13's. How long a rebuild takes depends on
-the machine: run 11 took 53 minutes on the machine it ran on, and the same command in a clean checkout of 99ddbe5 was
-reported to take 152 minutes, with these three sums, on another machine of
-the same kind.
+the machine. Run 11 took 53 minutes on an earlier machine. The same command
+in a clean checkout of 99ddbe5 was reported to take 152 minutes, with these
+three sums, on another machine of the same kind. Run 13 rebuilt these three
+levels among its five on the present machine (below).
 
 Release 1.1
 -----------
@@ -59,6 +96,12 @@ Release 1.1
    SS): ``lane_fast`` and ``plumbago_fast``, same die and pins as the base top,
    with their hand-off views (``make handoff``) and the integration notes'
    section on the grade
+
+Release 1.0 keeps building to the same GDS beside the faster grade. The
+faster levels are built by ``make lane_fast-final lane_fast-views
+plumbago_fast-final`` and signed off by ``signoff/lane_fast.toml`` and
+``signoff/plumbago_fast.toml``. ``make handoff`` adds their views, and nothing
+changes at the pins.
 
 .. list-table:: Release 1.1, GDS of each level
    :header-rows: 1
@@ -84,5 +127,39 @@ Release 1.1
 
 These sums are those of run 13's clean-checkout build, which equal those of
 the working builds that run 12 signed off and of a CI rehearsal's build of
-commit e10b29c. Run 13 took 239 minutes on a machine of 15 cores and 47 GB
-(42 to 47 minutes for each level's whole sign-off run).
+commit e10b29c. Run 13 took 239 minutes on the present machine, one of 15
+cores and 47 GB (42 to 47 minutes for each level's whole sign-off run).
+
+Pictures
+--------
+
+The pictures of the layouts are kept in ``doc/images``. The README shows
+``plumbago_small.png``, a smaller copy of ``plumbago_final.png``.
+
+.. list-table:: Pictures of the layouts
+   :header-rows: 1
+
+   * - Picture
+     - Shows
+   * - `plumbago_final.png <images/plumbago_final.png>`__
+     - the top level, routed, with seven lanes in two rows around the spine
+   * - `plumbago_west.png <images/plumbago_west.png>`__
+     - the base revision, west end of the spine
+   * - `plumbago_eco_west.png <images/plumbago_eco_west.png>`__
+     - the ECO revision, west end of the spine, with the input stream's pins on
+       the west edge
+   * - `plumbago_eco_final.png <images/plumbago_eco_final.png>`__
+     - the whole ECO top
+   * - `lane_final.png <images/lane_final.png>`__
+     - the lane, routed
+   * - `lane_congestion.png <images/lane_congestion.png>`__,
+       `plumbago_congestion.png <images/plumbago_congestion.png>`__
+     - congestion maps of the lane's and the top's global routes
+   * - `plumbago_fast_final.png <images/plumbago_fast_final.png>`__
+     - the faster top, routed
+   * - `lane_fast_final.png <images/lane_fast_final.png>`__
+     - the faster lane
+   * - `plumbago_fast_output_before.png <images/plumbago_fast_output_before.png>`__,
+       `plumbago_fast_output.png <images/plumbago_fast_output.png>`__
+     - the output buffer's corner of the faster top, before and after the
+       output pocket

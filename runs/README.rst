@@ -282,3 +282,13 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 25,960 cells, die 202,280 um2
+
+Run times
+---------
+
+``.ci/run`` in a clean clone of commit 0ec909b with an empty HOME passed on
+the present machine (15 cores, 47 GB) in 54 minutes, with 22 passed and 0
+failed. That is over the 45 minutes that the faster grade's steps were meant
+to fit in, and the same steps took 24 minutes on the earlier machine that ran
+run 11. CI leaves the faster levels' coverage, mutants and equivalence to
+``make signoff``, whose run times are given for each release in *Releases*.

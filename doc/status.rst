@@ -1,0 +1,175 @@
+Plumbago-BSD status
+===================
+
+Both releases are signed off. Release 1.0 holds the lane, the base top and the
+ECO top at 1.05 GHz, and release 1.1 adds the faster grade (``lane_fast`` and
+``plumbago_fast``) at 1.15 GHz beside it. The RTL is frozen at commit c971f57,
+and no RTL change has followed. The measured lane schedule (*Plumbago-BSD
+specification*, section Lane schedule) showed one phase, the table enumerator,
+that the RTL could bring closer to the plan. It would help only incompressible
+data, which has no target, so the RTL stays as signed off.
+
+Where the figures come from
+---------------------------
+
+Every figure of release 1.0 comes from run 11, ``make signoff
+SIGNOFF_ARGS=--release`` in a clean checkout of commit 6d17c74, except where
+another run is named. Its figures are taken from the whole sign-off runs, from
+the project's own checks that the run ran (``make checks``: targets, floorplan,
+scan, four-state and flat timing) and from the flow's final stage.
+
+The faster grade's figures come from run 13, the same command in a clean
+checkout of commit d4a14bc. They are taken from the whole sign-off runs of
+``lane_fast`` and ``plumbago_fast``, from the own checks ``make checks-fast``
+and from the flow's final stage. Run 13 also repeated every figure of release
+1.0's three levels to the last digit shown, and every faster-grade figure of
+run 12.
+
+Closed
+------
+
+* The specification, interface, lane design, protocol model and review tables
+  (``doc/``), the reference model and encoder, and the generated cases.
+* The whole RTL at full size with seven lanes, one lane layout placed seven
+  times.
+* The self-checking bench (twelve runs, all passing), coverage and mutants.
+* The flow of both levels from synthesis to GDS, the lane's views per corner,
+  and equivalence of each final netlist with its RTL.
+* The ECO revision. It is a script on the base's routed top database (``make
+  plumbago_eco-final``) with its own constraints, a sign-off configuration
+  with a frozen table and an instance goal, an equivalence proof, and our own
+  checks of its pins, clock nets and budget. Its plan was reviewed (E1 to E7 in
+  *Plumbago-BSD design review*).
+* The outline goals of the locked limits, judged at both levels.
+* The own checks: floorplan, flow gate, scan shift through every chain,
+  four-state reset, flat timing and targets. Each also fails on its bad input
+  (``make check-bad-inputs``).
+* Hand-off views of both revisions and the lane with their manifest (``make
+  handoff``), and the integration notes.
+* Sign-off of every level of both revisions, with the pending list empty (it
+  now stands in ``tb/pending``).
+* The faster grade (``lane_fast`` and ``plumbago_fast`` at 869 ps). Release
+  1.0's layouts were timed at 869 ps and their paths sorted into classes (run
+  12). The plan's section Faster speed grade was reviewed (F1 to F11 in
+  *Plumbago-BSD design review*). The lane's netlist was laid out again, and the
+  faster top has its own output buffer (``rtl/fast``, proved equal at its ports
+  by ``make formal``), its output pocket and its scripted ECO on the routed
+  database, with the same die and every pin of the base top. Both levels
+  passed whole sign-off runs in the working tree (SIGNOFF PASS, run 12), their
+  own checks and equivalence, and have hand-off views and a section in the
+  integration notes.
+* Release 1.1. One clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of all
+  five levels (run 13) gave SIGNOFF PASS with the release bars at each, every
+  own check passed, and all five GDS files equal the sums in the release list
+  (release 1.0's three unchanged).
+
+Open
+----
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Three lane mutants and one top mutant survive. Each is argued equivalent in
+writing below, with no formal proof. Sign-off's own attempt at the top ran out
+of memory, ours on the whole lane ran out of time after 25 minutes, and the
+equivalence checker refused the mutated netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why it is equivalent
+   * - lane
+     - ``block_header.sv:201``, no reset for ``header_valid``
+     - It can differ only in the one cycle after the lane's reset falls. The
+       lane's reset is ``rst_n`` delayed by five flops while the interface asks
+       for 16 cycles, so that cycle lies inside the reset, and the next header
+       reloads what it touches before it is read.
+   * - lane
+     - ``symbol_counts.sv:181``, ``row`` not held during a cancel
+     - The cancel puts the state in IDLE, which writes ``row`` to 0 on every
+       edge, so the difference reaches only the counts bank's read address
+       while its read is disabled.
+   * - lane
+     - ``pointer_chase.sv:98``, ``emit_valid`` set by reset or cancel
+     - The extra fetch, row write and chase end come after the back end has
+       handed the stores to the front end, with no symbols left to drain, and
+       the next vector build clears what they touched.
+   * - top
+     - ``input_path.sv:392``, lane 1's start bit read from spine column 0
+     - That column holds the value one cycle early, and the dispatcher never
+       changes a lane's start bit in the cycle after it starts that lane.
+
+A fifth top mutant, ``lane.sv:199`` (``cancel_back`` dropped from the bank
+owner's clear), is proved equal to the lane as written by ``make formal``. The
+proof (``tests/formal/lane_equiv.sh``) reads the whole lane twice, once with
+that line changed, and proves every matched register and net equal over two
+cycles of its cone (20,867 of 20,867). A bad copy that clears on
+``cancel_back`` alone leaves 2 unproven and fails, as it must. Sign-off still
+counts the mutant as a survivor, because its own proof does not finish at the
+top.
+
+The other two survivors are killed by new bench cases
+(``open_codes``, and the ``starved`` run).
+
+Incompressible data
+~~~~~~~~~~~~~~~~~~~
+
+Incompressible data runs at 278.3 bytes per 1,000 cycles a lane in steady
+state (14,406 cycles a block, against about 12,500 in the requirements'
+estimate), and the bench's 17-block case reads 208.3. An enumerator that takes
+two symbols a cycle would save about 220 cycles on a random block. There is no
+target for this data, so the RTL is not changed for it.
+
+ECO revision
+~~~~~~~~~~~~
+
+* Sign-off's SDC check holds the ECO's stream ports to the locked limits' 380
+  ps entry, which is matched first, so the ECO's 52% entry binds nothing. Our
+  targets check holds the ECO's SDC to 495.04 ps instead.
+* Sign-off's frozen check compares the clock tree's cells, places and sinks but
+  not its wires, and its exception list covers every kept item. Our floorplan
+  check compares the ECO's clock nets, pin order and other pins with the base.
+* The ECO's repair also sized one cell off the stream's paths, a full adder on
+  the scanner's ``expect_start`` path (28.9 ps in the base), because its setup
+  margin applies to every endpoint.
+* We read "in the same order" as the base's order from the west becoming the
+  order from the south, which suits an engine turned 90 degrees. A mirrored
+  engine would need the reverse, and the chip's floorplan owner should confirm
+  the reading.
+* The scan shift, four-state and flat timing checks run on the base only,
+  because the ECO changes no register, chain or lane.
+
+Faster grade
+~~~~~~~~~~~~
+
+* The flow gate lets one item of the flow's own reports miss, listed with its
+  reason in ``flow/flow_gate.pending``. It is the faster top's shift-mode hold
+  at SS, which the flow's report reads as -4.7 ps and sign-off as +9.4 ps.
+* The faster top's margins on the ``m_axis_tready`` paths are thin, +4.4 ps of
+  setup and +5.3 ps of hold at sign-off. The 620 ps budget outside leaves a
+  window of 10 to 25 ps between setup at SS and hold at FF once the clock
+  tree's variation is taken, and the window scales with the tree's 400 ps
+  insertion delay (*Plumbago-BSD specification*, section Faster speed grade).
+* The output pocket holds the output pins' port buffers, and the output
+  registers stay in the channel beside it, 20 um nearer their pins than
+  before. A region for the output buffer would give more margin.
+* The faster grade's west-edge ECO is not part of this work.
+* The faster top's two surviving mutants are those of the base top
+  (``input_path.sv:392``, argued equivalent above, and ``lane.sv:199``, proved
+  equal by ``make formal``).
+
+Scripts and run times
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``tests/unit/*_run.sh`` list their RTL files by hand, and
+  ``flow/register_clock.tcl`` tells the register clock mux's inputs apart by
+  the tree builder's net names.
+* A whole ``make signoff`` takes long on the present machine. Run 13 took 239
+  minutes (42 to 47 minutes a level), where run 11 took 53 minutes for three
+  levels on an earlier machine (*Releases*).
+* CI takes longer here too. ``.ci/run`` in a clean clone of commit 0ec909b took
+  54 minutes, over the 45 minutes that the faster grade's steps were meant to
+  fit in (*Runs*, section Run times). CI leaves the faster levels' coverage,
+  mutants and equivalence to ``make signoff``.
