@@ -64,6 +64,8 @@ include $(FLOW_DIR)/lane/config.mk
 include $(FLOW_DIR)/plumbago/config.mk
 include $(FLOW_DIR)/lane_fast/config.mk
 include $(FLOW_DIR)/plumbago_fast/config.mk
+include $(FLOW_DIR)/lane_b0/config.mk
+include $(FLOW_DIR)/plumbago_b0/config.mk
 
 # Synthesis of a level from its RTL
 define synth_rules
@@ -100,6 +102,7 @@ endef
 # stages) this level takes over unchanged instead of synthesizing its own
 define level_rules
 $(1)_BUILD := $(BUILD_ROOT)/$(1)
+$(1)_PLACE_SCRIPTS ?= $(FLOW_DIR)/place.tcl
 $(1)_ENV = LEVEL=$(1) DESIGN=$(2) FLOW_DIR=$(abspath $(FLOW_DIR)) \
   LEVEL_BUILD=$(abspath $(BUILD_ROOT)/$(1)) SIGNOFF_DIR=$(SIGNOFF_DIR) \
   BLOCK_LEFS="$$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$$($(1)_BLOCK_LIBS)"
@@ -113,7 +116,7 @@ $$($(1)_BUILD)/pdn.hash: FORCE $$($(1)_BUILD)/2_floorplan.odb
 	$$(call update_hash,$$($(1)_BUILD)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/$(1)/pdn.tcl $$(wildcard $(FLOW_HOOK_DIR)/pdn.tcl))
 
 $$($(1)_BUILD)/place.hash: FORCE $$($(1)_BUILD)/3_pdn.odb
-	$$(call update_hash,$$($(1)_BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/place.tcl))
+	$$(call update_hash,$$($(1)_BUILD)/3_pdn.odb $(STAGE_SCRIPTS) $$($(1)_PLACE_SCRIPTS) $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/place.tcl))
 
 $$($(1)_BUILD)/cts.hash: FORCE $$($(1)_BUILD)/4_place.odb
 	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/register_clock.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc $$(wildcard $(FLOW_HOOK_DIR)/cts.tcl))
@@ -131,7 +134,7 @@ $$($(1)_BUILD)/3_pdn.odb: $$($(1)_BUILD)/pdn.hash
 	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/pdn.tcl > $$($(1)_BUILD)/logs/3_pdn.log 2>&1
 
 $$($(1)_BUILD)/4_place.odb: $$($(1)_BUILD)/place.hash
-	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $(abspath $(FLOW_DIR))/place.tcl > $$($(1)_BUILD)/logs/4_place.log 2>&1
+	cd $(ROOT_DIR) && $$($(1)_ENV) $(PNR_RUN) $$(abspath $$(firstword $$($(1)_PLACE_SCRIPTS))) > $$($(1)_BUILD)/logs/4_place.log 2>&1
 
 $$($(1)_BUILD)/5_cts.odb: $$($(1)_BUILD)/cts.hash
 	cd $(ROOT_DIR) && $$($(1)_ENV) CORNERS="$(REPAIR_CORNERS)" $(PNR_RUN) $(abspath $(FLOW_DIR))/cts.tcl > $$($(1)_BUILD)/logs/5_cts.log 2>&1
@@ -190,6 +193,13 @@ $(eval $(call level_rules,plumbago,plumbago))
 $(eval $(call level_rules,lane_fast,lane,lane))
 $(eval $(call level_rules,plumbago_fast,plumbago))
 
+$(eval $(call level_rules,lane_b0,lane,lane))
+$(eval $(call level_rules,plumbago_b0,plumbago,plumbago))
+
+# A floorplan's DEF, which another level copies pins from, comes with its database
+$(BUILD_ROOT)/%/2_floorplan.def: $(BUILD_ROOT)/%/2_floorplan.odb
+	@test -f $@
+
 # The top reads the lane's abstract and timing views, written from the routed
 # lane, one corner a session. $(1) is the lane's level.
 LANE_VIEW_STAGE ?= 7_final
@@ -207,6 +217,7 @@ $(1)-views: $$($(1)_VIEWS)/lane.lef $$($(1)_VIEWS)/lane_ss.lib $$($(1)_VIEWS)/la
 endef
 $(eval $(call lane_view_rules,lane))
 $(eval $(call lane_view_rules,lane_fast))
+$(eval $(call lane_view_rules,lane_b0))
 LANE_VIEWS := $(lane_VIEWS)
 
 flow-place: lane-place plumbago-place

@@ -1,0 +1,2 @@
+# Revision B0 lane: the lane's grid
+source $flow_dir/lane/pdn.tcl
