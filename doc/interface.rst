@@ -173,6 +173,39 @@ value from before the write. A counter read and a counted event in the same cycl
 give the value from before the event.
 
 
+Revision B1
+~~~~~~~~~~~
+
+Revision B1 (a metal-only change of revision B0) differs from every other
+revision in three ways. A driver can tell them apart by ``CONFIG`` bits 7:4.
+
+==========================  =============================================  ============================
+Register                    B1                                             Other revisions
+==========================  =============================================  ============================
+``STREAMS_FAILED``,         stop at 0xFFFFFFFF: an event that finds its    count up and wrap at 2^32
+``BLOCK_CRC_ERRORS``,       counter at 0xFFFFFFFF leaves it there
+``STREAM_CRC_ERRORS``,
+``DECODE_ERRORS``,
+``FORMAT_ERRORS``
+``STREAMS_OK``,             count up and wrap at 2^32                      the same
+``BLOCKS_OK``,
+``CANDIDATES_DISCARDED``,
+``BYTES_OUT``
+``IRQ_STATUS`` bit 6        W1C, set in the ``clk`` cycle in which one of  reads 0, a write is ignored
+                            the five error counters takes 0xFFFFFFFF
+``IRQ_ENABLE`` bit 6        RW, enables bit 6 into ``irq``                 reads 0, a write is ignored
+``CONFIG`` bits 7:4         1, the metal revision                          0
+==========================  =============================================  ============================
+
+Bit 6 follows the rules of bits 5:0. When it is set in the same ``clk`` cycle as
+a write clears it, it stays set. The core reset clears it, and a register bus
+reset alone leaves it set. The register bus reset clears ``IRQ_ENABLE`` bit 6,
+and a core reset alone leaves it. Two counters that take 0xFFFFFFFF in one cycle
+set bit 6 once. Once ``STREAMS_FAILED`` has stopped, a failed stream is counted
+by neither ``STREAMS_OK`` nor ``STREAMS_FAILED``, the one exception to the rule
+that exactly one of them counts each packet. Firmware that reads the error
+counters as differences can then tell a stopped counter from a wrapped one.
+
 Resets
 ------
 

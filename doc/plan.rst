@@ -29,6 +29,12 @@ lane,     ``lane``      signoff/lane_fast.toml       the lane's netlist, at 869 
 faster
 top,      ``plumbago``  signoff/plumbago_fast.toml   the top's, with the faster
 faster                                               output buffer, at 869 ps
+lane, B0  ``lane``      signoff/lane_b0.toml         the lane's netlist and about 2%
+                                                     of spare cells
+top, B0   ``plumbago``  signoff/plumbago_b0.toml     the top's netlist and about 3%
+                                                     of spare cells
+top, B1   ``plumbago``  signoff/plumbago_b1.toml     B0 with the register change on
+                                                     its spares, metal layers only
 ========  ============  ===========================  ===============================
 
 ``NUM_LANES`` on ``plumbago`` sizes the design (5 to 8 are allowed). The lane has
@@ -579,6 +585,144 @@ read pointer in four copies (outputs -10.4 ps in the flow), the output
 register with the routed ECO (hold -7.5 ps), and the same with the output
 pocket, which closed. The ready's margin is thin by construction, since the
 window scales with the tree's insertion delay.
+
+
+Revision B
+----------
+
+Releases 1.0 and 1.1 have no spare cells, so a functional fix after tapeout
+would need every mask again. Revision B lays the base grade (952 ps) out again
+with spare cells at both levels (B0), and then makes a first functional change
+on metal layers alone (B1), as a block team does between a tapeout and its
+metal spin. B0 keeps the base's netlists, clocks, modes, constraints, outline,
+lane places, pins and macro places, so it is a drop-in for the base. B1 keeps
+B0's pins and lanes.
+
+Spare unit
+~~~~~~~~~~
+
+Spares come in units of 17 gates and one scan flop, with three tie cells. The
+kinds follow the netlist's own random logic. In the lane's netlist, inverters
+are 32% of the gates (the scan flops' inverted outputs), AND-OR and OR-AND
+cells 38%, XOR 4%, NAND and NOR 4%, AND and OR 9%. An ECO needs small
+functions rather than the wide AO32 and OA332 cells that synthesis packs, so a
+unit holds the two-input forms of each family, inverters twice:
+
+=====================================  ======================================
+Kind                                   Cells a unit
+=====================================  ======================================
+inverter, buffer                       ``INVx2`` twice, ``BUFx2``
+NAND and NOR, two and three inputs     ``NAND2x1``, ``NOR2x1``, ``NAND3x1``,
+                                       ``NOR3x1``
+AND and OR, two and four inputs        ``AND2x2``, ``OR2x2``, ``AND4x1``,
+                                       ``OR4x1``
+AND-OR, AOI, OAI, mux                  ``AO21x1``, ``AOI21x1``, ``OAI21x1``,
+                                       ``AO22x1`` (the mux: the library has no
+                                       plain mux outside the excluded ``xp`` sizes)
+XOR, XNOR                              ``XOR2x1``, ``XNOR2x1``
+scan flop                              ``SDFHx1``
+tie                                    ``TIELOx1`` three times
+=====================================  ======================================
+
+The kit's four-input NAND and NOR come only in ``xp`` sizes, which the flow
+excludes, so the four-input forms are AND and OR. A unit takes 8.75 um of row.
+
+Groups and spacing
+~~~~~~~~~~~~~~~~~~
+
+A repaired path gets no buffer that the base layers lack, so a spare must be
+near enough to drive its load within the slew limit from its own output. A
+one-finger gate drives about 4 kOhm, and the router's M2 to M4 wire adds about
+0.2 fF/um, so 150 um of wire gives a slew near 260 ps at SS, close to the
+library's limit of 320 ps, and about 30 ps of wire delay that the path must
+afford at 952 ps. The groups therefore stand much nearer than that. We place them after
+the first global placement, when the logic's places are known, and before the
+chains are stitched and the clock tree is built (``flow/spares.tcl``):
+
+* the lane: one group in each 30 um square of a grid that holds logic, at the
+  centroid of the cells there, with units in proportion to the cells in the
+  square, control logic weighted three times datapath (by the square's flops:
+  header, receive, bit reader, symbol counts, chase and send at 1.5; tables,
+  decoder, move-to-front, vector builder and drain at 0.5). No cell of the lane
+  is more than about 30 um from a group;
+* the top: one group in each 60 um square of the spine, one unit beside each
+  block of logic (scanner, dispatcher, resolver, merger, output buffer,
+  register file, at the centroid of its flops), and a reserve of 20 units (340
+  gates and 20 core flops) and eight more flops on the register bus clock at
+  the event counters.
+
+A group's cells go on free sites in the rows nearest its centre, in a window 8
+um wide that widens where the rows are full. Each spare is named ``spare_*``
+(scripts find them by that prefix), placed and fixed, so that placement,
+the tree and the router work around it, and the gates and ties are marked do
+not touch. Every gate input and every spare flop's D input is tied low through
+the unit's tie cells, and outputs are open. Each spare flop takes the scan
+enable and the clock root of the logic around it (``clk``, or the register bus
+clock behind the register clock mux for the reserve's eight), so that the tree
+builder serves it from an ungated leaf, and joins the scan chains by location
+like any other flop.
+
+======================  ==============  ==============  ===============
+Figure                  Lane            Top (spine)     Note
+======================  ==============  ==============  ===============
+function's cells        43,429          24,290          placed, taps aside
+spare gates             799             731
+spare flops             47              51              8 on the register
+                                                        bus clock
+spares                  846 (1.95%)     782 (3.2%)
+tie cells               141             129
+groups                  25              19
+======================  ==============  ==============  ===============
+
+The spares do not count toward the 320,000-cell estimate. The SLVT share
+counts them. The run record of B0 gives utilization with and without them.
+
+A first mapping of the B1 change onto a reserve of 12 units ran out of NOR
+gates within 60 um of the counters, since five 33-input compares take about
+120 gates by themselves, so the reserve was raised to 20 units before B0 was
+signed off.
+
+The change (B1)
+~~~~~~~~~~~~~~~
+
+*Plumbago-BSD interface* gives B1's register differences. The RTL change is
+``eco/rtl.patch``, written for spares:
+
+* each error counter gets a flag (``saturated``), set as the counter takes
+  0xFFFFFFFF, from the count before it with its event (``last_count``), so no
+  32-bit compare sits in the counter's own loop;
+* each error counter adds a new register (``counted``), loaded beside the
+  event input stage from that stage's input and ``~(saturated | last_count)``,
+  in place of the registered event. Gating the registered event in front of the
+  counter put two gates and a longer wire at the head of the 32-bit carry
+  chain and took 60 to 80 ps from it (-37 ps at ``FORMAT_ERRORS``), while the
+  register starts the chain as the base's event register does;
+* bit 6 of ``IRQ_STATUS`` is set by any ``last_count``, cleared by the W1C
+  write's mask bit 6 in the cycle of the bus's clear toggle, the set winning,
+  and reset by the core reset alone; the mask bit and ``IRQ_ENABLE`` bit 6 are
+  reset by the register bus reset alone, and the write data register gains bit
+  6 without a reset, as bits 5:0;
+* ``CONFIG`` bits 7:4 read 1.
+
+The ECO script (``flow/plumbago_b1/eco.tcl``) finds every input by query:
+register outputs by the register's name, port nets through their port
+buffers, and the two reset synchronizers' last stages. It builds each compare
+from whichever kinds are left within 60 um of the counter, widest first,
+turning polarity so that both the OR and the AND families are drawn on, and
+takes every spare nearest first. The counters' loads of each registered event
+are found through B0's inverters and moved to the counted register, and a load
+that reached both the counter and the interrupt status would stop the script.
+The changed nets lose their wires and are routed again, and a clock net among
+them would stop the script. ``flow/plumbago_b1/hold.tcl`` then mends hold on
+the new paths, which start at B0's flops and ports with none of the hold cells
+of B0's own paths, with spare buffers in front of the failing register inputs,
+in the functional mode and in shift, at SS and FF. No cell is added, removed,
+resized or moved, and no filler changes.
+
+Review cases
+~~~~~~~~~~~~
+
+*Plumbago-BSD design review* gives the review of this section with its cases.
 
 Protocol model
 --------------
