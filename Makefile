@@ -5,12 +5,13 @@ ROOT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include flow/flow.mk
 include flow/plumbago_eco/eco.mk
+include flow/plumbago_b1/eco.mk
 include flow/handoff.mk
 
 PYTHON ?= python3
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all ci model test-model cases phases worst-paths signoff clean
+.PHONY: all ci model test-model cases phases worst-paths signoff clean formal-revision-b
 
 all: flow-place
 
@@ -97,6 +98,13 @@ formal:
 	  echo "the copy of task $$task fails its proof, as it must"; \
 	done
 	@$(MAKE) -s formal-lane
+	@$(MAKE) -s formal-revision-b
+
+# Revision B1's register rules on the RTL that eco/rtl.patch makes, unbounded,
+# and a bad copy of the patch that sets IRQ_STATUS bit 6 in every cycle in
+# which a stopped counter reads all ones, which must fail
+formal-revision-b:
+	@bash tests/formal/revision_b.sh $(FORMAL_BUILD)/revision_b
 
 # One surviving mutant of the bench's draw, the bank owner's clear without
 # cancel_back (rtl/lane/lane.sv line 199), proved equal to the lane as written,

@@ -1,0 +1,1 @@
+../plumbago/func.sdc

@@ -1,0 +1,1 @@
+../plumbago/shift.sdc
