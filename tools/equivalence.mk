@@ -47,3 +47,10 @@ $(eval $(call eqcheck_rules,plumbago_eco,plumbago,'clk'$(comma) 'axil_clk',rst_n
 # with its netlist), and the top has its own RTL and hints over the faster lane's view
 $(eval $(call eqcheck_rules,lane_fast,lane,'clk',rst_n: 0))
 $(eval $(call eqcheck_rules,plumbago_fast,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+
+# Revision B: B0 keeps the base's RTL and synthesis hints (copied with its
+# netlists); B1 is compared with the patched RTL, with the hints of its own
+# synthesis of that RTL
+$(eval $(call eqcheck_rules,lane_b0,lane,'clk',rst_n: 0))
+$(eval $(call eqcheck_rules,plumbago_b0,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+$(eval $(call eqcheck_rules,plumbago_b1,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
