@@ -55,21 +55,39 @@ worst-path-%:
 ci:
 	bash scripts/ci.sh
 
-# Every level of both speed grades from a clean checkout to GDS, the ECO
-# revision included, a whole sign-off run of each (one at a time), the
-# project's own checks, and the GDS against the sums of releases 1.0 and 1.1
-# (release 1.1 holds release 1.0's three unchanged and the faster two). Runs outside
-# CI; its failures are the next work. Every step runs even after a failure,
-# and the target fails if any step did. SIGNOFF_ARGS=--release holds every
-# run to the release bars.
-SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast
+# Every level of both speed grades and of revision B from a clean checkout
+# to GDS, the ECO revisions included, a whole sign-off run of each, the
+# project's own checks, the proofs, and the GDS against the sums of releases
+# 1.0 and 1.1 (release 1.1 holds release 1.0's three unchanged and the faster
+# two). Runs outside CI; its failures are the next work. Every step runs even
+# after a failure, and the target fails if any step did. SIGNOFF_ARGS=--release
+# holds every run to the release bars.
+#
+# Sign-off runs go in slots: a lane's run may stand beside a top's, but two
+# tops never run together, since a top's mutant proof grows to about 40 GB
+# before it is killed. A top's slot comes after its lane's, whose verdict the
+# top's levels check reads. Each run's output goes to build/signoff_logs.
+SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1
+SIGNOFF_SLOTS := lane,lane_fast plumbago,lane_b0 plumbago_eco plumbago_fast plumbago_b0 plumbago_b1
+SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
 signoff:
-	$(MAKE) THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final \
-	  lane_fast-final lane_fast-views plumbago_fast-final
+	$(MAKE) -j 3 THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final \
+	  lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final \
+	  plumbago_b1-final
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; done; \
+	for slot in $(SIGNOFF_SLOTS); do \
+	  levels=$$(echo $$slot | tr , ' '); pids=""; \
+	  for level in $$levels; do \
+	    signoff run signoff/$$level.toml $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for level in $$levels; do echo "$$level: $$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log)"; done; \
+	done; \
 	$(MAKE) THREADS=$(THREADS) checks || status=1; \
 	$(MAKE) THREADS=$(THREADS) checks-fast || status=1; \
+	$(MAKE) THREADS=$(THREADS) checks-b0 || status=1; \
+	$(MAKE) THREADS=$(THREADS) checks-b1 || status=1; \
 	$(MAKE) formal || status=1; \
 	$(MAKE) release-check RELEASE=1.0 || status=1; \
 	$(MAKE) release-check RELEASE=1.1 || status=1; \

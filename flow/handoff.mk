@@ -1,5 +1,5 @@
-# Hand-off views of the top revisions and the lane in both speed grades, with
-# their manifest
+# Hand-off views of the top revisions and the lane in both speed grades and
+# revision B, with their manifest
 
 # Included by the top Makefile after eco.mk, since the rules below take their
 # targets from the level folders that it sets
@@ -18,11 +18,16 @@ handoff_maker.plumbago_eco := plumbago_eco-final
 handoff_maker.plumbago_fast := plumbago_fast-final
 handoff_maker.lane := lane-final lane-views
 handoff_maker.lane_fast := lane_fast-final lane_fast-views
+handoff_maker.plumbago_b0 := plumbago_b0-final
+handoff_maker.plumbago_b1 := plumbago_b1-final
+handoff_maker.lane_b0 := lane_b0-final lane_b0-views
 
 # Level whose lane views each revision reads
 handoff_blocks.plumbago := plumbago
 handoff_blocks.plumbago_eco := plumbago
 handoff_blocks.plumbago_fast := plumbago_fast
+handoff_blocks.plumbago_b0 := plumbago_b0
+handoff_blocks.plumbago_b1 := plumbago_b1
 
 # The hand-off reads finished runs and never starts the flow. Their files are
 # hashed here but never named as prerequisites, since the flow's rules for
@@ -112,7 +117,7 @@ HANDOFF_FILES += $$(foreach name,plumbago.gds plumbago.lef plumbago.v plumbago.s
   $$(foreach mode,$(HANDOFF_MODES),plumbago_$$(mode).sdc),$$($(1)_HANDOFF)/$$(name))
 endef
 
-$(foreach rev,plumbago plumbago_eco plumbago_fast,$(eval $(call handoff_revision,$(rev))))
+$(foreach rev,plumbago plumbago_eco plumbago_fast plumbago_b0 plumbago_b1,$(eval $(call handoff_revision,$(rev))))
 
 # A lane of either grade: copies of its views and final stage. $(1) is the
 # lane's level, which names its folder in the hand-off.
@@ -128,7 +133,7 @@ $$(foreach copy,$$($(1)_HANDOFF_COPIES), \
 HANDOFF_FILES += $$(foreach copy,$$($(1)_HANDOFF_COPIES),$$($(1)_HANDOFF)/$$(word 1,$$(subst :, ,$$(copy))))
 endef
 
-$(foreach level,lane lane_fast,$(eval $(call handoff_lane,$(level))))
+$(foreach level,lane lane_fast lane_b0,$(eval $(call handoff_lane,$(level))))
 
 # Manifest rows of a revision
 define handoff_revision_rows
@@ -155,12 +160,15 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 endef
 
 # Release 1.0 at 1.05 GHz first, so that its rows keep their place, then the
-# faster grade
+# faster grade, then revision B
 $(call handoff_revision_rows,plumbago)
 $(call handoff_revision_rows,plumbago_eco)
 $(call handoff_lane_rows,lane)
 $(call handoff_revision_rows,plumbago_fast)
 $(call handoff_lane_rows,lane_fast)
+$(call handoff_revision_rows,plumbago_b0)
+$(call handoff_revision_rows,plumbago_b1)
+$(call handoff_lane_rows,lane_b0)
 
 # Commit of the checkout, with +changes for a working tree that differs
 $(HANDOFF_WORK)/commit.hash: FORCE
