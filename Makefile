@@ -51,6 +51,16 @@ worst-path-%:
 	  OUT=$(abspath $(WORST_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEWER_RUN) scripts/worst_paths.tcl > $(WORST_BUILD)/$*.log 2>&1; status=$$?; grep '^WORST' $(WORST_BUILD)/$*.log; exit $$status
 
+# Maps of the spare cells of both B0 levels, from their final DEFs, for the
+# integration notes (doc/images/*_b0_spares.png are copies of these)
+SPARE_MAP_LEFS := $(CELL_LEFS) $(MEMORY_LEFS)
+spare-maps:
+	$(PYTHON) scripts/spare_map.py $(lane_b0_BUILD)/7_final.def $(lane_b0_BUILD)/images/spare_map.png \
+	  --lef $(SPARE_MAP_LEFS) --width 800
+	$(PYTHON) scripts/spare_map.py $(plumbago_b0_BUILD)/7_final.def $(plumbago_b0_BUILD)/images/spare_map.png \
+	  --lef $(SPARE_MAP_LEFS) $(plumbago_b0_BLOCK_LEFS) --width 1600
+.PHONY: spare-maps
+
 # What CI runs on every landing
 ci:
 	bash scripts/ci.sh

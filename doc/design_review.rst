@@ -341,3 +341,165 @@ outline and pins and the top's pins and die equal to release 1.0's, and the
 faster top's bench equal in cycles to release 1.0's. The faster top's power,
 IR drop, LVS, gate simulation and equivalence had not been run then; run 12
 gives them.
+
+Revision B
+----------
+
+The plan of revision B (*Plumbago-BSD specification*, section Revision B) was
+read twice. Before the work, one reviewer worked cases against the released
+register design and found S1 to S5 below, whose fixes the plan carries (the
+case names are this section's own). Once the section was written, a second
+reviewer who had no part in it got only the specification and the interface,
+and worked a set meeting a clear, each reset alone, a spare flop's clock, scan
+and reset, the new paths' timing from the nearest spares, the lane's
+utilization with spares and shift mode with the spares in the chains. That
+review found B1 to B13; the first B0 and B1 layouts had been built by then, so
+where a fault named a trial, the run records give it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Too few spare flops on the register clock: a 2% share gives the
+       register file one or two, and a cheap mapping that clears bit 6 from
+       unreset write data lets a register bus reset alone clear a core-domain
+       bit.
+     - high
+     - Eight spare flops on the register bus clock and 20 on ``clk`` in the
+       reserve at the register file; the clear mask bit 6 is a register reset
+       by the register bus reset, from the same net as bits 5:0.
+     - ``make formal`` (``bit6_kept_by_bus_reset``, ``clear_cycle``); B1's
+       scan check; B1's equivalence with the patched RTL
+   * - S2
+     - Five 32-bit compares, bit 6 and the revision field take about 90 to 185
+       gates, while a uniform 2% gives the register file about 30, and spares
+       250 um away break the slew limit and the counter loop.
+     - high
+     - A reserve of 20 units (340 gates) at the counters and the early flag.
+       A first mapping onto 12 units ran out of NOR gates within 60 um, so the
+       reserve was raised before B0 was signed off.
+     - B1's routed timing, slew and capacitance in sign-off; the spares used
+       and their distances in B1's run record
+   * - S3
+     - No bench run reaches 0xFFFFFFFF, so equivalence would prove B1 equal to
+       a patch that nothing has run.
+     - high
+     - The rules are proved on the patched register file in ``make formal``,
+       with a bad copy that must fail.
+     - ``make formal`` (52 assertions, 22 covers, the bad copy failing)
+   * - S4
+     - Sign-off's clock tree comparison does not cover wires.
+     - low
+     - The clock nets are kept from the router, and the floorplan check
+       compares B1's clock nets with B0's.
+     - ``make plumbago_b1-check``
+   * - S5
+     - A saturated ``STREAMS_FAILED`` breaks the one-of-two counting rule.
+     - low
+     - The interface states the exception; the model gives it.
+     - the model's unit tests (``eco/model.patch``)
+   * - B1
+     - The section gave no reset for ``saturated`` and ``counted``; a flag
+       left set by a core reset would stop its counter at 0.
+     - high
+     - Stated: both are cleared by the core reset (the flag's input is gated
+       by the core reset synchronizer's last stage; the counted register's
+       input is the event stage's, which that reset already gates).
+     - ``make formal`` (``core_reset_clears_*``); B1's equivalence
+   * - B2
+     - The section did not say that the clear mask bit 6 and the clear toggle
+       take the same register bus reset, so a reset could show a toggle change
+       with mask bit 6 still set.
+     - high
+     - Stated: both come from the register bus synchronizer's last stage at
+       the same edge, as bits 5:0.
+     - ``make formal`` (``bit6_kept_by_bus_reset``); B1's equivalence
+   * - B3
+     - Bit 6's reset edge was not tied to bits 5:0's, and "reset by the core
+       reset alone" read ambiguously.
+     - low
+     - Stated: bit 6 takes the same reset net as bits 5:0 and clears at the
+       same edge; the wording is "cleared by the core reset, not by the
+       register bus reset".
+     - B1's equivalence; ``make formal``
+   * - B4
+     - The spacing argument gave 30 ps of wire delay at 150 um where the RC
+       figures give about 83 ps, and bounded one hop, not a chain of them.
+     - high
+     - Corrected in the plan; the ECO takes spares within 60 um of the logic
+       they serve, and B1's routed timing is recorded against B0's.
+     - B1's sign-off slack; the run record's table of the counter loops
+   * - B5
+     - The counters' own loop gains loads and wire at its head.
+     - high
+     - The compare takes the registered event, not the counted register;
+       the counted register starts the chain with one spare inverter, as
+       B0's event register does. ``STREAMS_FAILED`` went from +40.9 to
+       +20.7 ps in the flow; the others lost less.
+     - B1's sign-off slack
+   * - B6
+     - A moved event load that also feeds a counter that still wraps would
+       stop that counter silently.
+     - low
+     - The script stops on a load shared with ``STREAMS_OK``, ``BLOCKS_OK``,
+       ``CANDIDATES_DISCARDED`` or ``BYTES_OUT``; it was seen to stop on a
+       copy that listed ``FORMAT_ERRORS`` among them.
+     - the ECO script's own stop
+   * - B7
+     - One event a cycle was assumed but not stated.
+     - low
+     - Stated: each error counter has a one-bit event.
+     - ``make formal`` (``error_counter[*].counts``)
+   * - B8
+     - The register bus side (read data bit 6, the ``irq`` term, the strobe,
+       the CONFIG decode, the unbuffered ``s_axil_wdata[6]``) was not
+       described.
+     - low
+     - Described; a spare buffer becomes the port buffer of
+       ``s_axil_wdata[6]``.
+     - B1's bench (``eco/plumbago_tb.patch``); ``make formal``
+       (``read_value``, ``config_revision``); sign-off structure
+   * - B9
+     - The reserve was not shown to be large enough.
+     - low
+     - The plan gives B1's use by kind.
+     - B1's run record
+   * - B10
+     - The section did not say how metal-only and equivalence are checked.
+     - low
+     - Stated: sign-off's frozen check and goals, the floorplan check, the
+       GDS layer comparison and both equivalence checks.
+     - ``make checks-b1``; B1's sign-off
+   * - B11
+     - B0's scan chains are not the base's, and patterns change.
+     - low
+     - Stated, with the chain lengths in B0's run record; patterns are made
+       again for B0 and B1.
+     - B0's and B1's scan checks
+   * - B12
+     - Figures: the function's cells differ from the first synthesis's, the
+       lane's utilization with spares was not derived, a corner cell can be
+       45 um from its group, "outputs are open" is untrue of the flops.
+     - low
+     - Corrected in the plan.
+     - none needed
+   * - B13
+     - The write latency of a W1C clear and the way a run reaches
+       0xFFFFFFFF were not given; a clear just after a second counter stops
+       erases the only sign of it.
+     - low
+     - The interface gives the clear's cycle (the cycle after the bus's
+       toggle); the proof stands for the missing bench run; the driver reads
+       the five counters after clearing bit 6.
+     - ``make formal`` (``clear_cycle``, ``bit6_set_*``)
+
+The review found the set meeting a clear, the saturation arithmetic, the
+counter read timing, both resets apart from the faults above, the spare
+flops' clocks, chains and ties, the lane's utilization (62.0 to 62.5%), shift
+mode and the spare counts sound.

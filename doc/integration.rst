@@ -364,6 +364,57 @@ builds those two first where they are missing. ``make handoff`` then writes
 the faster grade's views beside those of release 1.0.
 
 
+Revision B
+----------
+
+Revision B is the base grade at 1.05 GHz laid out again with spare cells
+(B0), and a first metal-only change on them (B1). B0 is a drop-in for the
+base: its outline, die, lane places, pins, clocks, modes and budgets are the
+base's, and so is every pin of the lane. B1 keeps B0's pins and lanes and
+changes metal and via layers only. A chip takes B0 where the base register
+map is wanted with the spares for a later metal spin, and B1 where firmware
+wants error counters that stop at 0xFFFFFFFF and ``IRQ_STATUS`` bit 6
+(*Plumbago-BSD interface*, section Revision B1). One driver serves all
+revisions by reading ``CONFIG`` bits 7:4 (1 in B1, 0 elsewhere).
+
+Spare plan
+~~~~~~~~~~
+
+*Plumbago-BSD specification*, section Revision B, derives the plan. Each
+spare is named ``spare_*``, fixed, with its inputs tied low and its output
+open. Spare flops are scan flops in the chains, clocked from the clock roots
+(``clk``, and the register bus clock for eight flops at the register file).
+
+.. figure:: images/plumbago_b0_spares.png
+
+   Top, B0: the spare groups along the spine (blue gates, red flops, green
+   ties) and the reserve at the event counters (orange), lanes in grey.
+
+.. figure:: images/lane_b0_spares.png
+
+   Lane, B0: one group in each 30 um square that holds logic, memories in grey.
+
+The maps are made by ``make spare-maps`` (``scripts/spare_map.py``) from the
+final DEFs.
+
+Masks of B1
+~~~~~~~~~~~
+
+B1 adds, removes, resizes and moves no cell, fill included, and the clock
+nets keep B0's wires. Its GDS differs from B0's in the metal and via layers of
+the rewired nets only. ``make checks-b1`` compares the two GDS files layer by
+layer (``scripts/gds_layers.py``) and fails if a layer below M1 differs; the
+run record of B1 lists the layers that differ.
+
+Rebuilding revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+``make lane_b0-final lane_b0-views plumbago_b0-final plumbago_b1-final``
+builds the three levels. B0 takes the base's synthesized netlists and copies
+pins from the base floorplans, so make builds those first where they are
+missing. B1 starts from B0's final database. ``make handoff`` writes the views
+of ``plumbago_b0``, ``plumbago_b1`` and ``lane_b0`` beside the others.
+
 Hand-off and rebuild
 --------------------
 
@@ -387,9 +438,12 @@ File                            Content
 ``plumbago/plumbago_func.sdc``  resolved functional SDC, and likewise ``_shift``
 ``plumbago_eco/...``            the same files for the ECO revision
 ``plumbago_fast/...``           the same files for the faster grade
+``plumbago_b0/...``             the same files for revision B0
+``plumbago_b1/...``             the same files for revision B1
 ``lane/lane.*``                 the lane's LEF, Liberty (SS, TT, FF), netlist, GDS
                                 and SPEF, copied from its final stage
 ``lane_fast/lane.*``            the same files for the faster lane
+``lane_b0/lane.*``              the same files for the B0 lane
 ``MANIFEST.csv``                one row a file and corner
 ==============================  ===================================================
 

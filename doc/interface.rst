@@ -205,6 +205,9 @@ set bit 6 once. Once ``STREAMS_FAILED`` has stopped, a failed stream is counted
 by neither ``STREAMS_OK`` nor ``STREAMS_FAILED``, the one exception to the rule
 that exactly one of them counts each packet. Firmware that reads the error
 counters as differences can then tell a stopped counter from a wrapped one.
+Bit 6 says only that some counter has stopped: a second counter that stops
+just before a clear of bit 6 leaves no mark once the clear is done, so a
+driver reads the five error counters after it clears bit 6.
 
 Resets
 ------

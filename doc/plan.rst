@@ -633,9 +633,12 @@ Groups and spacing
 A repaired path gets no buffer that the base layers lack, so a spare must be
 near enough to drive its load within the slew limit from its own output. A
 one-finger gate drives about 4 kOhm, and the router's M2 to M4 wire adds about
-0.2 fF/um, so 150 um of wire gives a slew near 260 ps at SS, close to the
-library's limit of 320 ps, and about 30 ps of wire delay that the path must
-afford at 952 ps. The groups therefore stand much nearer than that. We place them after
+0.2 fF/um, so 150 um of wire (30 fF) gives a slew near 260 ps at SS (2.2 RC),
+close to the library's limit of 320 ps, and about 83 ps of delay (0.69 RC)
+for that one hop. A change of a few gates in a row then costs hundreds of
+picoseconds, which a path at 952 ps can't afford, so the groups stand much
+nearer than that, and the ECO takes spares within 60 um of the register or
+port that each function serves (about 17 ps of RC a hop). We place them after
 the first global placement, when the logic's places are known, and before the
 chains are stitched and the clock tree is built (``flow/spares.tcl``):
 
@@ -643,20 +646,23 @@ chains are stitched and the clock tree is built (``flow/spares.tcl``):
   centroid of the cells there, with units in proportion to the cells in the
   square, control logic weighted three times datapath (by the square's flops:
   header, receive, bit reader, symbol counts, chase and send at 1.5; tables,
-  decoder, move-to-front, vector builder and drain at 0.5). No cell of the lane
-  is more than about 30 um from a group;
-* the top: one group in each 60 um square of the spine, one unit beside each
-  block of logic (scanner, dispatcher, resolver, merger, output buffer,
-  register file, at the centroid of its flops), and a reserve of 20 units (340
-  gates and 20 core flops) and eight more flops on the register bus clock at
-  the event counters.
+  decoder, move-to-front, vector builder and drain at 0.5). A cell is at most
+  about 45 um (Manhattan) from the group of its square;
+* the top: one group in each 60 um square of the spine that holds logic
+  (12 squares), one unit beside each block of logic (scanner, dispatcher,
+  resolver, merger, output buffer, register file, at the centroid of its
+  flops), and a reserve of 20 units (340 gates and 20 core flops) and eight
+  more flops on the register bus clock at the event counters, 19 groups in
+  all.
 
 A group's cells go on free sites in the rows nearest its centre, in a window 8
 um wide that widens where the rows are full. Each spare is named ``spare_*``
 (scripts find them by that prefix), placed and fixed, so that placement,
 the tree and the router work around it, and the gates and ties are marked do
 not touch. Every gate input and every spare flop's D input is tied low through
-the unit's tie cells, and outputs are open. Each spare flop takes the scan
+the unit's tie cells (the reserve's eight register bus flops through the last
+unit's), and gate outputs are open. A spare flop's output drives only the next
+scan input of its chain. Each spare flop takes the scan
 enable and the clock root of the logic around it (``clk``, or the register bus
 clock behind the register clock mux for the reserve's eight), so that the tree
 builder serves it from an ungated leaf, and joins the scan chains by location
@@ -674,8 +680,18 @@ tie cells               141             129
 groups                  25              19
 ======================  ==============  ==============  ===============
 
-The spares do not count toward the 320,000-cell estimate. The SLVT share
-counts them. The run record of B0 gives utilization with and without them.
+The function's cells are counted at the spare step, after the first global
+placement and before buffering, so they differ from the first synthesis's
+counts in Levels and sizes. The spares do not count toward the 320,000-cell
+estimate. The SLVT share counts them. In the lane they add 111 um2 to the
+cells and macros inside the base's outline, so its utilization goes from
+62.0% to 62.5%; the run record of B0 gives utilization with and without them
+at both levels.
+
+The spare flops join the chains, so B0's chains are longer than the base's
+(the lane's four by about 12 flops each, the top's 28 by about 2), and test
+patterns are made again for B0 and for B1, where the used spares capture
+functional data.
 
 A first mapping of the B1 change onto a reserve of 12 units ran out of NOR
 gates within 60 um of the counters, since five 33-input compares take about
@@ -689,20 +705,38 @@ The change (B1)
 ``eco/rtl.patch``, written for spares:
 
 * each error counter gets a flag (``saturated``), set as the counter takes
-  0xFFFFFFFF, from the count before it with its event (``last_count``), so no
-  32-bit compare sits in the counter's own loop;
+  0xFFFFFFFF, from the count before it with its registered event
+  (``last_count``), so no 32-bit compare sits in the counter's own loop, and
+  cleared by the core reset. Each error counter has a one-bit event, so it
+  passes through 0xFFFFFFFE on its way up;
 * each error counter adds a new register (``counted``), loaded beside the
   event input stage from that stage's input and ``~(saturated | last_count)``,
-  in place of the registered event. Gating the registered event in front of the
-  counter put two gates and a longer wire at the head of the 32-bit carry
-  chain and took 60 to 80 ps from it (-37 ps at ``FORMAT_ERRORS``), while the
-  register starts the chain as the base's event register does;
+  in place of the registered event. Its input is the event stage's, which the
+  core reset already gates, so the core reset clears it too. Gating the
+  registered event in front of the counter put two gates and a longer wire at
+  the head of the 32-bit carry chain and took 60 to 80 ps from it (-37 ps at
+  ``FORMAT_ERRORS``), while the register starts the chain as the base's event
+  register does, through one spare inverter for the loads that take the true
+  value (the kit's scan flop has only an inverted output);
 * bit 6 of ``IRQ_STATUS`` is set by any ``last_count``, cleared by the W1C
   write's mask bit 6 in the cycle of the bus's clear toggle, the set winning,
-  and reset by the core reset alone; the mask bit and ``IRQ_ENABLE`` bit 6 are
-  reset by the register bus reset alone, and the write data register gains bit
-  6 without a reset, as bits 5:0;
+  and cleared by the core reset, not by the register bus reset, from the same
+  reset net and at the same edge as bits 5:0;
+* the clear mask bit 6 and ``IRQ_ENABLE`` bit 6 are cleared by the register
+  bus reset, from the same net as bits 5:0 and the clear toggle, so a reset
+  that changes the toggle clears the mask at the same edge and the core sees
+  no clear of bit 6; the write data register gains bit 6 without a reset, as
+  bits 5:0, loaded as a write's data is taken, and the low strobe qualifies
+  both writes as it does for bits 5:0;
+* ``irq``'s register takes ``IRQ_STATUS[6] & IRQ_ENABLE[6]`` beside the other
+  bits, read data bit 6 takes bit 6 of ``IRQ_STATUS`` or ``IRQ_ENABLE`` on a
+  read of either, and read data bit 4 takes 1 on a read of ``CONFIG``, all as
+  terms joined to the read data registers' inputs, since the units' ties give
+  only 0s;
 * ``CONFIG`` bits 7:4 read 1.
+
+``s_axil_wdata[6]`` is unread in B0 and has no port buffer, so a spare buffer
+near its pin becomes one.
 
 The ECO script (``flow/plumbago_b1/eco.tcl``) finds every input by query:
 register outputs by the register's name, port nets through their port
@@ -717,7 +751,33 @@ them would stop the script. ``flow/plumbago_b1/hold.tcl`` then mends hold on
 the new paths, which start at B0's flops and ports with none of the hold cells
 of B0's own paths, with spare buffers in front of the failing register inputs,
 in the functional mode and in shift, at SS and FF. No cell is added, removed,
-resized or moved, and no filler changes.
+resized or moved, and no filler changes. Sign-off's frozen check (B0's cells
+in their places, fill included, the clock tree, pins, pin order, outline and
+the power-only layers M8 and M9) with goals of zero cells added, removed,
+resized and moved, the floorplan check's comparison of the clock nets with
+B0's, a layer-by-layer comparison of the two GDS files and the equivalence of
+B1's netlist with the patched RTL check that.
+
+B1 took 194 spares: 180 gates and 14 flops (11 on ``clk``, 3 on the register
+bus clock), 34.8 um from their logic at most and 12.1 um on average.
+
+===========================  ==========  =========================================
+Kind                         Used        Use
+===========================  ==========  =========================================
+``OR4x1``, ``NOR3x1``,       16, 23,     the five 33-input compares and the
+``NOR2x1``, ``AND4x1``,      23, 15,     address decodes, turned between the OR
+``AND2x2``, ``NAND2x1``,     23, 5,      and the AND families
+``NAND3x1``, ``AOI21x1``     1, 23
+``OR2x2``                    11          read data and ``irq`` terms, bit 6's hold
+``AO22x1``                   3           the write data and the two bit 6 registers
+``XNOR2x1``                  1           the clear toggle against its core copy
+``INVx2``                    28          polarity, the counted events' true value
+``BUFx2``                    8           the port buffer of ``s_axil_wdata[6]``,
+                                         hold delays
+core and register bus flops  11, 3       five flags, five counted events, bit 6;
+                                         write data bit 6, clear mask bit 6,
+                                         ``IRQ_ENABLE`` bit 6
+===========================  ==========  =========================================
 
 Review cases
 ~~~~~~~~~~~~

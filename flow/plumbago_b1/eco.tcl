@@ -109,6 +109,7 @@ set error_counters {
   stream_crc_error stream_crc_errors decode_error decode_errors
   format_error format_errors
 }
+set wrapping_counters {streams_ok blocks_ok candidates_discarded bytes_out}
 set last_counts {}
 foreach {event counter} $error_counters {
   set prefix u_register_file.u_event_counters
@@ -131,7 +132,9 @@ foreach {event counter} $error_counters {
   connect $flag D [aoi21 $point [$flag_qn getNet] [net_of $not_last + $point] $core_reset]
 
   # The counter's loads of the event, through B0's inverters and buffers;
-  # the interrupt status and the scan chain keep the event itself
+  # the interrupt status and the scan chain keep the event itself, and a
+  # load shared with the interrupt status or a counter that still wraps
+  # stops the script
   set loads {}
   set frontier [list [list $event_low -]]
   while {[llength $frontier]} {
@@ -173,6 +176,11 @@ foreach {event counter} $error_counters {
     set to_status [expr {[lsearch -glob $reach "$prefix.irq_status*"] >= 0}]
     if {$to_counter && $to_status} {
       error "ECO: [[$iterm getInst] getName] feeds both $counter and the interrupt status"
+    }
+    foreach other $wrapping_counters {
+      if {$to_counter && [lsearch -glob $reach "$prefix.$other\\\[*"] >= 0} {
+        error "ECO: [[$iterm getInst] getName] feeds both $counter and $other"
+      }
     }
     if {!$to_counter} {
       continue
