@@ -8,9 +8,13 @@
 # spare_reserve. Every spare is named spare_*, placed on free sites near its
 # group's centre and fixed, so that placement, the tree and the router work
 # around it. Gate inputs and flop data inputs are tied low, outputs are open.
-# Spare flops take the scan enable and the clock root of the logic around
-# them (spare_clock, or spare_reserve_clock for the reserve's extra flops),
-# so that the tree builder serves them, and join the chains by location.
+# Spare flops take the clock root of the logic around them (spare_clock, or
+# spare_reserve_clock for the reserve's extra flops), so that the tree
+# builder serves them, and join the chains by location. A group's flops take
+# the scan enable through a buffer of their own (not a spare): in the first
+# B0 lane, a group beside the scan enable's port buffer took it straight from
+# that buffer while its clock came 20 ps after the mean, and held 0.7 ps short
+# at FF in shift once routed.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -19,6 +23,7 @@ set site_width [[lindex [$block getRows] 0] getSite]
 set site_width [$site_width getWidth]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 
 proc spare_net_of_port {name} {
@@ -248,8 +253,10 @@ foreach group $groups {
   for {set flop 0} {$flop < $extra_flops} {incr flop} {
     lappend masters [list "spare_${name}_register_flop$flop" $flop_master register]
   }
+  lappend masters [list "scan_enable_delay_$name" $delay_master]
   set ties {}
   set loads {}
+  set enable_delayed [odb::dbNet_create $block "scan_enable_delay_${name}_out"]
   foreach cell [place_group $name $centre $masters] {
     lassign $cell inst_name master row x y
     set inst [odb::dbInst_create $block $master $inst_name]
@@ -257,7 +264,14 @@ foreach group $groups {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend spare_insts $inst
-    incr made
+    if {[string match spare_* $inst_name]} {
+      incr made
+    }
+    if {[string match scan_enable_delay_* $inst_name]} {
+      [$inst findITerm A] connect $enable_net
+      [$inst findITerm Y] connect $enable_delayed
+      continue
+    }
     if {$master eq $tie_master} {
       set net [odb::dbNet_create $block "${inst_name}_low"]
       [$inst findITerm L] connect $net
@@ -268,7 +282,7 @@ foreach group $groups {
       set domain [lindex [lsearch -exact -inline -index 0 $masters $inst_name] 2]
       set clock_net [expr {$domain eq "register" ? [spare_net_behind_port $spare_reserve_clock] : $core_clock_net}]
       [$inst findITerm CLK] connect $clock_net
-      [$inst findITerm SE] connect $enable_net
+      [$inst findITerm SE] connect $enable_delayed
       lappend loads [$inst findITerm D]
       incr flops_made
       continue
@@ -288,9 +302,11 @@ foreach group $groups {
     [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $units $extra_flops]
 }
 # Repair keeps clear of the gates and ties from here on. The flops stay open
-# to the chains' stitch and the tree builder.
+# to the chains' stitch and the tree builder, and the scan enable delays to
+# the port buffer and the scan enable's tree, which a fixed cell on the
+# port's net would stop.
 foreach inst $spare_insts {
-  if {[$inst getMaster] ne $flop_master} {
+  if {[$inst getMaster] ne $flop_master && ![string match scan_enable_delay_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -299,4 +315,4 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-puts "spares: $made cells ($flops_made flops) beside $function_cells cells of the function, [llength $groups] groups"
+puts "spares: $made cells ($flops_made flops) beside $function_cells cells of the function, [llength $groups] groups, a scan enable delay each"

@@ -95,7 +95,8 @@ def main():
     parser.add_argument("--build", default="build", type=Path, help="folder holding one folder a level")
     parser.add_argument("--pending", default="flow/flow_gate.pending", type=Path)
     parser.add_argument("levels", nargs="*",
-                        default=["lane", "plumbago", "plumbago_eco", "lane_fast", "plumbago_fast"])
+                        default=["lane", "plumbago", "plumbago_eco", "lane_fast", "plumbago_fast",
+                                 "lane_b0", "plumbago_b0", "plumbago_b1"])
     args = parser.parse_args()
 
     pending = read_pending(args.pending)

@@ -28,9 +28,3 @@ set spare_weights {
   u_front.u_tables.* 0.5 u_front.u_decoder.* 0.5 u_middle.u_mtf_decoder.* 0.5
   u_middle.u_vector_builder.* 0.5 u_back.u_drain.* 0.5
 }
-
-# Shift hold: the scan enable reached a spare flop at the lane's north-east
-# corner, whose clock comes late, 0.7 ps short at FF after routing with the
-# lane's -5 ps margin, and 0.2 ps short with 5 ps (the routed wires read 6.5 ps
-# worse than the tree stage's estimate), so the tree stage repairs shift to 10 ps
-set shift_hold_margin 10.0
