@@ -72,7 +72,8 @@ proc pin_edge {inst} {
 
 # Routing layers
 set top_layer [lindex [split $max_layer -] end]
-expect {$top_layer eq [dict get {lane M6 lane_fast M6 plumbago M7 plumbago_eco M7 plumbago_fast M7} $level]} "routing: top layer is $top_layer"
+set top_layers {lane M6 lane_fast M6 lane_b0 M6 plumbago M7 plumbago_eco M7 plumbago_fast M7 plumbago_b0 M7 plumbago_b1 M7}
+expect {$top_layer eq [dict get $top_layers $level]} "routing: top layer is $top_layer"
 
 # Scan: every scan flop's SI is driven, and every scan output port has a driver
 set open_inputs 0
@@ -118,7 +119,7 @@ if {$stage ne "2_floorplan" && $stage ne "3_pdn"} {
   expect {$intruders == 0} "keep-out: $intruders cells within the macro halo"
 }
 
-if {$level in {lane lane_fast}} {
+if {$level in {lane lane_fast lane_b0}} {
   # Utilization at the start, cells, taps and macros over the core
   if {$stage eq "2_floorplan" || $stage eq "3_pdn"} {
     set area 0.0
@@ -291,6 +292,296 @@ if {$level eq "plumbago_fast"} {
     lappend misses $fault
   }
   expect {[llength $faults] == 0} "pins: the outline or pins differ from the base top's"
+}
+
+# Revision B: the layout against the level that it must match, read from both
+# DEF files. Only the first 20 faults of a kind are listed.
+if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
+  source [file join [file dirname [info script]] eco_pins.tcl]
+
+  proc def_die_area {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\nDIEAREA ([^;]*);} $text -> area]} {
+      error "$file has no DIEAREA"
+    }
+    return [string trim $area]
+  }
+
+  # Components of a DEF, name -> {master place}, where place is the rest of
+  # the entry (status, location and orientation); masters, if given, limits them
+  proc def_components {file {masters {}}} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nCOMPONENTS " $text]
+    set end [string first "\nEND COMPONENTS" $text]
+    if {$start < 0 || $end < 0} {
+      error "$file has no COMPONENTS section"
+    }
+    set section [string range $text $start $end]
+    set entries [regexp -all -inline -line {^\s*- (\S+) (\S+)\s*(.*?)\s*;\s*$} $section]
+    regexp {COMPONENTS (\d+) ;} $section -> declared
+    if {[llength $entries] / 4 != $declared} {
+      error "$file: [expr {[llength $entries] / 4}] of its $declared components read"
+    }
+    set components {}
+    foreach {-> name master place} $entries {
+      if {[llength $masters] == 0 || $master in $masters} {
+        dict set components $name [list $master $place]
+      }
+    }
+    return $components
+  }
+
+  # Faults of a layout against another's: die area, every signal pin, and
+  # every component (of the given masters only, if any) with its master and
+  # place
+  proc layout_faults {def_file base_def base_name {masters {}}} {
+    foreach file [list $def_file $base_def] {
+      if {![file exists $file]} {
+        return [list "outline: $file is missing"]
+      }
+    }
+    set faults {}
+    set area [def_die_area $def_file]
+    set base_area [def_die_area $base_def]
+    if {$area ne $base_area} {
+      lappend faults "outline: die area $area, where $base_name has $base_area"
+    }
+
+    set pins [def_pins $def_file]
+    set base_pins [def_pins $base_def]
+    dict for {name pin} $base_pins {
+      if {![dict exists $pins $name]} {
+        lappend faults "pins: $name is missing"
+      } elseif {[dict get $pins $name] ne $pin} {
+        lappend faults "pins: $name is {[dict get $pins $name]}, where $base_name has {$pin}"
+      }
+    }
+    foreach name [dict keys $pins] {
+      if {![dict exists $base_pins $name]} {
+        lappend faults "pins: $name is not in $base_name"
+      }
+    }
+
+    set cells [def_components $def_file $masters]
+    set base_cells [def_components $base_def $masters]
+    set changes {added {} removed {} resized {} moved {}}
+    dict for {name cell} $base_cells {
+      lassign $cell base_master base_place
+      if {![dict exists $cells $name]} {
+        dict lappend changes removed "cells: $name ($base_master) is removed"
+        continue
+      }
+      lassign [dict get $cells $name] master place
+      if {$master ne $base_master} {
+        dict lappend changes resized "cells: $name is $master, where $base_name has $base_master"
+      } elseif {$place ne $base_place} {
+        dict lappend changes moved "cells: $name is {$place}, where $base_name has {$base_place}"
+      }
+    }
+    dict for {name cell} $cells {
+      if {![dict exists $base_cells $name]} {
+        dict lappend changes added "cells: $name ([lindex $cell 0]) is not in $base_name"
+      }
+    }
+    dict for {kind list} $changes {
+      lappend faults {*}[lrange $list 0 19]
+    }
+    puts [format "layout against %s: %d cells compared, %d added, %d removed, %d resized, %d moved" $base_name \
+      [dict size $base_cells] {*}[lmap list [dict values $changes] {llength $list}]]
+    return $faults
+  }
+
+  if {$level eq "plumbago_b1"} {
+    # B1 is a metal change on B0: every cell, pin and clock net as B0 has them
+    set base_def $::env(BASE_BUILD)/7_final.def
+    if {[catch {layout_faults $def_file $base_def B0} faults]} {
+      set faults [list "layout: $faults"]
+    }
+    foreach fault $faults {
+      lappend misses $fault
+    }
+    expect {[llength $faults] == 0} "cells: the layout differs from B0's in cells, pins or outline"
+
+    set faults [clock_net_faults $def_file $base_def]
+    foreach fault [lrange $faults 0 19] {
+      lappend misses $fault
+    }
+    expect {[llength $faults] == 0} "clock: [llength $faults] clock nets differ from B0's"
+  } else {
+    # B0: the base level's outline and pins, and its macros or lanes in their
+    # places, from its floorplan
+    set base_level [dict get {lane_b0 lane plumbago_b0 plumbago} $level]
+    set base_def [file join [file dirname $build] $base_level 2_floorplan.def]
+    set macro_masters [lsort -unique [lmap macro $macros {[$macro getMaster] getName}]]
+    if {[llength $macro_masters] == 0} {
+      set faults [list "macros: none in $def_file"]
+    } elseif {[catch {layout_faults $def_file $base_def $base_level $macro_masters} faults]} {
+      set faults [list "layout: $faults"]
+    }
+    foreach fault $faults {
+      lappend misses $fault
+    }
+    expect {[llength $faults] == 0} "layout: the outline, pins or macros differ from the $base_level floorplan's"
+  }
+}
+
+# The net that a net is buffered from, back through buffers and inverters,
+# and the inversions on the way
+proc buffered_from {net} {
+  set inversions 0
+  for {set hops 0} {$hops < 100} {incr hops} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $cell]} {
+      break
+    }
+    if {[string match *INV* $cell]} {
+      incr inversions
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  list $net $inversions
+}
+
+proc port_of {net} {
+  set names [lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lindex $names 0]
+}
+
+# A spare's tie net: a spare_*_low net driven by a spare tie cell
+proc tie_net {net} {
+  if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver ne "NULL" && [string match spare_*_tie* [[$driver getInst] getName]]
+        && [string match TIELO* [[[$driver getInst] getMaster] getName]]}
+}
+
+# Spares from placement on: every spare_* cell fixed and of its kind's
+# master, gates with tied inputs and open outputs, ties that feed spares only,
+# and flops with D tied, SE on the scan enable, SI driven, QN in the chain and
+# the clock of their logic
+if {$level in {lane_b0 plumbago_b0} && $stage ne "2_floorplan" && $stage ne "3_pdn"} {
+  set spare_masters [lmap name $spare_unit {lindex [split $name _] 0}]
+  set counts {gates 0 flops 0 register_flops 0 ties 0}
+  set function_cells 0
+  set spare_faults {}
+  foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match spare_* $name]} {
+      if {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        incr function_cells
+      }
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend spare_faults "spares: $name is [$inst getPlacementStatus], not fixed"
+    }
+    set kind [lindex [split $master _] 0]
+    if {[string match spare_*_tie* $name]} {
+      dict incr counts ties
+      set net [[$inst findITerm L] getNet]
+      if {$kind ne "TIELOx1" || $net eq "NULL" || [$net getName] ne "${name}_low"} {
+        lappend spare_faults "spares: tie $name is $master on net [expr {$net eq "NULL" ? "none" : [$net getName]}]"
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![string match spare_* [[$iterm getInst] getName]]} {
+          lappend spare_faults "spares: tie $name drives [[$iterm getInst] getName], which is not a spare"
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        lappend spare_faults "spares: tie $name drives a port"
+      }
+    } elseif {[string match spare_*_flop* $name]} {
+      set register [string match spare_*_register_flop* $name]
+      dict incr counts [expr {$register ? "register_flops" : "flops"}]
+      if {$kind ne "SDFHx1"} {
+        lappend spare_faults "spares: flop $name is $master"
+        continue
+      }
+      if {![tie_net [[$inst findITerm D] getNet]]} {
+        lappend spare_faults "spares: flop $name has D off its tie"
+      }
+      set net [[$inst findITerm SE] getNet]
+      set root NULL
+      if {$net ne "NULL"} {
+        lassign [buffered_from $net] root inversions
+      }
+      if {$root eq "NULL" || [port_of $root] ne $scan_enable_port || $inversions % 2} {
+        lappend spare_faults "spares: flop $name has SE off the scan enable"
+      }
+      set net [[$inst findITerm SI] getNet]
+      if {$net eq "NULL" || ([llength [$net getBTerms]] == 0 && [$net getFirstOutput] eq "NULL")} {
+        lappend spare_faults "spares: flop $name has SI open"
+      }
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend spare_faults "spares: flop $name has QN open, so it is in no chain"
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set root [expr {$net eq "NULL" ? "NULL" : [lindex [buffered_from $net] 0]}]
+      if {$register} {
+        # The register bus clock leaves the clock mux, which the port feeds
+        set fed 0
+        if {$root ne "NULL" && [$root getFirstOutput] ne "NULL"} {
+          foreach iterm [[[$root getFirstOutput] getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                && [port_of [lindex [buffered_from [$iterm getNet]] 0]] eq $spare_reserve_clock} {
+              set fed 1
+            }
+          }
+        }
+        if {!$fed} {
+          lappend spare_faults "spares: flop $name is not on the $spare_reserve_clock clock"
+        }
+      } elseif {$root eq "NULL" || [port_of $root] ne $spare_clock} {
+        lappend spare_faults "spares: flop $name is not on the $spare_clock clock"
+      }
+    } else {
+      dict incr counts gates
+      if {$kind ni $spare_masters || ![string match *_$kind $name]} {
+        lappend spare_faults "spares: gate $name is $master"
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ![tie_net $net]} {
+          lappend spare_faults "spares: gate $name has [[$iterm getMTerm] getName] off its tie"
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+                  && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend spare_faults "spares: gate $name drives net [$net getName]"
+        }
+      }
+    }
+  }
+  set spare_count [tcl::mathop::+ {*}[dict values $counts]]
+  set flop_text "[dict get $counts flops] flops on $spare_clock"
+  if {[info exists spare_reserve_clock]} {
+    append flop_text " and [dict get $counts register_flops] on $spare_reserve_clock"
+  }
+  puts [format "spares: %d cells (%d gates, %s, %d ties), %.2f%% of the function's %d cells" \
+    $spare_count [dict get $counts gates] $flop_text [dict get $counts ties] \
+    [expr {$function_cells ? 100.0 * $spare_count / $function_cells : 0}] $function_cells]
+  expect {$spare_count > 0 && [dict get $counts gates] > 0 && [dict get $counts flops] > 0} "spares: no spare gates or flops"
+  foreach fault [lrange $spare_faults 0 19] {
+    lappend misses $fault
+  }
+  expect {[llength $spare_faults] == 0} "spares: [llength $spare_faults] faults"
 }
 
 foreach miss [lsort -unique $misses] {

@@ -47,10 +47,15 @@ proc box_um {box} {
   list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
 }
 
-# Cells, macros and thresholds
+# Cells, macros and thresholds. Spare cells (revision B) are counted apart
+# from the function's, but in the SLVT share.
+set spare_levels {lane_b0 plumbago_b0 plumbago_b1}
 set cell_count 0
 set slvt_count 0
 set cell_area 0.0
+set spare_count 0
+set spare_flops 0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 set blocks {}
@@ -67,17 +72,53 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
-  incr cell_count
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_count
   }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    if {[string match SDFH* $name]} {
+      incr spare_flops
+    }
+    set spare_area [expr {$spare_area + [area_of $master]}]
+    continue
+  }
+  incr cell_count
   set cell_area [expr {$cell_area + [area_of $master]}]
 }
+set placed_count [expr {$cell_count + $spare_count}]
 figure ${level}_cells $cell_count
 figure ${level}_macros [llength $macros]
-figure ${level}_slvt_pct [expr {$cell_count ? 100.0 * $slvt_count / $cell_count : 0}] %.1f
+figure ${level}_slvt_pct [expr {$placed_count ? 100.0 * $slvt_count / $placed_count : 0}] %.1f
 if {$cell_count == 0} {
   miss "no placed cells in $layout"
+}
+if {$level in $spare_levels} {
+  figure ${level}_spare_cells $spare_count
+  figure ${level}_spare_flops $spare_flops
+  figure ${level}_spare_pct [expr {$cell_count ? 100.0 * $spare_count / $cell_count : 0}] %.2f
+  figure ${level}_slvt_cells $slvt_count
+  if {$spare_count == 0} {
+    miss "spares: no spare_* cells in $layout"
+  }
+}
+
+# B1's change takes spares off their ties: a spare gate or flop counts as used
+# once one of its inputs is on another net
+if {$level eq "plumbago_b1"} {
+  set used 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match spare_*_tie* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}
+          && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+        incr used
+        break
+      }
+    }
+  }
+  figure plumbago_b1_spares_used $used
 }
 
 # Outline
@@ -145,14 +186,17 @@ proc check_pin_group {group patterns edge low high} {
   }
 }
 
-if {$level in {lane lane_fast}} {
+if {$level in {lane lane_fast lane_b0}} {
   # Utilization of the lane core, fillers and taps left out
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   if {$core_area <= 0} {
     set core_area [expr {$die_width * $die_height}]
   }
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
   figure lane_utilization_pct $utilization %.1f
+  if {$level in $spare_levels} {
+    figure lane_utilization_no_spares_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}] %.1f
+  }
   if {$utilization > 100.0 * $place_density} {
     miss [format "lane utilization %.1f%% is above the placement density of %.0f%%" $utilization [expr {100.0 * $place_density}]]
   }
@@ -197,6 +241,26 @@ if {$level in {lane lane_fast}} {
   }
   if {abs($aspect - 2.0) > 0.2} {
     miss [format "aspect ratio %.3f is not within 10%% of 2:1" $aspect]
+  }
+
+  # Utilization of the spine: the top's cells over its rows, which stand in
+  # the spine alone (and the output pocket of a level that has one)
+  if {$level in $spare_levels} {
+    set row_area 0.0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] x0 y0 x1 y1
+      set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    if {$row_area <= 0} {
+      miss "spine: no rows"
+    } else {
+      set utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}]
+      figure ${level}_spine_utilization_pct $utilization %.1f
+      figure ${level}_spine_utilization_no_spares_pct [expr {100.0 * $cell_area / $row_area}] %.1f
+      if {$utilization > 100.0 * $place_density} {
+        miss [format "spine utilization %.1f%% is above the placement density of %.0f%%" $utilization [expr {100.0 * $place_density}]]
+      }
+    }
   }
 
   # Pin edges: input stream above the west lane, clocks in the middle
@@ -249,9 +313,9 @@ if {$level in {lane lane_fast}} {
   check_pin_group register_bus {s_axil_* irq} east $die_y0 $die_y1
   check_pin_group scan_reset {scan_* rst_n axil_rst_n} east $die_y0 $die_y1
 
-  # Faster top: the base top's outline and every signal pin with the same
-  # layer, shape and place, read from the DEF files
-  if {$level eq "plumbago_fast"} {
+  # Faster top and revision B: the base top's outline and every signal pin
+  # with the same layer, shape and place, read from the DEF files
+  if {$level in {plumbago_fast plumbago_b0 plumbago_b1}} {
     source [file join [file dirname [info script]] eco_pins.tcl]
     set layout_def [expr {[file extension $layout] eq ".def" ? $layout : "$build/$stage.def"}]
     set base_def [file join [file dirname $build] plumbago 2_floorplan.def]
@@ -280,12 +344,12 @@ if {$level in {lane lane_fast}} {
       foreach fault $pin_faults {
         miss $fault
       }
-      figure plumbago_fast_pins_as_base "[expr {$base_count - [llength $pin_faults]}]/$base_count"
+      figure ${level}_pins_as_base "[expr {$base_count - [llength $pin_faults]}]/$base_count"
     }
   }
 
   # Whole design, with the lane counts from its own run of this check
-  set lane_level [expr {$level eq "plumbago_fast" ? "lane_fast" : "lane"}]
+  set lane_level [dict get {plumbago lane plumbago_eco lane plumbago_fast lane_fast plumbago_b0 lane_b0 plumbago_b1 lane_b0} $level]
   set lane_report $out_dir/targets_$lane_level.rpt
   if {![file exists $lane_report]} {
     miss "the lane figures ($lane_report) are missing: run the lane first"
@@ -303,6 +367,18 @@ if {$level in {lane lane_fast}} {
       set all_macros [expr {[llength $macros] + $lanes * $lane_macros}]
       set all_slvt [expr {($slvt_count + $lanes * $lane_cells * $lane_slvt / 100.0) / $all_cells * 100.0}]
       figure all_levels_cells $all_cells
+      # Spares stay out of the cell estimate, and the SLVT share counts them
+      if {$level in $spare_levels} {
+        if {![regexp "FIGURE ${lane_level}_spare_cells (\\d+)" $lane_text -> lane_spares]
+            || ![regexp "FIGURE ${lane_level}_slvt_cells (\\d+)" $lane_text -> lane_slvt_cells]} {
+          miss "the lane's spare figures in $lane_report can't be read"
+        } else {
+          set all_spares [expr {$spare_count + $lanes * $lane_spares}]
+          set all_slvt [expr {100.0 * ($slvt_count + $lanes * $lane_slvt_cells) / ($all_cells + $all_spares)}]
+          figure all_levels_spare_cells $all_spares
+          figure all_levels_spare_pct [expr {100.0 * $all_spares / $all_cells}] %.2f
+        }
+      }
       figure all_levels_macros $all_macros
       figure all_levels_slvt_pct $all_slvt %.1f
       # About 320,000 cells is taken as within 10%. The macro count follows the
@@ -323,8 +399,8 @@ if {$level in {lane lane_fast}} {
     }
   }
 }
-if {$slvt_count > 0.32 * $cell_count} {
-  miss [format "SLVT: %.1f%% of the $level cells, above 32%%" [expr {100.0 * $slvt_count / $cell_count}]]
+if {$slvt_count > 0.32 * $placed_count} {
+  miss [format "SLVT: %.1f%% of the $level cells, above 32%%" [expr {100.0 * $slvt_count / $placed_count}]]
 }
 
 # Clock latency and skew, once a tree is built
@@ -423,7 +499,7 @@ if {$buffers == 0} {
     }
   }
 
-  if {$level in {lane lane_fast}} {
+  if {$level in {lane lane_fast lane_b0}} {
     # The nine 128x64 banks on one leaf
     set banks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] -filter "is_clock"]
     set latency [latency_of $banks]

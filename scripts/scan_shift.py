@@ -11,11 +11,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["7_final", "6_route", "5_cts", "4_place"]
-DESIGNS = {"lane": "lane", "plumbago": "plumbago", "lane_fast": "lane", "plumbago_fast": "plumbago"}
+DESIGNS = {"lane": "lane", "plumbago": "plumbago", "lane_fast": "lane", "plumbago_fast": "plumbago",
+           "lane_b0": "lane", "plumbago_b0": "plumbago", "plumbago_b1": "plumbago"}
 # Chains of a level without blocks; a level with blocks has one chain for
 # each chain of each block instance
-CHAIN_COUNTS = {"lane": 4, "lane_fast": 4}
-BLOCKS = {"plumbago": ["lane"], "plumbago_fast": ["lane_fast"]}
+CHAIN_COUNTS = {"lane": 4, "lane_fast": 4, "lane_b0": 4}
+BLOCKS = {"plumbago": ["lane"], "plumbago_fast": ["lane_fast"], "plumbago_b0": ["lane_b0"], "plumbago_b1": ["lane_b0"]}
+# Levels with spare flops (spare_*), each of which must be in a chain
+SPARE_LEVELS = {"lane_b0", "plumbago_b0", "plumbago_b1"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 
@@ -173,6 +176,7 @@ class Level:
         self.module = module
         self.blocks = blocks
         self.drivers = {}
+        self.chained = set()
         for cell, name, pins in module.instances:
             block = blocks.get(cell)
             for pin, expression in pins.items():
@@ -231,6 +235,7 @@ class Level:
             elif cell.startswith("SDFH") and pin == "QN":
                 flops += 1
                 invert ^= 1
+                self.chained.add(name)
                 net = self.input_of(pins, "SI")
             elif re.match(r"(BUF|HB)", cell):
                 net = self.input_of(pins, "A")
@@ -391,13 +396,13 @@ def latest_netlist(build, level):
     raise CheckError(f"no placed netlist of {level} under {build / level}")
 
 
-def run_simulation(folder, files, top, log):
+def run_simulation(folder, files, top, log, plusargs=()):
     command = os.environ.get("SIM_RUN")
     if not command:
         raise CheckError("SIM_RUN is not set: run through make (tools/checks.mk)")
     file_list = Path(folder).resolve() / "files.f"
     file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
-    argv = shlex.split(command) + ["-f", str(file_list), "--top", top]
+    argv = shlex.split(command) + ["-f", str(file_list), "--top", top] + list(plusargs)
     with open(log, "w") as out:
         result = subprocess.run(argv, stdout=out, stderr=subprocess.STDOUT, cwd=folder)
     return result.returncode
@@ -454,6 +459,14 @@ def main():
         if len(chains) != expected:
             raise CheckError(f"{module.name} has {len(chains)} chains, {expected} expected")
         failures = []
+        if args.level in SPARE_LEVELS:
+            spares = {name for cell, name, _ in module.instances
+                      if cell.startswith("SDFH") and name.lstrip("\\").startswith("spare_")}
+            print(f"FIGURE scan_spare_flops {len(spares & level.chained)}/{len(spares)}")
+            if not spares:
+                failures.append("no spare flops (spare_*) in the netlist")
+            for name in sorted(spares - level.chained)[:10]:
+                failures.append(f"spare flop {name} is in no chain")
         for index, (flops, invert, passed) in enumerate(chains):
             if flops == 0:
                 failures.append(f"chain {index} holds no flops")

@@ -11,6 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_shift import ROOT, CheckError, run_simulation, write_cell_models  # noqa: E402
 
 TESTBENCH = ROOT / "scripts" / "xcheck_tb.sv"
+# Registers read over the bus with --registers, and the bits named in the result
+REGISTERS = ("IRQ_STATUS", "IRQ_ENABLE", "CONFIG")
+NAMED_BITS = {"IRQ_STATUS": [6], "IRQ_ENABLE": [6]}
 
 
 def rtl_files(levels):
@@ -20,22 +23,38 @@ def rtl_files(levels):
     return files
 
 
-def check(name, folder, files):
+def check(name, folder, files, registers=False):
     folder.mkdir(parents=True, exist_ok=True)
     for path in files:
         if not Path(path).exists():
             raise CheckError(f"{name}: {path} is missing")
     log = folder / "sim.log"
-    code = run_simulation(folder, list(files) + [TESTBENCH], "xcheck_tb", log)
+    options = ["+read_registers"] if registers else []
+    code = run_simulation(folder, list(files) + [TESTBENCH], "xcheck_tb", log, options)
     text = log.read_text()
     results = re.findall(r"XCHECK output (\S+) unknown_cycles (\d+) first_edge (-?\d+)", text)
-    if code != 0 or "XCHECK done" not in text or len(results) != 9:
+    reads = re.findall(r"XCHECK register (\S+) reads (\d+) value (\S+) unknown_bits (\S+)", text)
+    if (code != 0 or "XCHECK done" not in text or len(results) != 9
+            or (registers and [read[0] for read in reads] != list(REGISTERS))):
         print(text[-3000:])
         raise CheckError(f"{name}: the simulation did not finish (exit {code}), see {log}")
     failures = []
     for output, cycles, first in results:
         if int(cycles):
             failures.append(f"{name}: {output} unknown in {cycles} cycles, first after edge {first}")
+    # Every bit of each register read must be known once both resets are released
+    for register, count, value, unknown in reads:
+        if int(count) == 0:
+            failures.append(f"{name}: {register} was never read")
+            continue
+        unknown = int(unknown, 16)
+        bits = [index for index in range(32) if unknown >> index & 1]
+        for index in NAMED_BITS.get(register, []):
+            state = "unknown" if index in bits else "known"
+            print(f"XCHECK {name}: {register} bit {index} {state} after reset (read {count} times, last 0x{value})")
+        if bits:
+            listed = ", ".join(str(index) for index in reversed(bits))
+            failures.append(f"{name}: {register} bit{'s' if len(bits) > 1 else ''} {listed} unknown after reset")
     print(f"XCHECK {name}: {re.search(r'XCHECK done (.*)', text).group(1)}, "
           f"{sum(int(cycles) for _, cycles, _ in results)} unknown samples")
     return failures
@@ -49,6 +68,8 @@ def main():
     parser.add_argument("--runs", default="netlist,rtl", help="netlist, rtl or both")
     parser.add_argument("--rtl", nargs="+", type=Path,
                         help="RTL of both levels, in place of rtl/common, rtl/lane and rtl/top")
+    parser.add_argument("--registers", action="store_true",
+                        help="also read IRQ_STATUS, IRQ_ENABLE and CONFIG after reset, every bit known")
     parser.add_argument("--out", help="output folder")
     args = parser.parse_args()
 
@@ -72,12 +93,12 @@ def main():
                 files.append(Path(lane_netlist))
                 print(f"XCHECK netlist: {top_netlist} with lanes from {lane_netlist}")
             files.append(top_netlist)
-            failures += check("netlist", folder / "netlist", files)
+            failures += check("netlist", folder / "netlist", files, args.registers)
         if "rtl" in runs:
             files = args.rtl or rtl_files(["lane", "top"])
             files.extend(sorted((ROOT / "sim" / "cells").glob("*.v")))
             files.extend(sorted((ROOT / "sim" / "macros").glob("*.v")))
-            failures += check("rtl", folder / "rtl", files)
+            failures += check("rtl", folder / "rtl", files, args.registers)
     except CheckError as error:
         print(f"XCHECK FAIL {error}")
         return 1

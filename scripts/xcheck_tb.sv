@@ -7,6 +7,8 @@ module xcheck_tb;
   localparam int AxilResetCycles = 8;
   localparam int CheckedCycles = 400;
   localparam int Outputs = 9;
+  localparam int Registers = 3;
+  localparam int ReadRounds = 2;
 
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
@@ -75,6 +77,53 @@ module xcheck_tb;
   int axil_edges = 0;
   int checked = 0;
 
+  // Register reads once both resets are released (+read_registers), each
+  // register twice, with the bits that read unknown in any read
+  logic [11:0] addresses [Registers] = '{12'h00C, 12'h010, 12'h004};
+  string register_names [Registers] = '{"IRQ_STATUS", "IRQ_ENABLE", "CONFIG"};
+  logic [31:0] read_values [Registers];
+  logic [31:0] unknown_bits [Registers];
+  int reads [Registers];
+  bit read_registers;
+
+  initial begin
+    read_registers = $test$plusargs("read_registers");
+    foreach (reads[k]) begin
+      reads[k] = 0;
+      unknown_bits[k] = '0;
+    end
+    if (read_registers) begin
+      wait (rst_n && axil_rst_n);
+      repeat (8) @(negedge axil_clk);
+      for (int round = 0; round < ReadRounds; round++) begin
+        for (int k = 0; k < Registers; k++) begin
+          bit taken;
+          s_axil_araddr = addresses[k];
+          s_axil_arvalid = 1'b1;
+          taken = 1'b0;
+          for (int wait_cycles = 0; wait_cycles < 16 && !taken; wait_cycles++) begin
+            #0.1;
+            taken = s_axil_arready === 1'b1;
+            @(negedge axil_clk);
+          end
+          s_axil_arvalid = 1'b0;
+          for (int wait_cycles = 0; wait_cycles < 16 && taken; wait_cycles++) begin
+            #0.1;
+            if (s_axil_rvalid === 1'b1) begin
+              read_values[k] = s_axil_rdata;
+              for (int bit_index = 0; bit_index < 32; bit_index++)
+                if ($isunknown(s_axil_rdata[bit_index])) unknown_bits[k][bit_index] = 1'b1;
+              reads[k]++;
+              @(negedge axil_clk);
+              break;
+            end
+            @(negedge axil_clk);
+          end
+        end
+      end
+    end
+  end
+
   always @(posedge clk) core_edges <= core_edges + 1;
   always @(posedge axil_clk) axil_edges <= axil_edges + 1;
 
@@ -102,6 +151,10 @@ module xcheck_tb;
     end
     for (int k = 0; k < Outputs; k++)
       $display("XCHECK output %s unknown_cycles %0d first_edge %0d", names[k], unknown_cycles[k], first_unknown[k]);
+    if (read_registers)
+      for (int k = 0; k < Registers; k++)
+        $display("XCHECK register %s reads %0d value %h unknown_bits %h", register_names[k], reads[k],
+                 read_values[k], unknown_bits[k]);
     $display("XCHECK done %0d cycles, core reset released after edge %0d", checked, CoreResetCycles);
     $finish;
   end

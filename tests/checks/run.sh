@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Each check on its bad input: it must exit non-zero and name the fault.
-# Run through make (check-bad-inputs), which gives SIM_RUN, PNR_RUN, VIEWER_RUN and the paths.
+# Run through make (check-bad-inputs), which gives SIM_RUN, PNR_RUN, VIEWER_RUN, GDS_RUN and the paths.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -26,6 +26,35 @@ expect() {
   fi
 }
 
+# seen NAME EARLIER PATTERN: the log of the earlier run EARLIER must also print PATTERN
+seen() {
+  local name=$1 pattern=$3
+  local log=$out/$2.log
+  if grep -q -- "$pattern" "$log"; then
+    echo "ok   $name: $(grep -m1 -- "$pattern" "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no '$pattern' in $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# accept NAME PATTERN COMMAND...: COMMAND must pass and print PATTERN
+accept() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$out/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q -- "$pattern" "$log"; then
+    echo "ok   $name: $(grep -m1 -- "$pattern" "$log")"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, no '$pattern' in $log"
+    failed=$((failed + 1))
+  fi
+}
+
 cd "$root"
 
 # Scan shift
@@ -35,10 +64,22 @@ expect scan_no_chains "has no scan chains" \
   python3 scripts/scan_shift.py --level lane --netlist lane="$here/scan_no_chains.v" --out "$out/scan_none"
 expect scan_missing_netlist "is missing" \
   python3 scripts/scan_shift.py --level lane --netlist lane="$here/absent.v" --out "$out/scan_missing"
+expect scan_spare_off_chain "spare flop spare_g0_0_0_flop is in no chain" \
+  python3 scripts/scan_shift.py --level lane_b0 --chains 2 --netlist lane_b0="$here/scan_spare_lane.v" --out "$out/scan_spare"
 
 # Four-state reset check
 expect xcheck_unreset_irq "irq unknown" \
   python3 scripts/xcheck.py --runs netlist --top-netlist "$here/xcheck_unreset_top.v" --lane-netlist "" --out "$out/xcheck"
+
+# Four-state check of revision B1: the patched RTL, made here from rtl/ and
+# eco/rtl.patch, with IRQ_ENABLE bit 6 left out of the register bus reset
+b1_rtl=$out/xcheck_b1_source
+rm -rf "$b1_rtl" && mkdir -p "$b1_rtl" && cp -r rtl "$b1_rtl/"
+patch -s -d "$b1_rtl" -p1 --no-backup-if-mismatch < eco/rtl.patch
+sed -i "s/^      irq_enable   <= '0;\$/      irq_enable[5:0] <= '0;/" "$b1_rtl/rtl/top/register_file.sv"
+expect xcheck_b1_unreset_enable "XCHECK FAIL rtl: IRQ_ENABLE bit 6 unknown" \
+  python3 scripts/xcheck.py --runs rtl --registers --out "$out/xcheck_b1" \
+  --rtl "$b1_rtl"/rtl/common/*.sv "$b1_rtl"/rtl/lane/*.sv "$b1_rtl"/rtl/top/*.sv
 
 # Flat timing: a path into the lane that misses setup, and a missing lane netlist
 flat_env=(env LEVEL=plumbago DESIGN=plumbago FLOW_DIR="$here/flat" LEVEL_BUILD="$here/flat/plumbago"
@@ -53,6 +94,13 @@ expect flat_missing_lane "FLAT FAIL: .* is missing" \
 mkdir -p "$out/targets/lane"
 expect targets_bad_lane "TARGETS FAIL lane" \
   env LEVEL=lane DESIGN=lane LEVEL_BUILD="$out/targets/lane" BLOCK_LEFS= BLOCK_LIBS= STAGE=4_place \
+  TARGETS_DEF="$here/targets_bad_lane.def" CHECKS_BUILD="$out/targets" THREADS=1 \
+  $PNR_RUN scripts/measure_targets.tcl
+
+# Targets of revision B0: the same lane, which has no spares
+mkdir -p "$out/targets/lane_b0"
+expect targets_no_spares "TARGETS MISS lane_b0: spares: no spare_\* cells" \
+  env LEVEL=lane_b0 DESIGN=lane LEVEL_BUILD="$out/targets/lane_b0" BLOCK_LEFS= BLOCK_LIBS= STAGE=4_place \
   TARGETS_DEF="$here/targets_bad_lane.def" CHECKS_BUILD="$out/targets" THREADS=1 \
   $PNR_RUN scripts/measure_targets.tcl
 
@@ -89,6 +137,39 @@ expect fast_floorplan_outline "MISS outline: die area" \
   "${fast_env[@]}" CHECK_DEF="$out/fast/outline.def" $VIEWER_RUN scripts/check_floorplan.tcl
 expect fast_targets_moved "TARGETS MISS plumbago_fast: pins: clk is" \
   "${fast_env[@]}" TARGETS_DEF="$out/fast/moved.def" $PNR_RUN scripts/measure_targets.tcl
+
+# Revision B0: a spare inverter one site off and no longer fixed, and a spare
+# flop's D off its tie, on the built placement of the B0 lane
+b0_env=(env LEVEL=lane_b0 DESIGN=lane FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$root/build/lane_b0"
+  BLOCK_LEFS= BLOCK_LIBS= STAGE=4_place CHECKS_BUILD="$out/b0" THREADS=4)
+mkdir -p "$out/b0"
+python3 "$here/b0_bad_def.py" "$root/build/lane_b0/4_place.def" "$out/b0"
+expect b0_floorplan_unfixed "MISS spares: spare_.* is PLACED, not fixed" \
+  "${b0_env[@]}" CHECK_DEF="$out/b0/spares.def" $VIEWER_RUN scripts/check_floorplan.tcl
+seen b0_floorplan_tie b0_floorplan_unfixed "MISS spares: flop spare_.* has D off its tie"
+
+# Revision B1: a cell one site off, on a copy of the built B1 layout. Before
+# B1 is built, B0's own layout stands in for it, which the check must take as
+# an unchanged B1.
+b1_def=$root/build/plumbago_b1/7_final.def
+[ -f "$b1_def" ] || b1_def=$root/build/plumbago_b0/7_final.def
+b1_env=(env LEVEL=plumbago_b1 DESIGN=plumbago FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$out/b1"
+  BASE_BUILD="$root/build/plumbago_b0" BLOCK_LEFS="$root/build/lane_b0/views/lane.lef"
+  BLOCK_LIBS="$root/build/lane_b0/views/lane_ss.lib" STAGE=7_final CHECKS_BUILD="$out/b1" THREADS=4)
+mkdir -p "$out/b1"
+python3 "$here/b1_bad_def.py" "$b1_def" "$out/b1"
+expect b1_floorplan_moved "MISS cells: .*, where B0 has {" \
+  "${b1_env[@]}" CHECK_DEF="$out/b1/moved.def" $VIEWER_RUN scripts/check_floorplan.tcl
+
+# GDS layers: small layouts of the kit's cells, with a gate shape added to the
+# top cell and with one cell moved, and a change on M2 and M3, which must pass
+mkdir -p "$out/gds"
+$GDS_RUN -r "$here/gds_bad_copies.py" -rd cells="$PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds" \
+  -rd out="$out/gds" > "$out/gds_copies.log" 2>&1
+gds_compare=($GDS_RUN -r scripts/gds_layers.py -rd layers="$PLATFORM_DIR/KLayout/asap7.lyp" -rd base="$out/gds/base.gds")
+expect gds_gate_shape "GDS FAIL: 7/0 Gate drawing is below M1" "${gds_compare[@]}" -rd revised="$out/gds/base_layer.gds"
+expect gds_moved_cell "GDS FAIL: 18/0 V0 drawing is below M1" "${gds_compare[@]}" -rd revised="$out/gds/moved.gds"
+accept gds_metal_change "GDS LAYER 30/0 M3 drawing: differs" "${gds_compare[@]}" -rd revised="$out/gds/metal.gds"
 
 # Release check: a release list whose sum for the base top differs from the build
 expect release_wrong_sum "FAIL plumbago: build/plumbago/7_final.gds is" \
