@@ -13,7 +13,8 @@ check_stage = $(or $(STAGE),$(firstword $(foreach s,$(CHECK_STAGE_ORDER),$(if $(
 
 CHECK_ENV = BUILD_ROOT=$(abspath $(BUILD_ROOT)) PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))
 
-check-scan-lane check-scan-plumbago check-scan-lane_fast check-scan-plumbago_fast: check-scan-%:
+check-scan-lane check-scan-plumbago check-scan-lane_fast check-scan-plumbago_fast \
+  check-scan-lane_b0 check-scan-plumbago_b0 check-scan-plumbago_b1: check-scan-%:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/scan_shift.py --level $* \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_$*.log; exit $${PIPESTATUS[0]}
@@ -31,12 +32,14 @@ check-xcheck-fast:
 	  --rtl $(lane_fast_RTL) $(filter-out $(lane_fast_RTL),$(plumbago_fast_RTL)) \
 	  2>&1 | tee $(CHECKS_BUILD)/xcheck_fast.log; exit $${PIPESTATUS[0]}
 
-check-targets-lane check-targets-plumbago check-targets-plumbago_eco check-targets-lane_fast check-targets-plumbago_fast: check-targets-%:
+check-targets-lane check-targets-plumbago check-targets-plumbago_eco check-targets-lane_fast check-targets-plumbago_fast \
+  check-targets-lane_b0 check-targets-plumbago_b0 check-targets-plumbago_b1: check-targets-%:
 	@mkdir -p $(CHECKS_BUILD)
 	cd $(ROOT_DIR) && $($*_ENV) $(CHECK_ENV) STAGE=$(call check_stage,$*) \
 	  $(PNR_RUN) $(ROOT_DIR)/scripts/measure_targets.tcl 2>&1 | tee $(CHECKS_BUILD)/targets_$*.log; exit $${PIPESTATUS[0]}
 check-targets-plumbago check-targets-plumbago_eco: check-targets-lane
 check-targets-plumbago_fast: check-targets-lane_fast
+check-targets-plumbago_b0 check-targets-plumbago_b1: check-targets-lane_b0
 
 # Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
 check-flat-timing:
@@ -60,10 +63,39 @@ check-flat-timing-fast:
 	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_fast_$$mode.log; \
 	done; exit $$status
 
+# Revision B1: its own synthesized netlist and the patched RTL, with the
+# register bits of the change read back after reset. B0 takes the base's
+# synthesized netlists and frozen RTL unchanged, so check-xcheck covers it.
+check-xcheck-b1:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py --out $(abspath $(CHECKS_BUILD))/xcheck_b1 \
+	  --registers --top-netlist $(abspath $(plumbago_b1_BUILD))/1_synth.v --lane-netlist $(abspath $(BUILD_ROOT))/lane_b0/1_synth.v \
+	  --rtl $(abspath $(patsubst $(ROOT_DIR)/%,$(plumbago_b1_SOURCE)/%,$(lane_RTL)) $(plumbago_b1_RTL)) \
+	  2>&1 | tee $(CHECKS_BUILD)/xcheck_b1.log; exit $${PIPESTATUS[0]}
+
+# Revision B, each top with the B0 lane and its own SDC, reports in a folder
+# of each level's own
+check-flat-timing-b0 check-flat-timing-b1: check-flat-timing-%:
+	@mkdir -p $(CHECKS_BUILD)/$*
+	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(plumbago_$*_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/$* \
+	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_b0) MODE=$$mode \
+	    TOP_STAGE=$(call check_stage,plumbago_$*) LANE_STAGE=$(call check_stage,lane_b0) \
+	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$*_$$mode.log 2>&1) || status=1; \
+	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$*_$$mode.log; \
+	done; exit $$status
+
+# B1's GDS against B0's layer by layer, which fails where a layer below M1 differs
+check-gds-layers-b1:
+	@mkdir -p $(CHECKS_BUILD)
+	$(GDS_RUN) -r $(ROOT_DIR)/scripts/gds_layers.py -rd base=$(abspath $(plumbago_b0_BUILD))/7_final.gds \
+	  -rd revised=$(abspath $(plumbago_b1_BUILD))/7_final.gds -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd report=$(abspath $(CHECKS_BUILD))/gds_layers_b1.rpt 2>&1 | tee $(CHECKS_BUILD)/gds_layers_b1.log; exit $${PIPESTATUS[0]}
+
 # Each check on its bad input in tests/checks, where it must fail
 check-bad-inputs:
-	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" VIEWER_RUN="$(VIEWER_RUN)" FLOW_DIR=$(abspath $(FLOW_DIR)) \
-	  bash $(ROOT_DIR)/tests/checks/run.sh
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" PNR_RUN="$(PNR_RUN)" VIEWER_RUN="$(VIEWER_RUN)" GDS_RUN="$(GDS_RUN)" \
+	  FLOW_DIR=$(abspath $(FLOW_DIR)) bash $(ROOT_DIR)/tests/checks/run.sh
 
 checks: check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing plumbago_eco-check
 .PHONY: check-scan-lane check-scan-plumbago check-xcheck check-targets-lane check-targets-plumbago \
@@ -74,3 +106,13 @@ checks-fast: check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast che
   check-flat-timing-fast lane_fast-check plumbago_fast-check
 .PHONY: check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-lane_fast \
   check-targets-plumbago_fast check-flat-timing-fast checks-fast
+
+# Revision B: spares at both levels (B0), and the metal change on B0's spares
+# (B1), which must leave every layer below M1 as B0 has it
+checks-b0: check-scan-lane_b0 check-scan-plumbago_b0 check-targets-plumbago_b0 check-flat-timing-b0 \
+  lane_b0-check plumbago_b0-check
+checks-b1: check-scan-plumbago_b1 check-xcheck-b1 check-targets-plumbago_b1 check-flat-timing-b1 \
+  plumbago_b1-check check-gds-layers-b1
+.PHONY: check-scan-lane_b0 check-scan-plumbago_b0 check-scan-plumbago_b1 check-targets-lane_b0 \
+  check-targets-plumbago_b0 check-targets-plumbago_b1 check-xcheck-b1 check-flat-timing-b0 check-flat-timing-b1 \
+  check-gds-layers-b1 checks-b0 checks-b1
