@@ -127,12 +127,19 @@ formal:
 	done
 	@$(MAKE) -s formal-lane
 	@$(MAKE) -s formal-revision-b
+	@$(MAKE) -s formal-chase
 
 # Revision B1's register rules on the RTL that eco/rtl.patch makes, unbounded,
 # and a bad copy of the patch that sets IRQ_STATUS bit 6 in every cycle in
 # which a stopped counter reads all ones, which must fail
 formal-revision-b:
 	@bash tests/formal/revision_b.sh $(FORMAL_BUILD)/revision_b
+
+# The lane's surviving mutant at rtl/lane/pointer_chase.sv line 78 (start_row
+# bit 0 toggled while it holds) proved equal to the chase at its ports, and a
+# bad copy that inverts the loaded bit, which must fail
+formal-chase:
+	@bash tests/formal/chase_start_row.sh $(FORMAL_BUILD)/chase
 
 # One surviving mutant of the bench's draw, the bank owner's clear without
 # cancel_back (rtl/lane/lane.sv line 199), proved equal to the lane as written,
@@ -157,7 +164,7 @@ formal-lane:
 	if [ $$bad_status -eq 0 ] || ! grep -q "unproven" $(LANE_FORMAL)/bad.out; then \
 	  echo "FORMAL FAIL: the bad copy of lane.sv line 199 was not found unequal"; exit 1; fi; \
 	echo "the bad copy (clear on cancel_back alone) fails its proof, as it must"
-.PHONY: formal formal-lane
+.PHONY: formal formal-lane formal-chase
 
 # A rebuild's GDS files against the sums of a release in doc/releases.rst
 RELEASE ?= 1.0
