@@ -5,82 +5,139 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final lane_fast-final lane_fast-views plumbago_fast-final"}
+flow_jobs=${FLOW_JOBS:-3}
+parallel=${CI_PARALLEL:-4}
+flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final plumbago_b1-final"}
 out=build/ci
 mkdir -p "$out"
 passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  local start=$SECONDS
-  if "$@" > "$out/$name.log" 2>&1; then
+report() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" = 0 ]; then
     passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "== $name: pass ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $out/$name.log:"
+    echo "== $name: FAIL ($seconds s), last lines of $out/$name.log:"
     tail -n 25 "$out/$name.log" | sed 's/^/   | /'
   fi
 }
 
-# Sign-off verdicts: only SIGNOFF PASS, OPEN or PARTIAL let a step pass
-signoff_step() {
+step() {
   local name=$1
   shift
-  step "$name" bash -c 'signoff run "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"' _ "$@"
+  local start=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  report "$name" $? $((SECONDS - start))
+}
+
+# Steps of a batch run side by side, at most $parallel at a time, each with
+# its own log; the batch reports them in the order given once all have ended
+batch=()
+batch_pids=()
+start_step() {
+  local name=$1
+  shift
+  while [ "$(running)" -ge "$parallel" ]; do
+    sleep 2
+  done
+  (
+    start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$out/$name.result"
+  ) &
+  batch+=("$name")
+  batch_pids+=($!)
+}
+running() {
+  local count=0 pid
+  for pid in "${batch_pids[@]}"; do
+    kill -0 "$pid" 2> /dev/null && count=$((count + 1))
+  done
+  echo $count
+}
+end_batch() {
+  local pid name
+  for pid in "${batch_pids[@]}"; do
+    wait "$pid"
+  done
+  for name in "${batch[@]}"; do
+    read -r status seconds < "$out/$name.result" || { status=1; seconds=0; }
+    report "$name" "$status" "$seconds"
+  done
+  batch=()
+  batch_pids=()
+}
+
+# Sign-off verdicts: only SIGNOFF PASS, OPEN or PARTIAL let a step pass
+signoff_check() {
+  signoff run "$@" | tail -n 1 | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
 }
 
 step model-tests make test-model
+step b1-sources make plumbago_b1-source
 
-# Function checks run beside the flow, one level after the other, since each
-# mutant proof can take tens of GB. The faster top's RTL differs from the
+# Function checks run beside the flow. The mutant runs go one level after
+# the other, since each mutant proof can take tens of GB, and the benches of
+# the faster top and of B1 beside them. The faster top's RTL differs from the
 # base top's in the output buffer alone, which the formal step proves equal
-# at its ports, so CI runs its bench and leaves its coverage and mutants to
-# make signoff.
+# at its ports, and revision B0 has the base's RTL, so CI runs the faster
+# top's and B1's benches and leaves their coverage and mutants to make signoff.
 (
   for level in plumbago lane; do
     signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$level > "$out/$level-function.log" 2>&1
     echo $? > "$out/$level-function.rc"
   done
-  signoff run signoff/plumbago_fast.toml --only lock,design,bench --out build/signoff/ci-plumbago_fast > "$out/plumbago_fast-function.log" 2>&1
-  echo $? > "$out/plumbago_fast-function.rc"
 ) &
-function_job=$!
+mutant_job=$!
+(
+  for level in plumbago_fast plumbago_b1; do
+    signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci-$level > "$out/$level-function.log" 2>&1
+    echo $? > "$out/$level-function.rc"
+  done
+) &
+bench_job=$!
 
-step flow make THREADS="$threads" $flow_targets
-step lane-floorplan-check make lane-check
-step plumbago-floorplan-check make plumbago-check
-step plumbago_eco-floorplan-check make plumbago_eco-check
-step lane_fast-floorplan-check make lane_fast-check
-step plumbago_fast-floorplan-check make plumbago_fast-check
-step formal make formal
-step flow-gate bash scripts/flow_gate.sh
-step own-checks make THREADS="$threads" check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing check-bad-inputs
-step own-checks-fast make THREADS="$threads" check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-plumbago_fast check-flat-timing-fast
-step lane-equivalence make lane-equivalence
-step plumbago-equivalence make plumbago-equivalence
-step plumbago_eco-equivalence make plumbago_eco-equivalence
-signoff_step lane-early signoff/lane.toml --early build/lane/4_place.def --out build/signoff/ci-lane-early
-signoff_step plumbago-early signoff/plumbago.toml --early build/plumbago/4_place.def --out build/signoff/ci-plumbago-early
-signoff_step plumbago_eco-early signoff/plumbago_eco.toml --early build/plumbago_eco/7_final.def --out build/signoff/ci-plumbago_eco-early
-signoff_step lane_fast-early signoff/lane_fast.toml --early build/lane_fast/4_place.def --out build/signoff/ci-lane_fast-early
-signoff_step plumbago_fast-early signoff/plumbago_fast.toml --early build/plumbago_fast/4_place.def --out build/signoff/ci-plumbago_fast-early
+# The flow: independent levels side by side, a pinned thread count each
+step flow make -j "$flow_jobs" THREADS="$threads" $flow_targets
 
-wait "$function_job"
-for name in lane-function plumbago-function plumbago_fast-function; do
-  echo "== $name"
+# Floorplan checks, proofs and the flow gate
+for level in lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1; do
+  start_step $level-floorplan-check make $level-check
+done
+start_step formal make formal
+start_step flow-gate bash scripts/flow_gate.sh
+end_batch
+
+# Own checks and equivalence
+start_step own-checks make THREADS=2 check-scan-lane check-scan-plumbago check-xcheck check-targets-plumbago check-targets-plumbago_eco check-flat-timing check-bad-inputs
+start_step own-checks-fast make THREADS=2 check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-plumbago_fast check-flat-timing-fast
+start_step own-checks-b0 make THREADS=2 checks-b0
+start_step own-checks-b1 make THREADS=2 checks-b1
+for level in lane plumbago plumbago_eco plumbago_b1; do
+  start_step $level-equivalence make THREADS=2 $level-equivalence
+done
+end_batch
+
+# Early sign-off of each level
+for level in lane plumbago lane_fast plumbago_fast lane_b0 plumbago_b0; do
+  start_step $level-early signoff_check signoff/$level.toml --early build/$level/4_place.def --out build/signoff/ci-$level-early
+done
+for level in plumbago_eco plumbago_b1; do
+  start_step $level-early signoff_check signoff/$level.toml --early build/$level/7_final.def --out build/signoff/ci-$level-early
+done
+end_batch
+
+wait "$mutant_job" "$bench_job"
+for name in lane-function plumbago-function plumbago_fast-function plumbago_b1-function; do
   if [ "$(cat "$out/$name.rc")" = 0 ] && tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
-    passed=$((passed + 1))
-    echo "   pass"
+    report "$name" 0 "-"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL"
+    report "$name" 1 "-"
   fi
   tail -n 15 "$out/$name.log" | sed 's/^/   | /'
 done

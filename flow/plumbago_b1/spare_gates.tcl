@@ -318,7 +318,20 @@ proc route_touched {drc_report} {
     }
   }
   global_route -end_incremental
+
+  # The router rerouted clock nets beside the new wires, so their wires are
+  # fixed while it runs
+  set clock_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWireType] eq "ROUTED"} {
+      $net setWireType FIXED
+      lappend clock_nets $net
+    }
+  }
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $drc_report -droute_end_iter 64
+  foreach net $clock_nets {
+    $net setWireType ROUTED
+  }
   set touched [dict create]
 }
