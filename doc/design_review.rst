@@ -440,8 +440,8 @@ where a fault named a trial, the run records give it.
      - high
      - The compare takes the registered event, not the counted register;
        the counted register starts the chain with one spare inverter, as
-       B0's event register does. ``STREAMS_FAILED`` went from +40.9 to
-       +20.7 ps in the flow; the others lost less.
+       B0's event register does. In the flow, B1's worst setup path is B0's
+       (+23.1 ps, run 14), where gating the event had given -37 ps.
      - B1's sign-off slack
    * - B6
      - A moved event load that also feeds a counter that still wraps would

@@ -758,8 +758,8 @@ resized and moved, the floorplan check's comparison of the clock nets with
 B0's, a layer-by-layer comparison of the two GDS files and the equivalence of
 B1's netlist with the patched RTL check that.
 
-B1 took 194 spares: 180 gates and 14 flops (11 on ``clk``, 3 on the register
-bus clock), 34.8 um from their logic at most and 12.1 um on average.
+B1 took 195 spares: 181 gates and 14 flops (11 on ``clk``, 3 on the register
+bus clock), 34.6 um from their logic at most and 13.8 um on average (run 14).
 
 ===========================  ==========  =========================================
 Kind                         Used        Use
@@ -772,7 +772,7 @@ Kind                         Used        Use
 ``AO22x1``                   3           the write data and the two bit 6 registers
 ``XNOR2x1``                  1           the clear toggle against its core copy
 ``INVx2``                    28          polarity, the counted events' true value
-``BUFx2``                    8           the port buffer of ``s_axil_wdata[6]``,
+``BUFx2``                    9           the port buffer of ``s_axil_wdata[6]``,
                                          hold delays
 core and register bus flops  11, 3       five flags, five counted events, bit 6;
                                          write data bit 6, clear mask bit 6,

@@ -79,6 +79,16 @@ in a clean checkout of 99ddbe5 was reported to take 152 minutes, with these
 three sums, on another machine of the same kind. Run 13 rebuilt these three
 levels among its five on the present machine (below).
 
+Release 1.2 (not yet made)
+--------------------------
+
+Release 1.2 is to add revision B (``lane_b0``, ``plumbago_b0`` and
+``plumbago_b1``) beside releases 1.0 and 1.1. Each of its levels has passed
+one whole sign-off run with ``--record`` (run 14). The release run, a
+clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of all eight levels
+with every own check and both earlier releases' GDS checks, has not been made,
+so this list gives no sums for it yet.
+
 Release 1.1
 -----------
 
@@ -163,3 +173,6 @@ The pictures of the layouts are kept in ``doc/images``. The README shows
        `plumbago_fast_output.png <images/plumbago_fast_output.png>`__
      - the output buffer's corner of the faster top, before and after the
        output pocket
+   * - `plumbago_b0_spares.png <images/plumbago_b0_spares.png>`__,
+       `lane_b0_spares.png <images/lane_b0_spares.png>`__
+     - the spare groups of revision B0 at both levels

@@ -160,6 +160,33 @@ Faster grade
   (``input_path.sv:392``, argued equivalent above, and ``lane.sv:199``, proved
   equal by ``make formal``).
 
+Revision B
+~~~~~~~~~~
+
+Revision B is built and each of its three levels has passed one whole
+sign-off run with ``--record`` (run 14, layouts of commit f34a0e6); see
+*Plumbago-BSD specification*, section Revision B, and run 14's record. These
+items are open:
+
+* Release 1.2 has not been run: a clean-checkout ``make signoff
+  SIGNOFF_ARGS=--release`` of all eight levels, which also holds the three new
+  levels to the release bars against the rows that run 14 recorded, and then
+  the release list's sums of ``lane_b0``, ``plumbago_b0`` and ``plumbago_b1``.
+  On this machine it is expected to take about four and a half hours (six
+  slots of about 45 minutes and the checks).
+* The equivalence checker gives no answer on B1 against the patched RTL
+  (INCONCLUSIVE at its budget in three tries), so CI leaves B1 out of that
+  step; sign-off's ``equiv`` and ``rtl`` checks prove B1.
+* B1's hold in shift at FF is +5.8 ps in the flow, made with spare buffers.
+* The proof of B1's rules showed that a W1C write whose address and data are
+  both taken at edge 0 or 1 of a register bus reset is still carried out one
+  edge later, without a response, where *Plumbago-BSD interface*, section
+  Resets, says such a beat is lost. The base RTL does the same for bits 5:0.
+  The RTL is frozen, so the interface or a later revision must settle it.
+* B1 used 181 spare gates from the reserve and the groups beside it, and
+  took every NOR2, NOR3, AOI21 and AND2 within 60 um of the counters, so a
+  second change there would draw on spares farther away.
+
 Scripts and run times
 ~~~~~~~~~~~~~~~~~~~~~
 
