@@ -176,3 +176,6 @@ The pictures of the layouts are kept in ``doc/images``. The README shows
    * - `plumbago_b0_spares.png <images/plumbago_b0_spares.png>`__,
        `lane_b0_spares.png <images/lane_b0_spares.png>`__
      - the spare groups of revision B0 at both levels
+   * - `plumbago_b1_final.png <images/plumbago_b1_final.png>`__
+     - revision B1, routed (``make build/plumbago_b1/images/7_final.png``,
+       scaled to 1,600 px with ImageMagick)
