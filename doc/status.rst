@@ -177,7 +177,8 @@ items are open:
 * The equivalence checker gives no answer on B1 against the patched RTL
   (INCONCLUSIVE at its budget in three tries), so CI leaves B1 out of that
   step; sign-off's ``equiv`` and ``rtl`` checks prove B1.
-* B1's hold in shift at FF is +5.8 ps in the flow, made with spare buffers.
+* B1's hold in shift at FF is +2.3 ps at sign-off (+5.8 ps in the flow),
+  made with spare buffers.
 * The proof of B1's rules showed that a W1C write whose address and data are
   both taken at edge 0 or 1 of a register bus reset is still carried out one
   edge later, without a response, where *Plumbago-BSD interface*, section

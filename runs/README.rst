@@ -282,6 +282,36 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 25,960 cells, die 202,280 um2
+   * - 14
+     - lane_b0
+     - f34a0e6
+     - sign-off with --record, PASS
+     - +30.4
+     - 0
+     - +6.5 (FF)
+     - none
+     - 0
+     - 45,946 cells and 987 spares, die 22,133 um2
+   * - 14
+     - plumbago_b0
+     - f34a0e6
+     - sign-off with --record, PASS
+     - +33.4
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 25,753 cells and 911 spares, die 202,280 um2
+   * - 14
+     - plumbago_b1
+     - f34a0e6
+     - sign-off with --record, PASS
+     - +33.4
+     - 0
+     - +2.3 (FF, shift)
+     - none
+     - 0
+     - 195 spares used, no cell added, removed, resized or moved
 
 Run times
 ---------

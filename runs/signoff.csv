@@ -15,6 +15,22 @@ lane,setup_slack_ns,0.046634
 lane,synth_cells,41904
 lane,timed_endpoints,67123
 lane,wire_length_um,327607
+lane_b0,bench_block_bytes_per_kcycle,2402
+lane_b0,bench_cycles,113797
+lane_b0,bench_incompressible_bytes_per_kcycle,1458.1
+lane_b0,bench_lanes,7
+lane_b0,cell_area_um2,8077.84
+lane_b0,core_area_um2,21494.5
+lane_b0,die_area_um2,22132.5
+lane_b0,excepted_endpoints,0
+lane_b0,exceptions,1
+lane_b0,hold_slack_ns,0.00648
+lane_b0,period_ns,0.952
+lane_b0,power_mw,109.954
+lane_b0,setup_slack_ns,0.030419
+lane_b0,synth_cells,41904
+lane_b0,timed_endpoints,67264
+lane_b0,wire_length_um,329702
 lane_fast,bench_block_bytes_per_kcycle,2402
 lane_fast,bench_cycles,113797
 lane_fast,bench_incompressible_bytes_per_kcycle,1458.1
@@ -48,6 +64,44 @@ plumbago,setup_slack_ns,0.03846
 plumbago,synth_cells,22472
 plumbago,timed_endpoints,32897
 plumbago,wire_length_um,319269
+plumbago_b0,bench_block_bytes_per_kcycle,2402
+plumbago_b0,bench_cycles,113797
+plumbago_b0,bench_incompressible_bytes_per_kcycle,1458.1
+plumbago_b0,bench_lanes,7
+plumbago_b0,cell_area_um2,4350.63
+plumbago_b0,core_area_um2,103132
+plumbago_b0,die_area_um2,202280
+plumbago_b0,excepted_endpoints,0
+plumbago_b0,exceptions,5
+plumbago_b0,hold_slack_ns,0.009147
+plumbago_b0,lane_block_bytes_per_kcycle,343.143
+plumbago_b0,period_ns,0.952
+plumbago_b0,power_mw,782.936
+plumbago_b0,setup_slack_ns,0.033371
+plumbago_b0,synth_cells,22472
+plumbago_b0,timed_endpoints,33050
+plumbago_b0,wire_length_um,324152
+plumbago_b1,b1_cells_added,0
+plumbago_b1,b1_cells_moved,0
+plumbago_b1,b1_cells_removed,0
+plumbago_b1,b1_cells_resized,0
+plumbago_b1,bench_block_bytes_per_kcycle,2402
+plumbago_b1,bench_cycles,113797
+plumbago_b1,bench_incompressible_bytes_per_kcycle,1458.1
+plumbago_b1,bench_lanes,7
+plumbago_b1,cell_area_um2,4350.63
+plumbago_b1,core_area_um2,103132
+plumbago_b1,die_area_um2,202280
+plumbago_b1,excepted_endpoints,0
+plumbago_b1,exceptions,5
+plumbago_b1,hold_slack_ns,0.002286
+plumbago_b1,lane_block_bytes_per_kcycle,343.143
+plumbago_b1,period_ns,0.952
+plumbago_b1,power_mw,782.941
+plumbago_b1,setup_slack_ns,0.033371
+plumbago_b1,synth_cells,22492
+plumbago_b1,timed_endpoints,33078
+plumbago_b1,wire_length_um,326845
 plumbago_eco,bench_block_bytes_per_kcycle,2402
 plumbago_eco,bench_cycles,113797
 plumbago_eco,bench_incompressible_bytes_per_kcycle,1458.1
