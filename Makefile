@@ -73,12 +73,16 @@ ci:
 # after a failure, and the target fails if any step did. SIGNOFF_ARGS=--release
 # holds every run to the release bars.
 #
-# Sign-off runs go in slots: a lane's run may stand beside a top's, but two
-# tops never run together, since a top's mutant proof grows to about 40 GB
-# before it is killed. A top's slot comes after its lane's, whose verdict the
-# top's levels check reads. Each run's output goes to build/signoff_logs.
+# Sign-off runs go one at a time, each lane before its tops, whose levels
+# check reads the lane's verdict. Two runs side by side don't fit in memory
+# here: a lane's run alone peaks at about 34 GB, a top's mutant proof grows to
+# about 40 GB before it is killed, and two lane runs started together were
+# both killed for memory within three minutes. A lane's run took 13 minutes
+# alone. SIGNOFF_SLOTS keeps the form 'level,level' for a slot of runs side by
+# side, should a larger machine allow it. Each run's output goes to
+# build/signoff_logs.
 SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1
-SIGNOFF_SLOTS := lane,lane_fast plumbago,lane_b0 plumbago_eco plumbago_fast plumbago_b0 plumbago_b1
+SIGNOFF_SLOTS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
 signoff:
 	$(MAKE) -j 3 THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final \
