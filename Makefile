@@ -68,10 +68,10 @@ ci:
 # Every level of both speed grades and of revision B from a clean checkout
 # to GDS, the ECO revisions included, a whole sign-off run of each, the
 # project's own checks, the proofs, and the GDS against the sums of releases
-# 1.0 and 1.1 (release 1.1 holds release 1.0's three unchanged and the faster
-# two). Runs outside CI; its failures are the next work. Every step runs even
-# after a failure, and the target fails if any step did. SIGNOFF_ARGS=--release
-# holds every run to the release bars.
+# 1.0, 1.1 and 1.2 (each release holds the one before it unchanged: 1.1 adds
+# the faster two, 1.2 revision B's three). Runs outside CI; its failures are
+# the next work. Every step runs even after a failure, and the target fails if
+# any step did. SIGNOFF_ARGS=--release holds every run to the release bars.
 #
 # Sign-off runs go one at a time, each lane before its tops, whose levels
 # check reads the lane's verdict. Two runs side by side don't fit in memory
@@ -105,6 +105,7 @@ signoff:
 	$(MAKE) formal || status=1; \
 	$(MAKE) release-check RELEASE=1.0 || status=1; \
 	$(MAKE) release-check RELEASE=1.1 || status=1; \
+	$(MAKE) release-check RELEASE=1.2 || status=1; \
 	exit $$status
 
 # The faster grade's output buffer against release 1.0's, and the proof on two
