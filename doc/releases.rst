@@ -79,15 +79,72 @@ in a clean checkout of 99ddbe5 was reported to take 152 minutes, with these
 three sums, on another machine of the same kind. Run 13 rebuilt these three
 levels among its five on the present machine (below).
 
-Release 1.2 (not yet made)
---------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to add revision B (``lane_b0``, ``plumbago_b0`` and
-``plumbago_b1``) beside releases 1.0 and 1.1. Each of its levels has passed
-one whole sign-off run with ``--record`` (run 14). The release run, a
-clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of all eight levels
-with every own check and both earlier releases' GDS checks, has not been made,
-so this list gives no sums for it yet.
+:Layouts and sign-off runs: commit 38c40c6 (its layouts are built from the
+   same scripts as those of run 14 at commit f34a0e6, to the same GDS)
+:Records: the commit that adds run 15's record (``runs/015_release_1_2.rst``),
+   README and this list; the commits between 38c40c6 and it change CI's
+   step list and the records, no layout, constraint, script of the flow or RTL
+:Run: run 15 (``runs/015_release_1_2.rst``): ``make signoff
+   SIGNOFF_ARGS=--release`` in a clean checkout of 38c40c6, SIGNOFF PASS with
+   the release bars at seven of the eight levels and every own check, proof
+   and earlier release's GDS check passing; ``plumbago_eco``'s ``mutants``
+   check could not start its bench (sign-off ran its own script while it was
+   still open for writing), so that level's SIGNOFF PASS with the release
+   bars comes from a second whole run on the same build, after the first
+:Delivers: releases 1.0 and 1.1 unchanged, and revision B at 1.05 GHz (952 ps
+   at SS): ``lane_b0`` and ``plumbago_b0`` with spare cells, a drop-in for the
+   base revision, and ``plumbago_b1``, the register change of
+   *Plumbago-BSD interface*, section Revision differences, on B0's spares on
+   metal layers alone (M1 to M7 and V1 to V6 differ from B0), with their
+   hand-off views (``make handoff``) and the integration notes' section on
+   revision B
+
+Releases 1.0 and 1.1 keep building to the same GDS beside revision B
+(``make release-check RELEASE=1.0`` and ``RELEASE=1.1`` in run 15: 3 of 3 and
+5 of 5 equal). The revision B levels are built by ``make lane_b0-final
+lane_b0-views plumbago_b0-final plumbago_b1-final`` and signed off by
+``signoff/lane_b0.toml``, ``signoff/plumbago_b0.toml`` and
+``signoff/plumbago_b1.toml``.
+
+.. list-table:: Release 1.2, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - 61db2c26091991501eab48926cbf756ef577bd4479d3281caba89bf2aed8e6b6
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - b67c2ee80e5af404d440af52d1098929e8c23099727ccda691e975b6a4738beb
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - b0669b5e3be86d166bdc8260133a2bcb88c6eefdee1abdcd0b83db79aea5400f
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
+   * - lane_b0
+     - build/lane_b0/7_final.gds
+     - 6ef531f1a2727dd1ae9aaf30d425b4fc1d68463f3333101a4ac17096beb062fe
+   * - plumbago_b0
+     - build/plumbago_b0/7_final.gds
+     - 816c4523be5b29a84615a63a39cc48ef68cbd01da142358e82141971b1979886
+   * - plumbago_b1
+     - build/plumbago_b1/7_final.gds
+     - 91d9a382dca41c3c43884ffc32068e07782abd6536130ff4402fd876a3a34cae
+
+These sums are those of run 15's clean-checkout build, which equal those of
+the layouts that run 14 signed off. Run 15 took 157 minutes on the present
+machine (15 cores, 47 GB): about 5 minutes of flow, 13 minutes for each
+lane's whole sign-off run and about 20 for each top's, one at a time, and the
+checks.
 
 Release 1.1
 -----------

@@ -163,20 +163,24 @@ Faster grade
 Revision B
 ~~~~~~~~~~
 
-Revision B is built and each of its three levels has passed one whole
-sign-off run with ``--record`` (run 14, layouts of commit f34a0e6); see
-*Plumbago-BSD specification*, section Revision B, and run 14's record. These
-items are open:
+Revision B is built and released in release 1.2 (*Releases*): run 15, a
+clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of commit 38c40c6,
+gave SIGNOFF PASS with the release bars at its three levels, with the figures
+of run 14 (*Plumbago-BSD specification*, section Revision B, and the records
+of runs 14 and 15). These items are open:
 
-* Release 1.2 has not been run: a clean-checkout ``make signoff
-  SIGNOFF_ARGS=--release`` of all eight levels, which also holds the three new
-  levels to the release bars against the rows that run 14 recorded, and then
-  the release list's sums of ``lane_b0``, ``plumbago_b0`` and ``plumbago_b1``.
-  On this machine it is expected to take about four and a half hours (six
-  slots of about 45 minutes and the checks).
+* In run 15, sign-off's ``mutants`` check of ``plumbago_eco`` could not start
+  its bench: "prlimit: failed to execute .../mutants/bench0/test=reset_core.sh:
+  Text file busy", the kernel's answer when a file still open for writing is
+  run. Sign-off writes and runs that script itself, and the same check passed
+  at the other four tops of the run and at this level in run 13. So the one
+  ``make signoff`` of release 1.2 did not give SIGNOFF PASS at all eight
+  levels; a second whole run of ``plumbago_eco`` with the release bars on the
+  same build passed (run 15's record).
 * The equivalence checker gives no answer on B1 against the patched RTL
-  (INCONCLUSIVE at its budget in three tries), so CI leaves B1 out of that
-  step; sign-off's ``equiv`` and ``rtl`` checks prove B1.
+  (INCONCLUSIVE at its budget in three tries), so CI proves B1 with sign-off's
+  ``equiv`` and ``rtl`` checks alone (``--only equiv,rtl``), as the release
+  run does.
 * B1's hold in shift at FF is +2.3 ps at sign-off (+5.8 ps in the flow),
   made with spare buffers.
 * The proof of B1's rules showed that a W1C write whose address and data are
@@ -194,9 +198,12 @@ Scripts and run times
 * ``tests/unit/*_run.sh`` list their RTL files by hand, and
   ``flow/register_clock.tcl`` tells the register clock mux's inputs apart by
   the tree builder's net names.
-* A whole ``make signoff`` takes long on the present machine. Run 13 took 239
-  minutes (42 to 47 minutes a level), where run 11 took 53 minutes for three
-  levels on an earlier machine (*Releases*).
+* A whole ``make signoff`` of all eight levels took 157 minutes in run 15, one
+  sign-off at a time (13 minutes a lane, about 20 a top). Two sign-off runs
+  side by side don't fit in this machine's 47 GB: a lane's run alone peaks at
+  about 34 GB, and two lanes started together were both killed for memory.
+  Run 13 took 239 minutes for five levels (42 to 47 minutes a level); why a
+  level's run is faster now was not looked into.
 * CI takes longer here too. ``.ci/run`` in a clean clone of commit 0ec909b took
   54 minutes, over the 45 minutes that the faster grade's steps were meant to
   fit in (*Runs*, section Run times). CI leaves the faster levels' coverage,

@@ -312,6 +312,86 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 195 spares used, no cell added, removed, resized or moved
+   * - 15
+     - lane
+     - 38c40c6
+     - release sign-off, PASS
+     - +46.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0
+     - 45,745 cells, die 22,133 um2
+   * - 15
+     - top
+     - 38c40c6
+     - release sign-off, PASS
+     - +38.5
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 25,737 cells, die 202,280 um2
+   * - 15
+     - ECO top
+     - 38c40c6
+     - release sign-off, FAIL (mutants: sign-off's bench did not start); PASS in a second run
+     - +38.6
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 82 cells moved, 8 sized, 0 added
+   * - 15
+     - lane_fast (869 ps)
+     - 38c40c6
+     - release sign-off, PASS
+     - +30.7
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - 46,317 cells, die 22,133 um2
+   * - 15
+     - plumbago_fast (869 ps)
+     - 38c40c6
+     - release sign-off, PASS
+     - +4.4
+     - 0
+     - +5.3 (FF)
+     - none
+     - 0
+     - 25,960 cells, die 202,280 um2
+   * - 15
+     - lane_b0
+     - 38c40c6
+     - release sign-off, PASS
+     - +30.4
+     - 0
+     - +6.5 (FF)
+     - none
+     - 0
+     - 45,946 cells and 987 spares, die 22,133 um2
+   * - 15
+     - plumbago_b0
+     - 38c40c6
+     - release sign-off, PASS
+     - +33.4
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 25,753 cells and 911 spares, die 202,280 um2
+   * - 15
+     - plumbago_b1
+     - 38c40c6
+     - release sign-off, PASS
+     - +33.4
+     - 0
+     - +2.3 (FF, shift)
+     - none
+     - 0
+     - 195 spares used, no cell added, removed, resized or moved
 
 Run times
 ---------
