@@ -86,7 +86,8 @@ Release 1.2
    same scripts as those of run 14 at commit f34a0e6, to the same GDS)
 :Records: the commit that adds run 15's record (``runs/015_release_1_2.rst``),
    README and this list; the commits between 38c40c6 and it change CI's
-   step list and the records, no layout, constraint, script of the flow or RTL
+   step list, the release checks of ``make signoff`` and the records, no
+   layout, constraint, script of the flow or RTL
 :Run: run 15 (``runs/015_release_1_2.rst``): ``make signoff
    SIGNOFF_ARGS=--release`` in a clean checkout of 38c40c6, SIGNOFF PASS with
    the release bars at seven of the eight levels and every own check, proof
