@@ -152,7 +152,7 @@ Verilator, Python 3, and the sign-off command `signoff`, which judges every leve
 | `make checks-b0`, `make checks-b1` | the own checks of revision B, with B1's GDS against B0's layer by layer |
 | `make spare-maps` | maps of the B0 spares from the final DEFs |
 | `make checks` | the own checks: scan shift, four-state reset, targets, flat timing, and the ECO's pins and clock nets |
-| `make signoff` | all eight levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks of both grades and revision B, the proofs and the GDS checks of releases 1.0 and 1.1 (`SIGNOFF_ARGS=--release` for a release) |
+| `make signoff` | all eight levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks of both grades and revision B, the proofs and the GDS checks of releases 1.0, 1.1 and 1.2 (`SIGNOFF_ARGS=--release` for a release) |
 | `make handoff` | the hand-off views of every top revision and lane, with `build/handoff/MANIFEST.csv` |
 | `make worst-paths` | the worst endpoints and paths of each level, mode and corner, with the last sign-off run's parasitics |
 | `make phases` | the lane's cycles per phase on full blocks, on the RTL |
