@@ -40,11 +40,14 @@ The failed check of ``plumbago_eco``::
 "Text file busy" is the kernel's answer to running a file that is still open
 for writing: sign-off started the script that it had just written while a
 handle on it was still open, so the bench never ran and no mutant was judged.
-Nothing in that script or its inputs is the project's, and the same check
+The script is sign-off's own (it starts one test of the project's bench), and
+the same check
 passed at the other four tops of this run, whose benches are written the same
 way. ``plumbago_eco``'s every other check passed, with the figures of run 13.
 After ``make signoff`` had ended, ``signoff run signoff/plumbago_eco.toml
---release`` ran again in the same clone on the same build (29 minutes, alone):
+--release`` ran again in the same clone on the same build (29 minutes; for
+one minute of it, sign-off's ``--only equiv,rtl`` run of ``plumbago_b1`` ran
+beside it in the working checkout):
 ``mutants`` passed (96.7 / 95 %, the base top's two survivors, sign-off's
 proof of them killed for memory as before), and::
 
