@@ -50,11 +50,13 @@ hash_of = cat $(1) | sha256sum | cut -d' ' -f1
 # A plain 'set NAME VALUE' of a level's settings.tcl
 level_setting = $(shell sed -n 's/^set $(2) \([^ ]*\)$$/\1/p' $(FLOW_DIR)/$(1)/settings.tcl)
 
-# Stamp: rewrite $@ only when the digest of the listed files changes
+# Stamp: rewrite $@ only when the digest of the listed files changes. The
+# digest goes to a file of this shell's own (its process id in the name), so
+# that makes run side by side, as CI's checks are, never share one
 define update_hash
 	@mkdir -p $(dir $@)
-	@$(call hash_of,$(1)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; $(call hash_of,$(1)) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 .PHONY: FORCE
