@@ -161,6 +161,42 @@ python3 "$here/b1_bad_def.py" "$b1_def" "$out/b1"
 expect b1_floorplan_moved "MISS cells: .*, where B0 has {" \
   "${b1_env[@]}" CHECK_DEF="$out/b1/moved.def" $VIEWER_RUN scripts/check_floorplan.tcl
 
+# B1's register names for the equivalence run: the ECO's list of spare flops
+# without one register, with one flop for two registers, and with a flop that
+# the netlist lacks, against a small netlist; the whole list must pass
+names_out=$out/names
+mkdir -p "$names_out"
+names_list() {
+  for counter in streams_failed block_crc_errors stream_crc_errors decode_errors format_errors; do
+    echo "flag of $counter: spare_flag_$counter"
+    echo "counted event of $counter: spare_counted_$counter"
+  done
+  echo "IRQ_STATUS bit 6: spare_status, clear mask bit 6: spare_mask"
+  echo "write data bit 6: spare_write"
+  echo "IRQ_ENABLE bit 6: spare_enable"
+}
+names_list > "$names_out/whole.txt"
+names_list | grep -v "counted event of decode_errors" > "$names_out/missing.txt"
+names_list | sed 's/spare_counted_format_errors/spare_flag_format_errors/' > "$names_out/twice.txt"
+{
+  echo "module plumbago (clk);"
+  echo "  input clk;"
+  for flop in $(sed 's/, /\n/' "$names_out/whole.txt" | sed 's/.*: //'); do
+    echo "  SDFHx1_ASAP7_75t_L $flop (.CLK(clk));"
+  done
+  echo "endmodule"
+} > "$names_out/net.v"
+grep -v spare_enable "$names_out/net.v" > "$names_out/net_short.v"
+spare_names=(python3 "$FLOW_DIR/plumbago_b1/spare_names.py")
+expect names_missing "lacks counted event of decode_errors" \
+  "${spare_names[@]}" "$names_out/missing.txt" "$names_out/net.v" "$names_out/out.v"
+expect names_twice "one flop holds two registers" \
+  "${spare_names[@]}" "$names_out/twice.txt" "$names_out/net.v" "$names_out/out.v"
+expect names_not_in_netlist "0 scan flops named spare_enable" \
+  "${spare_names[@]}" "$names_out/whole.txt" "$names_out/net_short.v" "$names_out/out.v"
+accept names_whole "14 spare flops renamed" \
+  "${spare_names[@]}" "$names_out/whole.txt" "$names_out/net.v" "$names_out/out.v"
+
 # GDS layers: small layouts of the kit's cells, with a gate shape added to the
 # top cell and with one cell moved, and a change on M2 and M3, which must pass
 mkdir -p "$out/gds"
