@@ -20,6 +20,7 @@ $(1)-equivalence: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_
 	$(SYNTH_TOOL) ref --top $(2) $$(foreach lib,$$(EQ_CELL_LIBS),--lib $$(lib)) $$(foreach lib,$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS)),--lib $$(lib)) \
 	  --remove-port scan_out --findings $$$$work/in/findings.txt -o $$$$work/in/ref.v $$($(1)_RTL) > $$$$work/ref.log 2>&1; \
 	python3 $(FLOW_DIR)/strip_ports.py $(BUILD_ROOT)/$(1)/$(EQ_STAGE).v $$$$work/in/net.v $(2) scan_out; \
+	$$(if $$($(1)_EQ_RENAME),$$($(1)_EQ_RENAME) $$$$work/in/net.v $$$$work/in/net_named.v && mv $$$$work/in/net_named.v $$$$work/in/net.v;) \
 	cp -r $$(or $$($(1)_SYNTH_STAGES),$(BUILD_ROOT)/$(1)/synth_stages) $$$$work/in/stages; \
 	golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $$$$work/in/findings.txt; then golden_x=dont_care; fi; \
 	libs=""; for lib in $$(EQ_CELL_LIBS) $$$$block_libs; do libs="$$$$libs'$$$$lib', "; done; \
@@ -53,4 +54,9 @@ $(eval $(call eqcheck_rules,plumbago_fast,plumbago,'clk'$(comma) 'axil_clk',rst_
 # synthesis of that RTL
 $(eval $(call eqcheck_rules,lane_b0,lane,'clk',rst_n: 0))
 $(eval $(call eqcheck_rules,plumbago_b0,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+# B1's new registers sit in spare flops with B0's spare names: the copy of
+# the netlist gives them the patched RTL's register names, from the ECO's list
+# of the flops that it took, so that registers pair by name (names only guide
+# the search; the proof does not take them on trust)
+plumbago_b1_EQ_RENAME = python3 $(FLOW_DIR)/plumbago_b1/spare_names.py $(BUILD_ROOT)/plumbago_b1/reports/7_eco_spares.txt
 $(eval $(call eqcheck_rules,plumbago_b1,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
