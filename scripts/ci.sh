@@ -118,10 +118,9 @@ start_step own-checks make THREADS=2 check-scan-lane check-scan-plumbago check-x
 start_step own-checks-fast make THREADS=2 check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-plumbago_fast check-flat-timing-fast
 start_step own-checks-b0 make THREADS=2 checks-b0
 start_step own-checks-b1 make THREADS=2 checks-b1
-# B1's netlist against the patched RTL is left out here: the equivalence
-# checker ends it INCONCLUSIVE at its budget (three tries). Sign-off's equiv
-# and rtl checks prove it, after the mutant runs below.
-for level in lane plumbago plumbago_eco lane_b0 plumbago_b0; do
+# B1 against the patched RTL, with the spare flops that hold its new
+# registers renamed to their RTL names in the checker's copy of the netlist
+for level in lane plumbago plumbago_eco lane_b0 plumbago_b0 plumbago_b1; do
   start_step $level-equivalence make THREADS=2 $level-equivalence
 done
 end_batch
@@ -138,8 +137,8 @@ end_batch
 wait "$mutant_job" "$bench_job"
 
 # B1's final netlist against the patched RTL by sign-off's equiv and rtl
-# checks, once the mutant runs have left the memory free
-step plumbago_b1-equivalence signoff_check signoff/plumbago_b1.toml --only equiv,rtl --out build/signoff/ci-plumbago_b1-equiv
+# checks as well, once the mutant runs have left the memory free
+step plumbago_b1-signoff-equiv signoff_check signoff/plumbago_b1.toml --only equiv,rtl --out build/signoff/ci-plumbago_b1-equiv
 for name in lane-function plumbago-function plumbago_fast-function plumbago_b1-function; do
   if [ "$(cat "$out/$name.rc")" = 0 ] && tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
     report "$name" 0 "-"
