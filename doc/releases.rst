@@ -94,7 +94,12 @@ Release 1.2
    and earlier release's GDS check passing; ``plumbago_eco``'s ``mutants``
    check could not start its bench (sign-off ran its own script while it was
    still open for writing), so that level's SIGNOFF PASS with the release
-   bars comes from a second whole run on the same build, after the first
+   bars comes from a second whole run on the same build, after the first;
+   run 16 (``runs/016_release_1_2_one_run.rst``): the same command in a clean
+   checkout of 2656bbb, which changes no layout script, constraint or RTL,
+   rebuilt all eight levels to these sums and gave SIGNOFF PASS with the
+   release bars at all eight in the one run, with every own check, proof and
+   release check passing
 :Delivers: releases 1.0 and 1.1 unchanged, and revision B at 1.05 GHz (952 ps
    at SS): ``lane_b0`` and ``plumbago_b0`` with spare cells, a drop-in for the
    base revision, and ``plumbago_b1``, the register change of
@@ -142,10 +147,10 @@ lane_b0-views plumbago_b0-final plumbago_b1-final`` and signed off by
      - 91d9a382dca41c3c43884ffc32068e07782abd6536130ff4402fd876a3a34cae
 
 These sums are those of run 15's clean-checkout build, which equal those of
-the layouts that run 14 signed off. Run 15 took 157 minutes on the present
-machine (15 cores, 47 GB): about 5 minutes of flow, 13 minutes for each
-lane's whole sign-off run and about 20 for each top's, one at a time, and the
-checks.
+the layouts that run 14 signed off and of run 16's build. Run 15 took 157
+minutes on the present machine (15 cores, 47 GB): about 5 minutes of flow, 13
+minutes for each lane's whole sign-off run and about 20 for each top's, one at
+a time, and the checks. Run 16 took 155 minutes there.
 
 Release 1.1
 -----------

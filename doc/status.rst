@@ -1,9 +1,11 @@
 Plumbago-BSD status
 ===================
 
-Both releases are signed off. Release 1.0 holds the lane, the base top and the
-ECO top at 1.05 GHz, and release 1.1 adds the faster grade (``lane_fast`` and
-``plumbago_fast``) at 1.15 GHz beside it. The RTL is frozen at commit c971f57,
+All three releases are signed off. Release 1.0 holds the lane, the base top
+and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
+and ``plumbago_fast``) at 1.15 GHz beside it, and release 1.2 adds revision B
+(``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
+register change on B0's spares on metal layers alone). The RTL is frozen at commit c971f57,
 and no RTL change has followed. The measured lane schedule (*Plumbago-BSD
 specification*, section Lane schedule) showed one phase, the table enumerator,
 that the RTL could bring closer to the plan. It would help only incompressible
@@ -24,6 +26,10 @@ checkout of commit d4a14bc. They are taken from the whole sign-off runs of
 and from the flow's final stage. Run 13 also repeated every figure of release
 1.0's three levels to the last digit shown, and every faster-grade figure of
 run 12.
+
+Revision B's figures come from runs 14 and 15 (records of both), and run 16,
+the same command in a clean checkout of commit 2656bbb, gave every figure of
+all eight levels again to the last digit shown, with SIGNOFF PASS at each.
 
 Closed
 ------
@@ -62,6 +68,12 @@ Closed
   five levels (run 13) gave SIGNOFF PASS with the release bars at each, every
   own check passed, and all five GDS files equal the sums in the release list
   (release 1.0's three unchanged).
+* Revision B and release 1.2. One clean-checkout ``make signoff
+  SIGNOFF_ARGS=--release`` of all eight levels (run 16) gave SIGNOFF PASS with
+  the release bars at each, every own check and proof passed, and the GDS
+  files equal the sums of releases 1.0, 1.1 and 1.2. B1 changes no cell and no
+  layer below M1, and its final netlist is proved equal to the patched RTL by
+  sign-off and by the equivalence checker.
 
 Open
 ----
@@ -163,24 +175,24 @@ Faster grade
 Revision B
 ~~~~~~~~~~
 
-Revision B is built and released in release 1.2 (*Releases*): run 15, a
-clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of commit 38c40c6,
-gave SIGNOFF PASS with the release bars at its three levels, with the figures
-of run 14 (*Plumbago-BSD specification*, section Revision B, and the records
-of runs 14 and 15). These items are open:
+Revision B is built and released in release 1.2 (*Releases*). Run 16, a
+clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of commit 2656bbb, gave
+SIGNOFF PASS with the release bars at all eight levels in one run, with every
+own check, proof and release check passing and the figures of runs 14 and 15
+(*Plumbago-BSD specification*, section Revision B, and the records of runs
+14, 15 and 16). In run 15, sign-off's ``mutants`` check of ``plumbago_eco``
+had not started its bench ("Text file busy" on a script that sign-off writes
+and runs itself), and that level passed only in a second run.
 
-* In run 15, sign-off's ``mutants`` check of ``plumbago_eco`` could not start
-  its bench: "prlimit: failed to execute .../mutants/bench0/test=reset_core.sh:
-  Text file busy", the kernel's answer when a file still open for writing is
-  run. Sign-off writes and runs that script itself, and the same check passed
-  at the other four tops of the run and at this level in run 13. So the one
-  ``make signoff`` of release 1.2 did not give SIGNOFF PASS at all eight
-  levels; a second whole run of ``plumbago_eco`` with the release bars on the
-  same build passed (run 15's record).
-* The equivalence checker gives no answer on B1 against the patched RTL
-  (INCONCLUSIVE at its budget in three tries), so CI proves B1 with sign-off's
-  ``equiv`` and ``rtl`` checks alone (``--only equiv,rtl``), as the release
-  run does.
+B1's final netlist is proved equal to the patched RTL by sign-off's ``equiv``
+and ``rtl`` checks and, since run 16, by the equivalence checker
+(``make plumbago_b1-equivalence``, in CI). The checker's copy of the netlist
+gives the 14 spare flops that hold the change's registers their RTL names,
+from the ECO's list of the flops that it took; without that it ended without
+an answer at its budget (run 16's record).
+
+These items are open:
+
 * B1's hold in shift at FF is +2.3 ps at sign-off (+5.8 ps in the flow),
   made with spare buffers.
 * The proof of B1's rules showed that a W1C write whose address and data are
@@ -198,8 +210,9 @@ Scripts and run times
 * ``tests/unit/*_run.sh`` list their RTL files by hand, and
   ``flow/register_clock.tcl`` tells the register clock mux's inputs apart by
   the tree builder's net names.
-* A whole ``make signoff`` of all eight levels took 157 minutes in run 15, one
-  sign-off at a time (13 minutes a lane, about 20 a top). Two sign-off runs
+* A whole ``make signoff`` of all eight levels took 157 minutes in run 15 and
+  155 in run 16, one sign-off at a time (13 minutes a lane, about 20 a top, in
+  run 15). Two sign-off runs
   side by side don't fit in this machine's 47 GB: a lane's run alone peaks at
   about 34 GB, and two lanes started together were both killed for memory.
   Run 13 took 239 minutes for five levels (42 to 47 minutes a level); why a

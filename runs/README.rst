@@ -392,6 +392,86 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 195 spares used, no cell added, removed, resized or moved
+   * - 16
+     - lane
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +46.6
+     - 0
+     - +3.7 (FF)
+     - none
+     - 0
+     - 45,745 cells, die 22,133 um2
+   * - 16
+     - top
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +38.5
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 25,737 cells, die 202,280 um2
+   * - 16
+     - ECO top
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +38.6
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 82 cells moved, 8 sized, 0 added
+   * - 16
+     - lane_fast (869 ps)
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +30.7
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - 46,317 cells, die 22,133 um2
+   * - 16
+     - plumbago_fast (869 ps)
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +4.4
+     - 0
+     - +5.3 (FF)
+     - none
+     - 0
+     - 25,960 cells, die 202,280 um2
+   * - 16
+     - lane_b0
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +30.4
+     - 0
+     - +6.5 (FF)
+     - none
+     - 0
+     - 45,946 cells and 987 spares, die 22,133 um2
+   * - 16
+     - plumbago_b0
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +33.4
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 25,753 cells and 911 spares, die 202,280 um2
+   * - 16
+     - plumbago_b1
+     - 2656bbb
+     - release sign-off, PASS (one make signoff of all eight levels)
+     - +33.4
+     - 0
+     - +2.3 (FF, shift)
+     - none
+     - 0
+     - 195 spares used, no cell added, removed, resized or moved
 
 Run times
 ---------

@@ -25,15 +25,16 @@ bits 7:4 ([interface](doc/interface.rst), [plan](doc/plan.rst)).
 Release 1.0's figures are from run 11 (clean checkout of 6d17c74), the faster
 grade's from run 13 (clean checkout of d4a14bc) and revision B's from run 15
 (clean checkout of 38c40c6), each `make signoff SIGNOFF_ARGS=--release`, except
-where another run is named. Run 15 rebuilt every level and gave each figure of
-runs 11, 13 and 14 again, to the last digit. Timing is at SS
+where another run is named. Runs 15 and 16 (clean checkout of 2656bbb) rebuilt
+every level and gave each figure of runs 11, 13 and 14 again, to the last
+digit. Timing is at SS
 (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup
 uncertainty, and hold at FF. SRAM timing and power are estimates, since the
 kit's SRAM views are typical only. Power at the workload (sign-off, TT) is
 109.7 mW a lane and 781.4 mW for the top at 1.05 GHz, and 120.4 mW and
 857.1 mW at 1.15 GHz.
 
-| Target | Specification | Base revision | ECO revision | Run 11 check | Faster grade, 1.15 GHz (run 13, clean checkout of d4a14bc) | Revision B at 1.05 GHz (run 15, clean checkout of 38c40c6) |
+| Target | Specification | Base revision | ECO revision | Run 11 check | Faster grade, 1.15 GHz (run 13, clean checkout of d4a14bc) | Revision B at 1.05 GHz (runs 15 and 16, clean checkouts of 38c40c6 and 2656bbb) |
 |---|---|---|---|---|---| --- |
 | Clock | 952 ps at SS | setup +46.6 ps (lane), +38.5 ps (top) | +38.6 ps (top), lane as base | sign-off | 869 ps: setup +30.7 ps (lane), +4.4 ps (top) | B0 setup +30.4 ps (lane), +33.4 ps (top); B1 +33.4 ps (top) |
 | Hold | met at every corner | +3.7 ps (lane), +9.3 ps (top), at FF | +9.3 ps at FF | sign-off | +5.9 ps (lane), +5.3 ps (top), at FF | B0 +6.5 ps (lane), +9.1 ps (top), at FF; B1 +6.2 ps (top), +2.3 ps in shift |
@@ -42,7 +43,7 @@ kit's SRAM views are typical only. Power at the workload (sign-off, TT) is
 | Input stream budget | 40% (base), 52% (ECO) of the period outside | 380 ps | 495.04 ps | targets check (ECO), SDC | 380 ps | 380 ps |
 | ECO instances | at most 2,000 added or moved | | 82 moved, 0 added, 8 sized, 0 removed | sign-off goal, frozen | not part of this grade (open) | B1: 0 added, removed, resized or moved (spares rewired, 195 used) |
 | ECO frozen items | lanes, clock tree, other pins, outline | | 0 changes; clock nets' wires and cells equal to the base's | sign-off frozen, floorplan check | not part of this grade (open) | B1: base layers, clock tree, pins, outline, M8 and M9 as B0; clock wires equal; no layer below M1 differs |
-| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off equiv and rtl; the equivalence checker in CI on 8477836 | proved at both levels; output buffer proved equal to release 1.0's at its ports | B0 proved at both levels; B1 by sign-off, the equivalence checker gives no answer (open) |
+| Equivalence | final netlist equal to the frozen RTL | proved at both levels | proved | sign-off equiv and rtl; the equivalence checker in CI on 8477836 | proved at both levels; output buffer proved equal to release 1.0's at its ports | B0 proved at both levels; B1 by sign-off and by the equivalence checker (spare flops named as their registers, run 16's record) |
 | Outline goal | top at most 206,000 um2, lane at most 22,600 um2 | 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2 | same outline | sign-off goals | same die, lane 22,133 um2 | same die, lane 22,133 um2 |
 | Throughput | at least 312.5 sorted bytes per 1,000 cycles a lane | 343.1 (2,402 with 7 lanes) | same RTL | sign-off goal | 343.1 a lane, 9.5% more bytes a second | same RTL (B1: same bench figures) |
 | Incompressible data | listed result | 208.3 a lane over the 17-block case; 278.3 in steady state (`make phases`, on the frozen RTL) | same RTL | bench | 1,458.1 with 7 lanes over the 17-block case, as release 1.0 | same RTL |
@@ -70,15 +71,14 @@ each. Every own check passed in both runs. The RTL is frozen at commit c971f57.
 [Plumbago-BSD status](doc/status.rst) gives both lists below in full.
 
 Release 1.2 adds revision B (spare cells at both levels, B0, and a register
-change on metal layers alone, B1). Run 15, `make signoff SIGNOFF_ARGS=--release`
-in a clean checkout of commit 38c40c6, rebuilt all eight levels to the GDS
+change on metal layers alone, B1). Run 16, `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout of commit 2656bbb, rebuilt all eight levels to the GDS
 sums of releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS with the release bars
-at `lane_b0`, `plumbago_b0` and `plumbago_b1` (no cell added, removed, resized
-or moved, no layer below M1 changed) and at four of release 1.1's five levels,
-with every own check and proof passing. At `plumbago_eco` sign-off's `mutants`
-check could not start its bench ("Text file busy" on its own script), so that
-run ended SIGNOFF FAIL there; a second whole run of that level with the
-release bars, on the same build, gave SIGNOFF PASS.
+at all eight in one run (B1: no cell added, removed, resized or moved, no
+layer below M1 changed), with every own check and proof passing. Run 15 at
+38c40c6 had the same figures, but there sign-off's `mutants` check of
+`plumbago_eco` could not start its bench ("Text file busy" on its own script)
+and that level passed only in a second run.
 
 Closed:
 
@@ -94,7 +94,8 @@ Closed:
 * the faster grade, with its own output buffer and output pocket
 * release 1.1, one clean-checkout release run of all five levels
 * revision B: spare plan, B0 at both levels, the B1 change on B0's spares with its proof, bench and model, the review of its plan
-* release 1.2 (run 15), with `make release-check RELEASE=1.2`
+* release 1.2: one `make signoff` of all eight levels with SIGNOFF PASS at each (run 16), and `make release-check RELEASE=1.2`
+* B1's final netlist proved equal to the patched RTL by the equivalence checker, in CI
 
 Open:
 
@@ -107,14 +108,12 @@ Open:
 * "In the same order" suits an engine turned 90 degrees, which the floorplan owner should confirm.
 * Scan, four-state and flat timing checks run on the base only, as the ECO changes no register.
 * Unit benches list their RTL by hand, and register_clock.tcl relies on the tree's net names.
-* `make signoff` of all eight levels took 157 minutes here (run 15), one sign-off at a time, since two side by side run out of memory; CI took 35 minutes at its last landing.
+* `make signoff` of all eight levels took 155 minutes here (run 16), one sign-off at a time, since two side by side run out of memory; CI took 16 minutes at its last landing.
 * The flow gate waives the faster top's shift hold at SS, which sign-off reads +9.4 ps.
 * The faster top's `m_axis_tready` margins are thin, as its 620 ps budget outside leaves a 10 to 25 ps window.
 * The faster top's output registers stay beside the output pocket, and a region would give more margin.
 * The faster grade's west-edge ECO is not part of this work.
 * The faster top's two surviving mutants are the base top's.
-* In run 15, sign-off's `mutants` check of `plumbago_eco` did not start its bench (its own script "Text file busy"), so that one `make signoff` did not give SIGNOFF PASS at all eight levels.
-* The equivalence checker gives no answer on B1 against the patched RTL; sign-off's equiv and rtl prove it, in CI too.
 * B1's hold in shift at FF is +2.3 ps at sign-off, made with spare buffers only.
 * A W1C write taken in the first two edges of a register bus reset is still carried out, where the interface says such a beat is lost (base RTL, seen by the B1 proof).
 
