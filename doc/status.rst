@@ -217,7 +217,8 @@ Scripts and run times
   about 34 GB, and two lanes started together were both killed for memory.
   Run 13 took 239 minutes for five levels (42 to 47 minutes a level); why a
   level's run is faster now was not looked into.
-* CI takes longer here too. ``.ci/run`` in a clean clone of commit 0ec909b took
-  54 minutes, over the 45 minutes that the faster grade's steps were meant to
-  fit in (*Runs*, section Run times). CI leaves the faster levels' coverage,
-  mutants and equivalence to ``make signoff``.
+* CI runs the levels' flows side by side. ``.ci/run`` in a clean clone of
+  commit c9aa57e with an empty HOME took 25 minutes here, 36 passed and 0
+  failed, with B1's equivalence by the checker (12 s) and by sign-off (42 s)
+  (*Runs*, section Run times). CI leaves the faster levels' coverage, mutants
+  and equivalence to ``make signoff``.

@@ -476,7 +476,12 @@ the last recording sign-off run of each level; it is written by
 Run times
 ---------
 
-``.ci/run`` in a clean clone of commit 0ec909b with an empty HOME passed on
+``.ci/run`` in a clean clone of commit c9aa57e with an empty HOME passed on
+the present machine in 25 minutes, with 36 passed and 0 failed, the flows of
+the levels side by side; the new step that proves B1 with the equivalence
+checker took 12 s.
+
+Earlier, ``.ci/run`` in a clean clone of commit 0ec909b with an empty HOME passed on
 the present machine (15 cores, 47 GB) in 54 minutes, with 22 passed and 0
 failed. That is over the 45 minutes that the faster grade's steps were meant
 to fit in, and the same steps took 24 minutes on the earlier machine that ran
