@@ -56,7 +56,8 @@ $(eval $(call eqcheck_rules,lane_b0,lane,'clk',rst_n: 0))
 $(eval $(call eqcheck_rules,plumbago_b0,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
 # B1's new registers sit in spare flops with B0's spare names: the copy of
 # the netlist gives them the patched RTL's register names, from the ECO's list
-# of the flops that it took, so that registers pair by name (names only guide
-# the search; the proof does not take them on trust)
+# of the flops that it took, so that registers pair by name. The claim stays
+# at the outputs with registers free, so a name only guides the search: a copy
+# with write_data[6] fed from bit 5 still fails (run 16's record)
 plumbago_b1_EQ_RENAME = python3 $(FLOW_DIR)/plumbago_b1/spare_names.py $(BUILD_ROOT)/plumbago_b1/reports/7_eco_spares.txt
 $(eval $(call eqcheck_rules,plumbago_b1,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
