@@ -27,7 +27,7 @@ Sign-off, each report's ``release`` field true::
 So, unlike run 15, this one ``make signoff`` gave SIGNOFF PASS at all eight
 levels: ``plumbago_eco``'s ``mutants`` check started its bench this time.
 Sign-off's mutant proof at the tops was killed for memory by the kernel, as in
-every earlier run (the kernel log shows ``yosys`` at 21 to 42 GB); the
+every earlier run (the kernel log shows ``yosys`` killed at 21 to 40 GB resident); the
 survivors stay survivors, and the mutant scores passed their bars.
 
 Every timing, power and IR figure of the eight reports equals run 15's table
