@@ -1,9 +1,9 @@
-// Plumbago-BSD: block-sort decompressor with NUM_LANES lanes.
+// Plumbago-BSD: block-sort decompressor with NUM_LANES lanes (define PLUMBAGO_LANES, else 7).
 // The input path finds block markers and deals each block to the next free lane,
 // the output path grants the lanes in block order and packs their bytes onto
 // m_axis, and the register file reports counts and interrupts on axil_clk.
 module plumbago #(
-  parameter int NUM_LANES = 7
+  parameter int NUM_LANES = `ifdef PLUMBAGO_LANES `PLUMBAGO_LANES `else 7 `endif
 ) (
   input  logic                   clk,
   input  logic                   axil_clk,
