@@ -19,6 +19,12 @@ set rtl_options [list -top $::env(DESIGN)]
 foreach block $::env(BLACKBOXES) {
   lappend rtl_options -blackbox $block
 }
+# Defines of the level (NAME=VALUE), such as the top's lane count
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach define $::env(RTL_DEFINES) {
+    lappend rtl_options -define $define
+  }
+}
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
