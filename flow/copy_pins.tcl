@@ -1,6 +1,8 @@
 # Pins copied from another level's floorplan DEF ($pins_from_def): each port
 # gets the same layer, shape and place, and is fixed, so that the pin placer
-# that follows leaves it. Fails on a port that the DEF lacks, or the reverse.
+# that follows leaves it. Fails on a port that the DEF lacks, or the reverse,
+# except the ports that the level lists as new (pins_added), which the pin
+# placer places.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -34,9 +36,19 @@ foreach entry [regexp -all -inline {\n\s+- [^;]*;} $section] {
   $bpin setPlacementStatus FIRM
   lappend copied $name
 }
+set added {}
 foreach bterm [$block getBTerms] {
-  if {[lsearch -exact $copied [$bterm getName]] < 0} {
-    error "copy pins: port [$bterm getName] is not in $pins_from_def"
+  set name [$bterm getName]
+  if {[lsearch -exact $copied $name] >= 0} {
+    continue
   }
+  if {[info exists pins_added] && [lsearch -exact $pins_added $name] >= 0} {
+    lappend added $name
+    continue
+  }
+  error "copy pins: port $name is not in $pins_from_def"
 }
-puts "copy pins: [llength $copied] pins from $pins_from_def"
+if {[info exists pins_added] && [llength $added] != [llength $pins_added]} {
+  error "copy pins: [llength $added] of the [llength $pins_added] new ports are new here"
+}
+puts "copy pins: [llength $copied] pins from $pins_from_def, [llength $added] new"

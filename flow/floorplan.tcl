@@ -16,4 +16,10 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 # Scan flops in place of the plain ones
 source $flow_dir/scan_swap.tcl
 
+# A level may change the rows and fence cells once taps, pins and scan flops
+# stand (a script of its own)
+if {[info exists floorplan_finish_script]} {
+  source $floorplan_finish_script
+}
+
 save_stage 2_floorplan

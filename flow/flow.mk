@@ -68,6 +68,7 @@ include $(FLOW_DIR)/lane_fast/config.mk
 include $(FLOW_DIR)/plumbago_fast/config.mk
 include $(FLOW_DIR)/lane_b0/config.mk
 include $(FLOW_DIR)/plumbago_b0/config.mk
+include $(FLOW_DIR)/plumbago8/config.mk
 
 # Synthesis of a level from its RTL
 define synth_rules
@@ -81,7 +82,7 @@ $$($(1)_BUILD)/1_synth.v: $$($(1)_BUILD)/synth.hash
 	  SYNTH_SDC=$(FLOW_DIR)/$(1)/func.sdc REPORT_DIR=$$($(1)_BUILD)/reports NETLIST=$$@.tmp \
 	  STAGES_DIR=$$($(1)_BUILD)/synth_stages \
 	  DONT_USE="$(DONT_USE)" LIB_FILES="$(CELL_LIBS_SS)" MACRO_LIB_FILES="$(MEMORY_LIBS)" \
-	  BLOCK_LIB_FILES="$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	  BLOCK_LIB_FILES="$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))" BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" RTL_DEFINES="$$($(1)_DEFINES)" \
 	  $(SYNTH_RUN) > $$($(1)_BUILD)/logs/1_synth.log 2>&1
 	mv $$@.tmp $$@
 endef
@@ -197,6 +198,9 @@ $(eval $(call level_rules,plumbago_fast,plumbago))
 
 $(eval $(call level_rules,lane_b0,lane,lane))
 $(eval $(call level_rules,plumbago_b0,plumbago,plumbago))
+
+# The eight-lane derivative has a netlist of its own: the top RTL at eight lanes
+$(eval $(call level_rules,plumbago8,plumbago))
 
 # A floorplan's DEF, which another level copies pins from, comes with its database
 $(BUILD_ROOT)/%/2_floorplan.def: $(BUILD_ROOT)/%/2_floorplan.odb

@@ -22,6 +22,11 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
 
+# A level may put port buffers into its fences (a script of its own)
+if {[info exists port_buffers_script]} {
+  source $port_buffers_script
+}
+
 # Setup repair may rebuild the logic behind a port and drop its buffer (it put
 # an OA21 straight on m_axis_tready), so each net between a port and its one
 # buffer stays as it is

@@ -132,11 +132,15 @@ set_io_pin_constraint -pin_names [get_ports {clk axil_clk}] \
 # rows down to the edge, beside the empty lane place, where the skid buffer
 # is placed. Spread over the middle lane's width, the pins went under that
 # lane, 80 um from the skid buffer, and its outputs missed by 40 ps. With
-# every lane place taken the pins stay at the middle.
+# every lane place taken, no channel has rows unless the level names one as
+# its logic channel (logic_channel: the row and the channel's index from the
+# west), and the pins stand under that one, where the same place leaves them.
 if {$lane_count < 2 * $columns} {
   set output_x [expr {$die_margin + ($lane_count - $columns) * ($lane_width + $lane_channel) - $lane_channel / 2}]
+} elseif {[info exists logic_channel] && [lindex $logic_channel 0] eq "south"} {
+  set output_x [expr {$die_margin + ([lindex $logic_channel 1] + 1) * ($lane_width + $lane_channel) - $lane_channel / 2}]
 } else {
-  set output_x $middle
+  error "top floorplan: every lane place is taken, and no south-row logic channel is named for the output stream"
 }
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
   -region bottom:[expr {$output_x - $output_pin_span / 2}]-[expr {$output_x + $output_pin_span / 2}]
