@@ -18,7 +18,7 @@ $(1)-equivalence: $(BUILD_ROOT)/$(1)/$(EQ_STAGE).odb $$(filter %_ss.lib,$$($(1)_
 	cp $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS)) $$$$work/in/ 2>/dev/null || true; \
 	block_libs="$$(addprefix in/,$$(notdir $$(filter %_ss.lib,$$($(1)_BLOCK_LIBS))))"; \
 	$(SYNTH_TOOL) ref --top $(2) $$(foreach lib,$$(EQ_CELL_LIBS),--lib $$(lib)) $$(foreach lib,$$(filter %_ss.lib,$$($(1)_BLOCK_LIBS)),--lib $$(lib)) \
-	  --remove-port scan_out --findings $$$$work/in/findings.txt -o $$$$work/in/ref.v $$($(1)_RTL) > $$$$work/ref.log 2>&1; \
+	  $$(addprefix -D ,$$($(1)_DEFINES)) --remove-port scan_out --findings $$$$work/in/findings.txt -o $$$$work/in/ref.v $$($(1)_RTL) > $$$$work/ref.log 2>&1; \
 	python3 $(FLOW_DIR)/strip_ports.py $(BUILD_ROOT)/$(1)/$(EQ_STAGE).v $$$$work/in/net.v $(2) scan_out; \
 	$$(if $$($(1)_EQ_RENAME),$$($(1)_EQ_RENAME) $$$$work/in/net.v $$$$work/in/net_named.v && mv $$$$work/in/net_named.v $$$$work/in/net.v;) \
 	cp -r $$(or $$($(1)_SYNTH_STAGES),$(BUILD_ROOT)/$(1)/synth_stages) $$$$work/in/stages; \
@@ -61,3 +61,7 @@ $(eval $(call eqcheck_rules,plumbago_b0,plumbago,'clk'$(comma) 'axil_clk',rst_n:
 # with write_data[6] fed from bit 5 still fails (run 16's record)
 plumbago_b1_EQ_RENAME = python3 $(FLOW_DIR)/plumbago_b1/spare_names.py $(BUILD_ROOT)/plumbago_b1/reports/7_eco_spares.txt
 $(eval $(call eqcheck_rules,plumbago_b1,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
+
+# The eight-lane derivative against the RTL at eight lanes (its define), with
+# the hints of its own synthesis
+$(eval $(call eqcheck_rules,plumbago8,plumbago,'clk'$(comma) 'axil_clk',rst_n: 0$(comma) axil_rst_n: 0))
