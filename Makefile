@@ -65,8 +65,9 @@ spare-maps:
 ci:
 	bash scripts/ci.sh
 
-# Every level of both speed grades and of revision B from a clean checkout
-# to GDS, the ECO revisions included, a whole sign-off run of each, the
+# Every level of both speed grades, of revision B and the eight-lane
+# derivative from a clean checkout to GDS, the ECO revisions included, a
+# whole sign-off run of each, the
 # project's own checks, the proofs, and the GDS against the sums of releases
 # 1.0, 1.1 and 1.2 (each release holds the one before it unchanged: 1.1 adds
 # the faster two, 1.2 revision B's three). Runs outside CI; its failures are
@@ -81,13 +82,13 @@ ci:
 # alone. SIGNOFF_SLOTS keeps the form 'level,level' for a slot of runs side by
 # side, should a larger machine allow it. Each run's output goes to
 # build/signoff_logs.
-SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1
-SIGNOFF_SLOTS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1
+SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8
+SIGNOFF_SLOTS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
 signoff:
 	$(MAKE) -j 3 THREADS=$(THREADS) lane-final lane-views plumbago-final plumbago_eco-final \
 	  lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final \
-	  plumbago_b1-final
+	  plumbago_b1-final plumbago8-final
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	for slot in $(SIGNOFF_SLOTS); do \
@@ -102,6 +103,7 @@ signoff:
 	$(MAKE) THREADS=$(THREADS) checks-fast || status=1; \
 	$(MAKE) THREADS=$(THREADS) checks-b0 || status=1; \
 	$(MAKE) THREADS=$(THREADS) checks-b1 || status=1; \
+	$(MAKE) THREADS=$(THREADS) checks-8 || status=1; \
 	$(MAKE) formal || status=1; \
 	$(MAKE) release-check RELEASE=1.0 || status=1; \
 	$(MAKE) release-check RELEASE=1.1 || status=1; \

@@ -1,5 +1,5 @@
-# Hand-off views of the top revisions and the lane in both speed grades and
-# revision B, with their manifest
+# Hand-off views of the top revisions and the lane in both speed grades,
+# revision B and the eight-lane derivative, with their manifest
 
 # Included by the top Makefile after eco.mk, since the rules below take their
 # targets from the level folders that it sets
@@ -21,6 +21,7 @@ handoff_maker.lane_fast := lane_fast-final lane_fast-views
 handoff_maker.plumbago_b0 := plumbago_b0-final
 handoff_maker.plumbago_b1 := plumbago_b1-final
 handoff_maker.lane_b0 := lane_b0-final lane_b0-views
+handoff_maker.plumbago8 := plumbago8-final
 
 # Level whose lane views each revision reads
 handoff_blocks.plumbago := plumbago
@@ -28,6 +29,7 @@ handoff_blocks.plumbago_eco := plumbago
 handoff_blocks.plumbago_fast := plumbago_fast
 handoff_blocks.plumbago_b0 := plumbago_b0
 handoff_blocks.plumbago_b1 := plumbago_b1
+handoff_blocks.plumbago8 := plumbago8
 
 # The hand-off reads finished runs and never starts the flow. Their files are
 # hashed here but never named as prerequisites, since the flow's rules for
@@ -117,7 +119,7 @@ HANDOFF_FILES += $$(foreach name,plumbago.gds plumbago.lef plumbago.v plumbago.s
   $$(foreach mode,$(HANDOFF_MODES),plumbago_$$(mode).sdc),$$($(1)_HANDOFF)/$$(name))
 endef
 
-$(foreach rev,plumbago plumbago_eco plumbago_fast plumbago_b0 plumbago_b1,$(eval $(call handoff_revision,$(rev))))
+$(foreach rev,plumbago plumbago_eco plumbago_fast plumbago_b0 plumbago_b1 plumbago8,$(eval $(call handoff_revision,$(rev))))
 
 # A lane of either grade: copies of its views and final stage. $(1) is the
 # lane's level, which names its folder in the hand-off.
@@ -160,7 +162,7 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 endef
 
 # Release 1.0 at 1.05 GHz first, so that its rows keep their place, then the
-# faster grade, then revision B
+# faster grade, then revision B, then the eight-lane derivative
 $(call handoff_revision_rows,plumbago)
 $(call handoff_revision_rows,plumbago_eco)
 $(call handoff_lane_rows,lane)
@@ -169,6 +171,7 @@ $(call handoff_lane_rows,lane_fast)
 $(call handoff_revision_rows,plumbago_b0)
 $(call handoff_revision_rows,plumbago_b1)
 $(call handoff_lane_rows,lane_b0)
+$(call handoff_revision_rows,plumbago8)
 
 # Commit of the checkout, with +changes for a working tree that differs
 $(HANDOFF_WORK)/commit.hash: FORCE

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 flow_jobs=${FLOW_JOBS:-3}
 parallel=${CI_PARALLEL:-4}
-flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final plumbago_b1-final"}
+flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final plumbago_b1-final plumbago8-final"}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -83,10 +83,11 @@ step b1-sources make plumbago_b1-source
 
 # Function checks run beside the flow. The mutant runs go one level after
 # the other, since each mutant proof can take tens of GB, and the benches of
-# the faster top and of B1 beside them. The faster top's RTL differs from the
-# base top's in the output buffer alone, which the formal step proves equal
-# at its ports, and revision B0 has the base's RTL, so CI runs the faster
-# top's and B1's benches and leaves their coverage and mutants to make signoff.
+# the faster top, B1 and the eight-lane derivative beside them. The faster
+# top's RTL differs from the base top's in the output buffer alone, which the
+# formal step proves equal at its ports, revision B0 has the base's RTL, and
+# the derivative has it at eight lanes, so CI runs the benches of those three
+# and leaves their coverage and mutants to make signoff.
 (
   for level in plumbago lane; do
     signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-$level > "$out/$level-function.log" 2>&1
@@ -95,7 +96,7 @@ step b1-sources make plumbago_b1-source
 ) &
 mutant_job=$!
 (
-  for level in plumbago_fast plumbago_b1; do
+  for level in plumbago_fast plumbago_b1 plumbago8; do
     signoff run signoff/$level.toml --only lock,design,bench --out build/signoff/ci-$level > "$out/$level-function.log" 2>&1
     echo $? > "$out/$level-function.rc"
   done
@@ -106,7 +107,7 @@ bench_job=$!
 step flow make -j "$flow_jobs" THREADS="$threads" $flow_targets
 
 # Floorplan checks, proofs and the flow gate
-for level in lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1; do
+for level in lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8; do
   start_step $level-floorplan-check make $level-check
 done
 start_step formal make formal
@@ -118,15 +119,16 @@ start_step own-checks make THREADS=2 check-scan-lane check-scan-plumbago check-x
 start_step own-checks-fast make THREADS=2 check-scan-lane_fast check-scan-plumbago_fast check-xcheck-fast check-targets-plumbago_fast check-flat-timing-fast
 start_step own-checks-b0 make THREADS=2 checks-b0
 start_step own-checks-b1 make THREADS=2 checks-b1
+start_step own-checks-8 make THREADS=2 checks-8
 # B1 against the patched RTL, with the spare flops that hold its new
 # registers renamed to their RTL names in the checker's copy of the netlist
-for level in lane plumbago plumbago_eco lane_b0 plumbago_b0 plumbago_b1; do
+for level in lane plumbago plumbago_eco lane_b0 plumbago_b0 plumbago_b1 plumbago8; do
   start_step $level-equivalence make THREADS=2 $level-equivalence
 done
 end_batch
 
 # Early sign-off of each level
-for level in lane plumbago lane_fast plumbago_fast lane_b0 plumbago_b0; do
+for level in lane plumbago lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago8; do
   start_step $level-early signoff_check signoff/$level.toml --early build/$level/4_place.def --out build/signoff/ci-$level-early
 done
 for level in plumbago_eco plumbago_b1; do
@@ -139,7 +141,7 @@ wait "$mutant_job" "$bench_job"
 # B1's final netlist against the patched RTL by sign-off's equiv and rtl
 # checks as well, once the mutant runs have left the memory free
 step plumbago_b1-signoff-equiv signoff_check signoff/plumbago_b1.toml --only equiv,rtl --out build/signoff/ci-plumbago_b1-equiv
-for name in lane-function plumbago-function plumbago_fast-function plumbago_b1-function; do
+for name in lane-function plumbago-function plumbago_fast-function plumbago_b1-function plumbago8-function; do
   if [ "$(cat "$out/$name.rc")" = 0 ] && tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"; then
     report "$name" 0 "-"
   else
