@@ -233,7 +233,8 @@ Let edge 0 be the first rising edge of the reset's clock at which its reset inpu
 is sampled low. The ports behave as follows:
 
 * At edges 0 and 1 the ports still work. A beat taken then is lost, because the
-  logic behind the port is cleared.
+  logic behind the port is cleared. A register bus write whose address and
+  data are both taken by edge 1 is the exception: see the erratum below.
 * From just after edge 1 the ready and valid outputs of the reset's domain are
   low (``s_axis_tready`` and ``m_axis_tvalid`` for ``rst_n``; ``s_axil_awready``,
   ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` for
@@ -248,6 +249,42 @@ the next rising edge of ``axil_clk``. The lanes come out of reset
 two ``clk`` cycles after the rest of the core domain and are ready for their first
 block 4 cycles later, well within the time that the first block's header takes
 to arrive.
+
+Erratum: a write at the start of a register bus reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This erratum applies to every revision: release 1.0 (base and ECO tops),
+release 1.1 (faster grade), release 1.2 (B0 and B1) and the eight-lane
+derivative, which has the same RTL. The RTL is frozen and released, so this
+section, and not the rule above, gives what the block does.
+
+When the address and the data of a write are both taken at edge 0 or 1 of
+``axil_rst_n``, in either order, the write is not lost. It is carried out at
+the next rising edge of ``axil_clk`` after the later of the two, and it gets no
+response: ``s_axil_bvalid`` stays low. A write to ``IRQ_STATUS`` so taken
+clears the bits written as one (bits 5:0, and bit 6 in B1), and nothing
+undoes it, since the register bus reset leaves ``IRQ_STATUS``. A write to
+``IRQ_ENABLE`` so taken is cleared by the same reset and leaves nothing. A
+write of which only the address or only the data is taken by edge 1 is lost,
+as above.
+
+The proof of revision B's register rules shows it: ``make formal-revision-b``,
+part of ``make formal`` (``tests/formal/revision_b.sh`` with
+``tests/formal/revision_b_registers.sv``, assertion ``clear_cycle``), whose
+record of a taken write, like the RTL's, is cleared only at edge 3. The proof
+came with revision B (record *Run 14: revision B, spare cells at both levels
+(B0) and the register change on them (B1)*) and passed again in *Run 16: one
+make signoff of all eight levels with the release bars, from a clean
+checkout*. It reads B1's register file, and the other revisions' write path
+differs from it only in bit 6 (``eco/rtl.patch``). Each released level's final
+netlist is proved equal to its RTL.
+
+Software should not write ``IRQ_STATUS`` during the first two ``axil_clk``
+edges of a register bus reset. It asserts ``axil_rst_n`` only when no write to
+``IRQ_STATUS`` is waiting for its response, and starts none until the reset
+has ended. Where a reset can cut such a write short, software takes the write
+as possibly done: after the reset it reads ``IRQ_STATUS`` again, and reads the
+counters for the events whose bits the write may have cleared.
 
 
 Scan

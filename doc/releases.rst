@@ -9,6 +9,19 @@ difference or missing file (``scripts/release_check.py``).
 
 A release is marked here, in a committed file, and not by a repository tag.
 
+Each release also gives its targets, from *Plumbago-BSD specification*, with
+the measured figure and the check that judges it. Timing is at SS (0.63 V,
+100 C) with 5% derates, 10% on the SRAMs and 30 ps of setup uncertainty, and
+hold at FF; shift mode has a 10 ns scan clock. SRAM timing and power are
+estimates, since the kit's SRAM views are typical only. Power is sign-off's,
+at TT on the workload. Run 16 (``make signoff SIGNOFF_ARGS=--release`` in a
+clean checkout of commit 2656bbb) rebuilt the levels of all three releases
+and gave every figure of runs 11, 13 and 14 again, to the last digit shown.
+
+Every release carries the erratum of *Plumbago-BSD interface*, section
+Resets: a write to ``IRQ_STATUS`` taken at edge 0 or 1 of a register bus reset
+is carried out.
+
 Release 1.0
 -----------
 
@@ -17,7 +30,8 @@ Release 1.0
    commits between 6d17c74 and 99ddbe5 change only the README and the run
    records.
 :Run: run 11 (``runs/011_release.rst``): ``make signoff SIGNOFF_ARGS=--release``
-   in a clean checkout, SIGNOFF PASS with the release bars at every level
+   in a clean checkout, SIGNOFF PASS with the release bars at every level,
+   and every own check passed
 :Delivers: the lane, the base top (input stream on the north edge) and the ECO
    top (input stream on the west edge) at 1.05 GHz (952 ps at SS), with their
    hand-off views (``make handoff``) and the integration notes
@@ -79,6 +93,245 @@ in a clean checkout of 99ddbe5 was reported to take 152 minutes, with these
 three sums, on another machine of the same kind. Run 13 rebuilt these three
 levels among its five on the present machine (below).
 
+.. list-table:: Release 1.0, targets and measured results (run 11)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Base revision
+     - ECO revision
+     - Check in run 11
+   * - Clock
+     - 952 ps at SS
+     - setup +46.6 ps (lane), +38.5 ps (top)
+     - +38.6 ps (top), lane as base
+     - sign-off
+   * - Hold
+     - met at every corner
+     - +3.7 ps (lane), +9.3 ps (top), at FF
+     - +9.3 ps at FF
+     - sign-off
+   * - Shift mode (10 ns scan clock)
+     - met at every corner
+     - setup +3,064.9 ps (lane), +3,002.6 ps (top); hold as above
+     - setup +3,002.3 ps, hold +9.3 ps
+     - sign-off
+   * - Input stream pins
+     - north above the west lane (base); west edge, same order (ECO)
+     - 75 on the north edge, x = 118.4 to 152.8 um
+     - 75 on the west edge at the spine, y = 153.9 to 171.7 um, base order
+     - floorplan and targets checks
+   * - Input stream budget
+     - 40% (base), 52% (ECO) of the period outside
+     - 380 ps
+     - 495.04 ps
+     - targets check (ECO), SDC
+   * - ECO instances
+     - at most 2,000 added or moved
+     -
+     - 82 moved, 0 added, 8 sized, 0 removed
+     - sign-off goal, frozen
+   * - ECO frozen items
+     - lanes, clock tree, other pins, outline
+     -
+     - 0 changes; clock nets' wires and cells equal to the base's
+     - sign-off frozen, floorplan check
+   * - Equivalence
+     - final netlist equal to the frozen RTL
+     - proved at both levels
+     - proved
+     - sign-off ``equiv`` and ``rtl``; the equivalence checker in CI on
+       8477836
+   * - Outline goal
+     - top at most 206,000 um2, lane at most 22,600 um2
+     - 202,280 um2 (621.2 x 325.6 um, 1.91:1), lane 22,133 um2
+     - same outline
+     - sign-off goals
+   * - Throughput
+     - at least 312.5 sorted bytes per 1,000 cycles a lane
+     - 343.1 (2,402 with 7 lanes)
+     - same RTL
+     - sign-off goal
+   * - Incompressible data
+     - listed result
+     - 208.3 a lane over the 17-block case; 278.3 in steady state (``make
+       phases``, on the frozen RTL)
+     - same RTL
+     - bench
+   * - Lanes
+     - 8 planned, 5 to 8 accepted
+     - 7 (run 1)
+     - 7
+     -
+   * - Cells, all levels
+     - about 320,000
+     - 345,952 (7 x 45,745 + 25,737), 8% over
+     - 345,952
+     - targets check
+   * - Macros
+     - 112 at eight lanes
+     - 98 (14 a lane)
+     - 98
+     - targets check
+   * - SLVT share
+     - at most 32%
+     - 3.0% (lane), 3.5% (top)
+     - 3.6% (top)
+     - targets check
+   * - Static IR drop
+     - 1% lane, 2% top
+     - 0.84% (lane), 1.52% (top)
+     - 1.52% (top)
+     - sign-off
+   * - Router violations, overflow
+     - none
+     - 0 and 0 at both levels
+     - 0 and 0
+     - flow's final stage, sign-off routing
+   * - Register bus tree against core tree
+     - within 30 ps at the register file
+     - 9.5 ps
+     - 9.5 ps
+     - targets check
+   * - Flat timing across the levels
+     - no negative slack
+     - setup +14.6 ps at SS, hold +1.3 ps at FF
+     - not run: no register or lane changed
+     - flat timing check
+   * - Chase banks' clock
+     - one leaf within 20 ps
+     - 12.2 ps
+     - lane as base
+     - targets check
+   * - Scan
+     - full scan, 4 chains a lane, top chains through the lanes
+     - every chain shifted (4 a lane, 28 at the top)
+     - not run: chains unchanged
+     - scan shift check
+   * - Coverage
+     - 90% of lines and branches
+     - 97.1 / 96.4% (lane), 97.9 / 97.0% (top)
+     - 97.9 / 97.0%
+     - sign-off
+   * - Mutants
+     - 85%, and 70% in control
+     - 100 / 85% (lane), 96.7 / 95% (top)
+     - 96.7 / 95%
+     - sign-off
+
+Power at the workload is 109.7 mW a lane and 781.4 mW for the top (base and
+ECO).
+
+Release 1.1
+-----------
+
+:Layouts and sign-off runs: commit d4a14bc (its layouts are built from the
+   same scripts as those of run 12 at commit 1311dd6, to the same GDS)
+:Records: the commit that adds run 13's record (``runs/013_release_1_1.rst``),
+   README and this list; the commits between change no layout, constraint or
+   RTL (the lane mutant proof in ``make formal``, the release 1.1 GDS check in
+   ``make signoff``, records)
+:Run: run 13 (``runs/013_release_1_1.rst``): ``make signoff
+   SIGNOFF_ARGS=--release`` in a clean checkout of d4a14bc, SIGNOFF PASS with
+   the release bars at all five levels and every own check passing; run 12
+   (``runs/012_faster_grade.rst``) holds the faster grade's closure
+:Delivers: release 1.0 unchanged, and the faster grade at 1.15 GHz (869 ps at
+   SS): ``lane_fast`` and ``plumbago_fast``, with the base top's function,
+   die, pins and budgets outside the block, so that the chip can take either
+   grade in one floorplan, with their hand-off views (``make handoff``) and
+   the integration notes' section on the grade
+
+Release 1.0 keeps building to the same GDS beside the faster grade. The
+faster levels are built by ``make lane_fast-final lane_fast-views
+plumbago_fast-final`` and signed off by ``signoff/lane_fast.toml`` and
+``signoff/plumbago_fast.toml``. ``make handoff`` adds their views, and nothing
+changes at the pins.
+
+.. list-table:: Release 1.1, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - 61db2c26091991501eab48926cbf756ef577bd4479d3281caba89bf2aed8e6b6
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - b67c2ee80e5af404d440af52d1098929e8c23099727ccda691e975b6a4738beb
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - b0669b5e3be86d166bdc8260133a2bcb88c6eefdee1abdcd0b83db79aea5400f
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
+
+These sums are those of run 13's clean-checkout build, which equal those of
+the working builds that run 12 signed off and of a CI rehearsal's build of
+commit e10b29c. Run 13 took 239 minutes on the present machine, one of 15
+cores and 47 GB (42 to 47 minutes for each level's whole sign-off run).
+
+The table gives the faster grade's figures for the targets and checks of
+release 1.0's table, with the clock at 869 ps and the same budgets outside the
+block.
+
+.. list-table:: Release 1.1, the faster grade's targets (run 13)
+   :header-rows: 1
+
+   * - Target
+     - Faster grade at 1.15 GHz
+   * - Clock
+     - 869 ps: setup +30.7 ps (lane), +4.4 ps (top)
+   * - Hold
+     - +5.9 ps (lane), +5.3 ps (top), at FF
+   * - Shift mode (10 ns scan clock)
+     - setup +2,935.3 ps (lane), +2,962.3 ps (top); hold as above
+   * - Input stream pins
+     - every top pin where the base has it (319 of 319)
+   * - Input stream budget
+     - 380 ps
+   * - ECO instances, ECO frozen items
+     - not part of this grade (open)
+   * - Equivalence
+     - proved at both levels; output buffer proved equal to release 1.0's at
+       its ports
+   * - Outline goal
+     - same die, lane 22,133 um2
+   * - Throughput
+     - 343.1 a lane, 9.5% more bytes a second
+   * - Incompressible data
+     - 1,458.1 with 7 lanes over the 17-block case, as release 1.0
+   * - Lanes
+     - 7
+   * - Cells, all levels
+     - 350,179 (7 x 46,317 + 25,960)
+   * - Macros
+     - 98
+   * - SLVT share
+     - 4.0% (lane), 3.0% (top, run 12's targets check; run 13's record
+       gives 3.9%)
+   * - Static IR drop
+     - 0.92% (lane), 1.67% (top)
+   * - Router violations, overflow
+     - 0 and 0 at both levels
+   * - Register bus tree against core tree
+     - 3.2 ps
+   * - Flat timing across the levels
+     - setup +8.1 ps at SS, hold +4.4 ps at FF (+0.1 ps at SS)
+   * - Chase banks' clock
+     - 11.5 ps
+   * - Scan
+     - every chain shifted (4 a lane, 28 at the top)
+   * - Coverage
+     - 97.1 / 96.4% (lane), 97.9 / 97.1% (top)
+   * - Mutants
+     - 100 / 85% (lane), 96.7 / 95% (top)
+
+Power at the workload is 120.4 mW a lane and 857.1 mW for the top.
+
 Release 1.2
 -----------
 
@@ -103,10 +356,11 @@ Release 1.2
 :Delivers: releases 1.0 and 1.1 unchanged, and revision B at 1.05 GHz (952 ps
    at SS): ``lane_b0`` and ``plumbago_b0`` with spare cells, a drop-in for the
    base revision, and ``plumbago_b1``, the register change of
-   *Plumbago-BSD interface*, section Revision differences, on B0's spares on
-   metal layers alone (M1 to M7 and V1 to V6 differ from B0), with their
-   hand-off views (``make handoff``) and the integration notes' section on
-   revision B
+   *Plumbago-BSD interface*, section Revision B1 (five error counters that
+   stop at 0xFFFFFFFF, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 6, and the
+   revision in ``CONFIG`` bits 7:4), on B0's spares on metal layers alone
+   (M1 to M7 and V1 to V6 differ from B0), with their hand-off views (``make
+   handoff``) and the integration notes' section on revision B
 
 Releases 1.0 and 1.1 keep building to the same GDS beside revision B
 (``make release-check RELEASE=1.0`` and ``RELEASE=1.1`` in run 15: 3 of 3 and
@@ -152,56 +406,69 @@ minutes on the present machine (15 cores, 47 GB): about 5 minutes of flow, 13
 minutes for each lane's whole sign-off run and about 20 for each top's, one at
 a time, and the checks. Run 16 took 155 minutes there.
 
-Release 1.1
------------
+The table gives revision B's figures for the targets and checks of release
+1.0's table, at 1.05 GHz. B1 is also held to sign-off's goals of no cell
+added, removed, resized or moved.
 
-:Layouts and sign-off runs: commit d4a14bc (its layouts are built from the
-   same scripts as those of run 12 at commit 1311dd6, to the same GDS)
-:Records: the commit that adds run 13's record (``runs/013_release_1_1.rst``),
-   README and this list; the commits between change no layout, constraint or
-   RTL (the lane mutant proof in ``make formal``, the release 1.1 GDS check in
-   ``make signoff``, records)
-:Run: run 13 (``runs/013_release_1_1.rst``): ``make signoff
-   SIGNOFF_ARGS=--release`` in a clean checkout of d4a14bc, SIGNOFF PASS with
-   the release bars at all five levels and every own check passing; run 12
-   (``runs/012_faster_grade.rst``) holds the faster grade's closure
-:Delivers: release 1.0 unchanged, and the faster grade at 1.15 GHz (869 ps at
-   SS): ``lane_fast`` and ``plumbago_fast``, same die and pins as the base top,
-   with their hand-off views (``make handoff``) and the integration notes'
-   section on the grade
-
-Release 1.0 keeps building to the same GDS beside the faster grade. The
-faster levels are built by ``make lane_fast-final lane_fast-views
-plumbago_fast-final`` and signed off by ``signoff/lane_fast.toml`` and
-``signoff/plumbago_fast.toml``. ``make handoff`` adds their views, and nothing
-changes at the pins.
-
-.. list-table:: Release 1.1, GDS of each level
+.. list-table:: Release 1.2, revision B's targets (runs 15 and 16)
    :header-rows: 1
 
-   * - Level
-     - GDS
-     - SHA-256
-   * - lane
-     - build/lane/7_final.gds
-     - 61db2c26091991501eab48926cbf756ef577bd4479d3281caba89bf2aed8e6b6
-   * - plumbago
-     - build/plumbago/7_final.gds
-     - b67c2ee80e5af404d440af52d1098929e8c23099727ccda691e975b6a4738beb
-   * - plumbago_eco
-     - build/plumbago_eco/7_final.gds
-     - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
-   * - lane_fast
-     - build/lane_fast/7_final.gds
-     - b0669b5e3be86d166bdc8260133a2bcb88c6eefdee1abdcd0b83db79aea5400f
-   * - plumbago_fast
-     - build/plumbago_fast/7_final.gds
-     - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
+   * - Target
+     - Revision B at 1.05 GHz
+   * - Clock
+     - B0 setup +30.4 ps (lane), +33.4 ps (top); B1 +33.4 ps (top)
+   * - Hold
+     - B0 +6.5 ps (lane), +9.1 ps (top), at FF; B1 +6.2 ps (top), +2.3 ps in
+       shift
+   * - Shift mode (10 ns scan clock)
+     - B0 setup +2,938.9 ps (lane), +2,988.7 ps (top); B1 +2,987.9 ps (top);
+       hold as above
+   * - Input stream pins
+     - every top pin as the base (319 of 319)
+   * - Input stream budget
+     - 380 ps
+   * - ECO instances
+     - B1: 0 added, removed, resized or moved (spares rewired, 195 used)
+   * - ECO frozen items
+     - B1: base layers, clock tree, pins, outline, M8 and M9 as B0; clock
+       wires equal; no layer below M1 differs
+   * - Equivalence
+     - B0 proved at both levels; B1 by sign-off and by the equivalence
+       checker (spare flops named as their registers, run 16's record)
+   * - Outline goal
+     - same die, lane 22,133 um2
+   * - Throughput
+     - same RTL (B1: same bench figures)
+   * - Incompressible data
+     - same RTL
+   * - Lanes
+     - 7
+   * - Cells, all levels
+     - 347,375 (7 x 45,946 + 25,753), spares apart (7,820)
+   * - Macros
+     - 98
+   * - SLVT share
+     - 4.1% (lane), 1.6% (top), spares counted
+   * - Utilization, with and without spares
+     - 64.6% and 64.1% (lane), 35.9% and 35.1% (top, spine), run 14
+   * - Static IR drop
+     - 0.84% (lane), 1.53% (top)
+   * - Router violations, overflow
+     - 0 and 0 at all three levels
+   * - Register bus tree against core tree
+     - 17.7 ps (B0), 17.6 ps (B1)
+   * - Flat timing across the levels
+     - B0 setup +12.1 ps, hold +7.3 ps; B1 +12.0 ps, +7.3 ps
+   * - Chase banks' clock
+     - 13.8 ps
+   * - Scan
+     - every chain shifted at all three levels, spare flops in them
+   * - Coverage
+     - as base (B1 bench: every locked run)
+   * - Mutants
+     - 100 / 85% (lane), 96.7 / 95% (top), B0
 
-These sums are those of run 13's clean-checkout build, which equal those of
-the working builds that run 12 signed off and of a CI rehearsal's build of
-commit e10b29c. Run 13 took 239 minutes on the present machine, one of 15
-cores and 47 GB (42 to 47 minutes for each level's whole sign-off run).
+Power at the workload is 110.0 mW a lane and 782.9 mW for each top (B0, B1).
 
 Pictures
 --------

@@ -5,11 +5,13 @@ All three releases are signed off. Release 1.0 holds the lane, the base top
 and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
 and ``plumbago_fast``) at 1.15 GHz beside it, and release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
-register change on B0's spares on metal layers alone). The RTL is frozen at commit c971f57,
-and no RTL change has followed. The measured lane schedule (*Plumbago-BSD
-specification*, section Lane schedule) showed one phase, the table enumerator,
-that the RTL could bring closer to the plan. It would help only incompressible
-data, which has no target, so the RTL stays as signed off.
+register change on B0's spares on metal layers alone). The RTL is frozen at
+commit c971f57, and no RTL change has followed. The eight-lane derivative,
+``plumbago8``, has the same RTL and is not yet signed off, so it has no
+figures. The measured lane schedule (*Plumbago-BSD specification*, section
+Lane schedule) showed one phase, the table enumerator, that the RTL could
+bring closer to the plan. It would help only incompressible data, which has no
+target, so the RTL stays as signed off.
 
 Where the figures come from
 ---------------------------
@@ -68,10 +70,13 @@ Closed
   five levels (run 13) gave SIGNOFF PASS with the release bars at each, every
   own check passed, and all five GDS files equal the sums in the release list
   (release 1.0's three unchanged).
-* Revision B and release 1.2. One clean-checkout ``make signoff
+* Revision B: the spare plan and its review, B0 at both levels, and the B1
+  change on B0's spares with its proof, bench and model.
+* Release 1.2. One clean-checkout ``make signoff
   SIGNOFF_ARGS=--release`` of all eight levels (run 16) gave SIGNOFF PASS with
   the release bars at each, every own check and proof passed, and the GDS
-  files equal the sums of releases 1.0, 1.1 and 1.2. B1 changes no cell and no
+  files equal the sums of releases 1.0, 1.1 and 1.2 (``make release-check
+  RELEASE=1.2``: 8 of 8). B1 changes no cell and no
   layer below M1, and its final netlist is proved equal to the patched RTL by
   sign-off and by the equivalence checker.
 
@@ -198,8 +203,11 @@ These items are open:
 * The proof of B1's rules showed that a W1C write whose address and data are
   both taken at edge 0 or 1 of a register bus reset is still carried out one
   edge later, without a response, where *Plumbago-BSD interface*, section
-  Resets, says such a beat is lost. The base RTL does the same for bits 5:0.
-  The RTL is frozen, so the interface or a later revision must settle it.
+  Resets, said such a beat is lost. The base RTL does the same for bits 5:0.
+  The RTL is frozen, so the interface now states it as an erratum of every
+  revision and of the eight-lane derivative, with what software should do
+  (section Resets, Erratum: a write at the start of a register bus reset).
+  Only a later revision of the RTL would remove it.
 * B1 used 181 spare gates from the reserve and the groups beside it, and
   took every NOR2, NOR3, AOI21 and AND2 within 60 um of the counters, so a
   second change there would draw on spares farther away.
@@ -220,5 +228,7 @@ Scripts and run times
 * CI runs the levels' flows side by side. ``.ci/run`` in a clean clone of
   commit c9aa57e with an empty HOME took 25 minutes here, 36 passed and 0
   failed, with B1's equivalence by the checker (12 s) and by sign-off (42 s)
-  (*Runs*, section Run times). CI leaves the faster levels' coverage, mutants
-  and equivalence to ``make signoff``.
+  (*Runs*, section Run times). The README of run 16's commit (0b22094) gave CI
+  16 minutes at its last landing; no run record holds that figure or names
+  that landing's commit. CI leaves the faster levels' coverage, mutants and
+  equivalence, and B1's coverage and mutants, to ``make signoff``.
