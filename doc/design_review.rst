@@ -503,3 +503,161 @@ The review found the set meeting a clear, the saturation arithmetic, the
 counter read timing, both resets apart from the faults above, the spare
 flops' clocks, chains and ties, the lane's utilization (62.0 to 62.5%), shift
 mode and the spare counts sound.
+
+Eight-lane derivative
+---------------------
+
+The plan of the eight-lane derivative (*Plumbago-BSD specification*, section
+Eight-lane derivative) was read before the work by one reviewer, who worked
+cases against the released top. Nothing was built or run for that review. It
+found D1 to D3 below, whose fixes the plan carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The lane count can't reach sign-off's checks through a parameter. The
+       level's design description has defines but no parameters, and the
+       testbench instantiates the top with no override, so every RTL check
+       elaborates seven lanes. ``CONFIG`` reads 0x10000007, the testbench
+       prints ``FIGURE lanes 7``, and an eight-lane netlist with 32 scan
+       chains can't be proved equal to RTL with 28.
+     - serious
+     - One define, ``PLUMBAGO_LANES``, set by the level's design description
+       and by its synthesis, gives the top's ``NUM_LANES``, which stays 7
+       without it. The base top's synthesized netlist is byte-identical with
+       the edit.
+     - the workload run of ``plumbago8`` (``FIGURE lanes`` and the lanes seen
+       busy, against 8); the final netlist against the eight-lane RTL
+       (sign-off ``equiv`` and ``rtl``, and the equivalence checker in CI);
+       ``make release-check`` of releases 1.0, 1.1 and 1.2 against their GDS
+       sums
+   * - D2
+     - No channel of the base outline has rows for the output buffer. With
+       the eighth lane in place, the channel that holds the ``m_axis`` buffer
+       lies between two lanes, and the 3 um row halo leaves it none. The
+       buffer needs about 128 um2 of rows within about 20 um of its pins,
+       and an earlier placement with the pins under a channel without rows
+       missed by 119.7 ps (run 8).
+     - serious
+     - That channel becomes the logic channel. Its rows are cut with the
+       lane's own halo of 0.54 um and kept in its lowest 40 um, and the
+       output buffer is fenced in its lowest 28 um, right above the pins.
+     - routed setup and hold of ``plumbago8`` at the ``m_axis`` ports, at SS
+       and FF, in sign-off; the buffer's place and the channel widths in the
+       floorplan check
+   * - D3
+     - The floorplan script and checks put an eight-lane top's output pins at
+       the middle of the south edge.
+     - minor
+     - The derivative replaces that rule. Its pins stay beside the logic
+       channel, which the checks name as the one channel that is not plain.
+     - the floorplan and targets checks of ``plumbago8``, each run on two bad
+       inputs that must fail (the ``m_axis`` pins at the middle of the south
+       edge, and a second channel with rows)
+
+Review of the written section
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once written, the specification's section was read by one reviewer who had no
+part in writing it. The reviewer worked the output channel's rows and wires,
+the eighth lane's link and credits, the clock tree's far leaf, IR drop and scan
+with 32 chains against the RTL, the level's scripts and the layouts of run 17 as
+they were then, by reading them and the databases only. Eight faults were
+found. The eighth lane's link and credits (the longest hops about 86 to 98 um,
+registered at both ends, with no lane 7 path among the ten worst at FF), the
+register bus tree against the core tree (2 delay cells, 11.3 ps apart at the
+register file), scan with 32 chains and the lane count came out without a
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D4
+     - The fence left out the entries' write side. The 146 enable muxes that
+       load the skid buffer's flops, each fed back from its own flop, stood in
+       the rows above the fence, so about 320 nets crossed its top edge
+       against about 337 vertical tracks in the 5.98 um channel. Detailed
+       routing left 833 violations after its first call, 2,238 of one pass's
+       2,262 in the channel.
+     - high
+     - The gates that load the fenced flops and drive nothing else join the
+       group (``channels.tcl``); 118 nets then cross the edge, and the route
+       closes with no violation. The fence is about 72% full after placement,
+       so a later change that adds cells there has little room.
+     - sign-off's ``routing``, ``drc`` and ``slack`` steps of ``plumbago8``
+       (run 17)
+   * - D5
+     - The section gave the fence as 28 um, 54% full, with the port and
+       repair buffers outside it, where the scripts join the port buffers and
+       the resizer's cells to it, two spare units stand in it and it is about
+       72% full.
+     - medium
+     - The section and the comment in ``channels.tcl`` now give the fence's
+       height, members and fill as built.
+     - the floorplan log of each build (``channels:`` lines), read against
+       the section
+   * - D6
+     - ``m_axis_tready`` reaches ``read_pointer`` and ``count``, and nothing
+       places these three flops near the pin. In the routed layout the ready
+       is the level's worst path (+12.9 ps at SS in the flow, against +42.9 ps
+       in B0), with one hold buffer in it.
+     - medium
+     - Proposed, not taken: a small region for the three flops and the
+       ready's cone in the fence's lowest rows. The level meets the ready's
+       budget, and the path stays on the list of places to watch.
+     - setup at SS and hold at FF from ``m_axis_tready`` in sign-off's
+       ``slack`` step
+   * - D7
+     - The fallback of a channel up to 17.4 um wide would fail the level's
+       own checks, which hold every channel to 12 um and every pin to the
+       base's, and gives up the base's place.
+     - medium
+     - The section says so. The channel closed at 6 um, so the fallback was
+       not used.
+     - the floorplan and targets checks of ``plumbago8``
+   * - D8
+     - The section kept both reset synchronizers at the east end, but the
+       core one goes where its loads draw it (x = 266 to 330 um), and
+       ``m_axis_tvalid``'s reset term from it moved from -18.4 to +50.1 ps
+       between two layouts.
+     - low
+     - The section says where it stands and lists ``m_axis_tvalid`` among the
+       places to watch. No placement region was added.
+     - setup at ``m_axis_tvalid`` in sign-off's ``slack`` step
+   * - D9
+     - 22 of the 75 ``m_axis`` pins stand under a lane, not under the
+       channel, so their wires jog in the 4.05 um strip below the lanes.
+     - low
+     - The section says so. The strip has no rows and no straps, and the
+       router left no violation there.
+     - the routed DEF and sign-off's ``drc`` step
+   * - D10
+     - The section scaled B0's drop by the total power to 1.75%, highest at
+       the east end, where sign-off loads each lane at its centre and the
+       drop sits in the vias around it.
+     - low
+     - The section expects about B0's 1.53% at each lane centre, the eighth
+       included.
+     - sign-off's ``ir`` step of ``plumbago8``
+   * - D11
+     - Smaller figures: the eighth lane stands at x = 468.384 um, the top
+       has about 26,700 cells rather than 25,800, and two figures named no
+       run. The fence's top lies between rows, so one row holds only its end
+       cells.
+     - low
+     - The figures are corrected and name run 17. The fence height stays at
+       30 um, off the row grid by 0.03 um.
+     - the floorplan and targets check logs of the level

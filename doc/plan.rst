@@ -35,6 +35,8 @@ top, B0   ``plumbago``  signoff/plumbago_b0.toml     the top's netlist and about
                                                      of spare cells
 top, B1   ``plumbago``  signoff/plumbago_b1.toml     B0 with the register change on
                                                      its spares, metal layers only
+8 lanes   ``plumbago``  signoff/plumbago8.toml       B0's top at eight lanes, about
+                                                     26,700 cells and 8 ``lane_b0``
 ========  ============  ===========================  ===============================
 
 ``NUM_LANES`` on ``plumbago`` sizes the design (5 to 8 are allowed). The lane has
@@ -46,7 +48,8 @@ eight lanes would place about 374,000 cells, seven about 330,500 and six about
 The lane is larger than planned mainly because every scan flop of the kit has only
 an inverted output (8,700 inverters a lane) and because the Huffman tables, the
 code lengths and the move-to-front list are kept in 7,500 flops. The run records
-give the counts.
+give the counts. The eight-lane derivative sets the count to 8 through a define
+(section Eight-lane derivative).
 
 
 Data flow
@@ -293,11 +296,11 @@ clock roots                             middle of the spine       ``clk`` and
 The output stream's pins stand on the south edge within 12 um of the channel
 between the last south-row lane and the empty place. That channel is the only
 one whose rows reach the south edge, since a channel between two lanes is too
-narrow for rows, so the skid buffer stands in it right above its pins. At eight
-lanes, with no empty place, the pins would go to the middle of the south edge.
-With the pins spread over the middle lane's width instead, the first routed top
-put them under that lane, 80 um from the skid buffer, and ``m_axis_tdata`` missed
-setup by 40 ps.
+narrow for rows, so the skid buffer stands in it right above its pins. With the
+pins spread over the middle lane's width instead, the first routed top put them
+under that lane, 80 um from the skid buffer, and ``m_axis_tdata`` missed setup by
+40 ps. With every lane place taken, a level names one channel as its logic
+channel, and the pins stand under it (section Eight-lane derivative).
 
 Inside a lane the pin edge (north) is split into an input half and an output
 half. The eight pointer banks stand on both sides of the chase logic with their
@@ -792,3 +795,190 @@ The dispatch, credit and in-order merge protocol is model-checked in Murphi
 marker candidate, a lane error and a reset in mid-block. The model checks block
 order, data, credit counts and deadlock. Its results are in
 *Plumbago-BSD protocol model*.
+
+
+Eight-lane derivative
+---------------------
+
+The appliance's larger controller needs the throughput of eight lanes. Every
+level so far leaves the south-east lane place empty, since seven lanes came
+nearest the estimate of 320,000 cells. The derivative ``plumbago8`` puts an
+eighth lane in that place, which gives the outline as it was first drawn, with
+two rows of four lanes on either side of the spine and 112 memory macros
+(8 x 14). Releases 1.0 to 1.2 stay as they are.
+
+``plumbago8`` is the module ``plumbago`` at eight lanes, signed off by
+``signoff/plumbago8.toml`` under the base top's locked limits
+(``signoff/plumbago.limits.toml``). It is synthesized from the frozen RTL at
+eight lanes and laid out with spare cells as ``plumbago_b0`` is, around eight
+``lane_b0`` macros as released in 1.2, so it needs no new lane layout. Its
+function is release 1.2's B0 at eight lanes. ``CONFIG`` bits 3:0 read 8 and
+the revision field (bits 7:4) reads 0, since B1's register change is not in it.
+Clocks, modes, uncertainty, derates and port budgets are the base's, and the
+level's SDC files are copies of the base top's.
+
+The table sets the derivative beside ``plumbago_b0``. The figures of
+``plumbago_b0`` are run 14's, and those of ``plumbago8`` are estimates from them.
+
+=========================  ===========================  ==============================
+Item                       ``plumbago_b0``              ``plumbago8``
+=========================  ===========================  ==============================
+lanes                      7, south-east place empty    8
+memory macros              98                           112
+``CONFIG``                 0x10000007                   0x10000008
+clocks                     ``core_clk`` 952 ps,         the same
+                           ``axil_clk`` 1,904 ps,
+                           ``scan_clk`` 10 ns (shift)
+budgets outside            ``s_axis_*`` 380 ps,         the same
+                           ``m_axis_*`` 620 ps,
+                           register bus 45%
+outline                    621.22 x 325.62 um           the same
+pins                       319                          the base's, with ``scan_in``
+                                                        and ``scan_out`` bits 31:28
+                                                        (327)
+top scan chains            28                           32, four through each lane
+rows in lane channels      the channel beside the       the logic channel's lowest
+                           empty place                  40 um
+cells of the function      347,375                      about 394,000
+                           (7 x 45,946 + 25,753)        (8 x 45,946 + about 26,700)
+spares, ties included      7,820                        about 8,800
+power at the workload      782.9 mW                     about 893 mW
+static IR drop             1.53%                        about 1.53% (limit 2%)
+=========================  ===========================  ==============================
+
+Lane count
+~~~~~~~~~~
+
+The lane count must reach every check of the level: the testbench, coverage,
+mutants, equivalence and synthesis. The level's design description
+(``designs/plumbago8.json``) takes defines but no parameters, and sign-off's
+testbench may not override a parameter, so the count is carried by one define,
+``PLUMBAGO_LANES``. The design description sets it
+(``"defines": ["PLUMBAGO_LANES=8"]``), and so does the level's synthesis
+(``plumbago8_DEFINES`` in ``flow/plumbago8/config.mk``). The top's ``NUM_LANES``
+parameter takes the define as its default, and 7 without it. This is the fix
+of the review's case D1.
+
+The define is the one edit to the frozen RTL. It keeps the line count of
+``rtl/top/plumbago.sv``, and the base top's synthesized netlist came out
+byte-identical with it. ``rtl/`` still builds releases 1.0 to 1.2, whose GDS
+sums ``make release-check`` checks.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The outline is the base's, 621.22 by 325.62 um, and every pin stands where the
+base has it, so that a chip can take the derivative in the base's place. The
+only new pins are ``scan_in`` and ``scan_out`` bits 31:28, which the base's
+east-edge constraint for ``scan_*`` places among the other scan pins
+(y = 149.4 to 153.0 um). The eighth lane stands in the south-east place at
+x = 468.384 um, y = 4.05 um (R0), with its pin edge facing the spine's east
+end. The input slice, scanner and dispatcher stay in the west of the spine,
+the merger around x = 460 um and the register bus synchronizer at the east
+end, as in ``plumbago_b0``. The placer puts the core reset synchronizer where
+its loads draw it (x = 266 to 330 um in the first layouts, 480 um in B0).
+
+With the eighth lane in place, the channel that held the ``m_axis`` skid
+buffer (x = 462.402 to 468.384 um, between the third and fourth lanes of the
+south row) lies between two lanes, and the base's row halo of 3 um on each
+lane side would leave it no rows (the review's case D2). In this level the taps
+cut the rows with the lane macro's own halo of 0.54 um instead, which leaves
+4.86 um of rows on the site grid in each channel (x = 462.942 to 467.802 um in
+this one). A script at the end of the floorplan (``flow/plumbago8/channels.tcl``)
+takes the rows and tap cells of the other channels out again, so those stay
+plain as in the base, and keeps the logic channel's rows in its lowest 40 um
+only. With rows along the channel's whole length, the first placement of the
+level spread 1,277 cells of the merger down it (run 17).
+
+The script fences the output buffer in an exclusive region in the channel's
+lowest 30 um, right above the pins. The group holds:
+
+* the skid buffer's 150 scan flops
+* the 147 gates that load them (the entries' enable muxes), which drive
+  nothing else
+* the output selects and inverters between the flops and the ``m_axis`` ports
+* the logic behind ``m_axis_tready`` up to the next flops
+* the 75 ``m_axis`` port buffers, which the placement adds to the group
+  (``flow/plumbago8/port_buffers.tcl``)
+
+In the floorplan these are 537 cells of 91.2 um2 on 145.8 um2 (63%). The
+resizer's new cells for group members join the group, and the output
+buffer's spare unit and a grid unit stand in the fence as well, so after
+placement it is about 72% full. The rows above the fence (30 to 40 um) carry a
+soft placement blockage, which keeps global placement's logic out and leaves
+them to clock, hold and repair buffers. Each step came from a failed attempt of
+run 17: with the port buffers outside the fence the global router overflowed at
+664 gcell edges around the channel, and with the enable muxes outside it each
+entry's output crossed the fence's top twice and detailed routing stalled at
+17 violations.
+
+The ``m_axis`` pins stay where the base has them, on the south edge from
+x = 454.4 to 469.7 um. 53 of them stand over the channel. 21 stand under the
+eighth lane and ``m_axis_tvalid`` under the third, so their wires run in the
+4.05 um strip below the lanes, which has no rows and no straps, before they
+turn north into the channel. The merger's path down to the buffer is
+registered at both ends and has a full cycle, and the 302 ps after
+``m_axis_tready`` (952 - 620 - 30) are spent inside the channel. The ready
+reaches three of the flops (``read_pointer`` and ``count``), which the read
+pointer then turns into a select of every output.
+
+The base floorplan put the ``m_axis`` pins at the middle of the south edge
+when every lane place is taken. That rule is replaced (the review's case D3).
+With every place taken, a level names its logic channel (``logic_channel``),
+and the pins stand under it. The floorplan and targets checks name the logic
+channel as the one channel that is not plain, and hold every other channel
+plain and at most 12 um wide. Each check must be seen to fail on two bad
+inputs, one with the ``m_axis`` pins moved to the middle of the south edge and
+one with rows in a second channel.
+
+If a placed and routed attempt had shown that the channel can't close, that
+one channel would have been widened by at most 11.4 um, to a die at most
+632.6 um wide (inside the outline goal of 206,000 um2), with the east column
+and the east pins moving east. That gives up the base's outline and pins, so
+the derivative could no longer stand in the base's place, and the floorplan
+and targets checks, which hold every channel to 12 um and every pin to the
+base's, would have had to take the wider channel as a setting. The channel
+closed at 6 um, so none of this was needed.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+Spares are placed as in ``plumbago_b0``: 3% in units of 17 gates and a scan
+flop on a 60 um grid, a unit beside each block, and a reserve of 20 units and
+eight register bus flops at the event counters. The top has 32 scan chains,
+four through each lane, shifted at 100 MHz in ``shift``.
+
+Size, power and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds about 394,000 cells of the function and about 8,800
+spares in the lanes and top together, with a top of about 26,700 cells (B0's
+25,753 scaled by the 4% more that the spare step counts at eight lanes). The
+cells are 23% over the estimate of 320,000, so the base stays at seven lanes,
+the count nearest the estimate. They are counted as run 14 counts B0's levels,
+which is why they exceed the 374,000 that the first synthesis gave for eight
+lanes (section Levels and sizes).
+
+At the workload the derivative should draw about 893 mW, which is B0's top
+(782.9 mW in run 14) with one more lane (110.0 mW). Sign-off loads each lane's
+power at one point, its centre, and the drop sits in the vias around it, so
+the eighth lane should add one more such point at about B0's 1.53% (limit 2%)
+rather than raise the drop at the east end. The throughput target is unchanged
+at 312.5 sorted bytes per 1,000 cycles a lane or more, and the workload run must
+see all eight lanes busy. Sign-off's bench step on the eight-lane RTL printed
+``FIGURE lanes 8`` and ``bench_block_bytes_per_kcycle`` 2687.4, which is 336 a
+lane (run 17).
+
+The layouts should be watched in these places:
+
+* the ready path in the logic channel, and ``m_axis_tvalid``, whose reset term
+  comes from the core reset synchronizer wherever the placer puts it
+* congestion at the spine's east end, where the eighth lane's pins, the
+  register file and the register bus pins meet
+* the core clock tree's far leaf at the eighth lane, and the register bus tree
+  against the core tree at the register file (within 30 ps)
+* hold on the eighth lane's links at FF
+* IR drop at each lane's centre
+
+*Plumbago-BSD design review*, section Eight-lane derivative, gives the review
+of this section with its cases.

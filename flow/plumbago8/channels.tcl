@@ -8,8 +8,8 @@
 # buffer's flops, output_buffer_flops, and the logic between them and the
 # m_axis ports) is then fenced in the logic channel's lowest
 # output_fence_height um. The fence is exclusive. The placement joins the
-# m_axis port buffers to it; the repair and clock buffers of later stages join
-# no group and stand in the rows above it.
+# m_axis port buffers to it, and the resizer's new cells for its members join
+# it too; clock buffers join no group and stand in the rows above it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
