@@ -125,7 +125,7 @@ $$($(1)_BUILD)/cts.hash: FORCE $$($(1)_BUILD)/4_place.odb
 	$$(call update_hash,$$($(1)_BUILD)/4_place.odb $$($(1)_BLOCK_LIBS) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/register_clock.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/hold_shift.tcl $(FLOW_DIR)/$(1)/func.sdc $(FLOW_DIR)/$(1)/shift.sdc $$(wildcard $(FLOW_HOOK_DIR)/cts.tcl))
 
 $$($(1)_BUILD)/route.hash: FORCE $$($(1)_BUILD)/5_cts.odb
-	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl $(FLOW_HOOK_DIR)/routed_margin.tcl $(FLOW_DIR)/$(1)/routed.tcl))
+	$$(call update_hash,$$($(1)_BUILD)/5_cts.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/func.sdc $$($(1)_ROUTE_INPUTS) $$(wildcard $(FLOW_HOOK_DIR)/route.tcl $(FLOW_HOOK_DIR)/routed.tcl $(FLOW_HOOK_DIR)/routed_margin.tcl $(FLOW_DIR)/$(1)/routed.tcl))
 
 $$($(1)_BUILD)/final.hash: FORCE $$($(1)_BUILD)/6_route.odb
 	$$(call update_hash,$$($(1)_BUILD)/6_route.odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_DIR)/layout_checks.tcl $(FLOW_DIR)/$(1)/settings.tcl $(FLOW_DIR)/$(1)/shift.sdc $(FLOW_DIR)/$(1)/func.sdc $$(wildcard $(FLOW_HOOK_DIR)/final.tcl))

@@ -177,19 +177,65 @@ dict for {name inst} $members {
   }
 }
 
-set area 0.0
-dict for {name inst} $members {
-  set master [$inst getMaster]
-  set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+# The ready's cone and the flops that it loads (the read pointer and the
+# count) take the fence's lowest rows, beside the m_axis_tready pin, in a
+# region of their own. Placed freely inside the fence, the count stood at its
+# top, and the ready was the level's worst path: +12.9 ps at SS in the top
+# alone, and -8.7 ps in flat timing.
+set ready {}
+proc channels_ready {net} {
+  global ready members
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $ready $name] || ![dict exists $members $name]} continue
+    dict set ready $name $inst
+    if {[[$inst getMaster] isSequential]} continue
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        channels_ready [$out getNet]
+      }
+    }
+  }
 }
+channels_ready [[$block findBTerm m_axis_tready] getNet]
 
+proc channels_area {cells} {
+  global dbu
+  set area 0.0
+  dict for {name inst} $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+  return $area
+}
+set area [channels_area $members]
+set ready_area [channels_area $ready]
+
+set ready_top [expr {$y0 + round($output_ready_height * $dbu)}]
 set fence_top [expr {$y0 + round($output_fence_height * $dbu)}]
+set region [odb::dbRegion_create $block output_ready]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $row_left $y0 $row_right $ready_top
+set ready_group [odb::dbGroup_create $region output_ready]
 set region [odb::dbRegion_create $block output_buffer]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region $row_left $y0 $row_right $fence_top
+odb::dbBox_create $region $row_left $ready_top $row_right $fence_top
 set group [odb::dbGroup_create $region output_buffer]
 dict for {name inst} $members {
-  $group addInst $inst
+  if {[dict exists $ready $name]} {
+    $ready_group addInst $inst
+  } else {
+    $group addInst $inst
+  }
+}
+set ready_rows_area [expr {($row_right - $row_left) * double($ready_top - $y0) / ($dbu * $dbu)}]
+puts [format "channels: the ready's cone of %d cells (%d flops), %.1f um2, in the lowest %.2f um (%.0f%%)" \
+  [dict size $ready] [llength [lmap inst [dict values $ready] {expr {[[$inst getMaster] isSequential] ? 1 : [continue]}}]] \
+  $ready_area $output_ready_height [expr {100.0 * $ready_area / $ready_rows_area}]]
+if {$ready_area > 0.6 * $ready_rows_area} {
+  error "channels: the ready's cone fills more than 60% of its rows"
 }
 # The rows above the fence are kept for the clock, hold and repair buffers
 # of the later stages, under a soft blockage that keeps global placement's

@@ -12,3 +12,4 @@ plumbago8_PLACE_SCRIPTS := $(FLOW_DIR)/place_spares.tcl $(FLOW_DIR)/spares.tcl $
 plumbago8_FLOORPLAN_INPUTS := $(BUILD_ROOT)/plumbago/2_floorplan.def $(ROOT_DIR)/flow/plumbago/floorplan.tcl \
   $(ROOT_DIR)/flow/plumbago/settings.tcl $(ROOT_DIR)/flow/plumbago/pdn.tcl $(ROOT_DIR)/flow/copy_pins.tcl \
   $(ROOT_DIR)/flow/plumbago_b0/settings.tcl $(ROOT_DIR)/flow/plumbago8/channels.tcl
+plumbago8_ROUTE_INPUTS := $(ROOT_DIR)/flow/plumbago_fast/routed.tcl

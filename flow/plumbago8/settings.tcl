@@ -9,11 +9,13 @@ source $flow_dir/plumbago_b0/settings.tcl
 # the end of the floorplan takes every other channel's rows out again, so
 # that those stay plain as in the base, keeps the logic channel's rows in its
 # lowest logic_channel_height um, and fences the output buffer in its lowest
-# output_fence_height um, right above its pins.
+# output_fence_height um, right above its pins, with the ready's cone in the
+# lowest output_ready_height um. Both heights are whole rows.
 set row_halo {0.54 0.54}
 set logic_channel {south 2}
 set floorplan_finish_script $flow_dir/plumbago8/channels.tcl
-set output_fence_height 30.0
+set output_fence_height 29.97
+set output_ready_height 2.16
 set logic_channel_height 40.0
 set output_buffer_flops u_output_path.u_output_skid.*
 
