@@ -72,7 +72,7 @@ proc pin_edge {inst} {
 
 # Routing layers
 set top_layer [lindex [split $max_layer -] end]
-set top_layers {lane M6 lane_fast M6 lane_b0 M6 plumbago M7 plumbago_eco M7 plumbago_fast M7 plumbago_b0 M7 plumbago_b1 M7}
+set top_layers {lane M6 lane_fast M6 lane_b0 M6 plumbago M7 plumbago_eco M7 plumbago_fast M7 plumbago_b0 M7 plumbago_b1 M7 plumbago8 M7}
 expect {$top_layer eq [dict get $top_layers $level]} "routing: top layer is $top_layer"
 
 # Scan: every scan flop's SI is driven, and every scan output port has a driver
@@ -187,7 +187,7 @@ if {$level in {lane lane_fast lane_b0}} {
   foreach lane $lanes {
     lassign [box_of $lane] x0 y0 x1 y1
     set row [expr {$y0 > $die_middle_y ? "north" : "south"}]
-    dict lappend rows $row [list $x0 $x1]
+    dict lappend rows $row [list $x0 $x1 $y0 $y1]
     set wanted [expr {$row eq "north" ? "MX" : "R0"}]
     expect {[$lane getOrient] eq $wanted} "lanes: [$lane getName] in the $row row is [$lane getOrient]"
   }
@@ -204,13 +204,64 @@ if {$level in {lane lane_fast lane_b0}} {
   set middle [expr {($die_x0 + $die_x1) / 2.0}]
 
   # Output stream: within 12 um of the south row's channel beside an empty
-  # lane place, or of the middle with every place taken
+  # lane place, or with every place taken, of the logic channel's centre
   set north_spans [lsort -real -index 0 [dict get $rows north]]
   set south_spans [lsort -real -index 0 [dict get $rows south]]
-  set output_x $middle
+  set output_x ""
+  set logic_channel_box {}
   if {[llength $south_spans] < [llength $north_spans] && [llength $north_spans] > 1} {
     set channel [expr {[lindex $north_spans 1 0] - [lindex $north_spans 0 1]}]
     set output_x [expr {[lindex $south_spans end 1] + $channel / 2.0}]
+  } else {
+    # With every lane place taken, the one channel with rows is the logic
+    # channel and every other channel stays plain
+    set channels {}
+    foreach row {north south} {
+      set spans [lsort -real -index 0 [dict get $rows $row]]
+      for {set i 1} {$i < [llength $spans]} {incr i} {
+        lassign [lindex $spans [expr {$i - 1}]] -> west_x1 west_y0 west_y1
+        lassign [lindex $spans $i] east_x0 -> east_y0 east_y1
+        lappend channels [list "$row [expr {$i - 1}]" $west_x1 [expr {max($west_y0, $east_y0)}] $east_x0 [expr {min($west_y1, $east_y1)}]]
+      }
+    }
+    set with_rows {}
+    foreach channel $channels {
+      lassign $channel name cx0 cy0 cx1 cy1
+      set row_count 0
+      set row_box [list $cx1 $cy1 $cx0 $cy0]
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x0 [expr {[$box xMin] / $dbu}]
+        set y0 [expr {[$box yMin] / $dbu}]
+        set x1 [expr {[$box xMax] / $dbu}]
+        set y1 [expr {[$box yMax] / $dbu}]
+        if {$x1 <= $cx0 + 0.01 || $x0 >= $cx1 - 0.01 || $y1 <= $cy0 + 0.01 || $y0 >= $cy1 - 0.01} continue
+        incr row_count
+        lassign $row_box rx0 ry0 rx1 ry1
+        set row_box [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
+      }
+      if {$row_count > 0} {
+        lappend with_rows [list $name $cx0 $cy0 $cx1 $cy1 $row_count {*}$row_box]
+      }
+    }
+    if {[llength $with_rows] == 0} {
+      expect 0 "channels: no channel has rows, so none is a logic channel for the output stream"
+    } else {
+      set names [join [lmap channel $with_rows {lindex $channel 0}] ", "]
+      expect {[llength $with_rows] == 1} "channels: [llength $with_rows] channels have rows ($names), where only the logic channel may"
+    }
+    if {[llength $with_rows] == 1} {
+      lassign [lindex $with_rows 0] name cx0 cy0 cx1 cy1 row_count rx0 ry0 rx1 ry1
+      set logic_channel_box [list $cx0 $cy0 $cx1 $cy1]
+      set output_x [expr {($cx0 + $cx1) / 2.0}]
+      puts [format "channels: %s is the logic channel, %.2f um wide, %d rows from x = %.3f to %.3f and y = %.2f to %.2f um, %d channels plain" \
+        $name [expr {$cx1 - $cx0}] $row_count $rx0 $rx1 $ry0 $ry1 [expr {[llength $channels] - 1}]]
+      expect {[string match "south *" $name]} "channels: the logic channel $name is not in the south row, beside the output stream's edge"
+      expect {$cx1 - $cx0 <= 12.0} [format "channels: the logic channel %s is %.2f um wide, above 12 um" $name [expr {$cx1 - $cx0}]]
+      expect {$rx0 >= $cx0 - 0.01 && $rx1 <= $cx1 + 0.01} [format "channels: the rows of %s reach from x = %.3f to %.3f um, outside the channel" $name $rx0 $rx1]
+      # Rows higher up would draw the merger's cells down the channel
+      expect {abs($ry0 - $cy0) <= 0.01 && $ry1 - $cy0 <= 40.01} [format "channels: the rows of %s stand from y = %.2f to %.2f um, not in its lowest 40 um" $name $ry0 $ry1]
+    }
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -224,7 +275,9 @@ if {$level in {lane lane_fast lane_b0}} {
     } elseif {$name in {clk axil_clk}} {
       expect {$side eq "north" && abs($x - $middle) <= 10.0} "pins: $name is not at the middle of the north edge"
     } elseif {[string match m_axis_* $name]} {
-      expect {$side eq "south" && abs($x - $output_x) <= 12.0} "pins: $name is not beside the output channel on the south edge"
+      if {$output_x ne ""} {
+        expect {$side eq "south" && abs($x - $output_x) <= 12.0} "pins: $name is not beside the output channel on the south edge"
+      }
     } else {
       expect {$side eq "east"} "pins: $name is on the $side edge"
     }
@@ -294,9 +347,10 @@ if {$level eq "plumbago_fast"} {
   expect {[llength $faults] == 0} "pins: the outline or pins differ from the base top's"
 }
 
-# Revision B: the layout against the level that it must match, read from both
-# DEF files. Only the first 20 faults of a kind are listed.
-if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
+# Revision B and the eight-lane derivative: the layout against the level that
+# it must match, read from both DEF files. Only the first 20 faults of a kind
+# are listed.
+if {$level in {lane_b0 plumbago_b0 plumbago_b1 plumbago8}} {
   source [file join [file dirname [info script]] eco_pins.tcl]
 
   proc def_die_area {file} {
@@ -337,8 +391,8 @@ if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
 
   # Faults of a layout against another's: die area, every signal pin, and
   # every component (of the given masters only, if any) with its master and
-  # place
-  proc layout_faults {def_file base_def base_name {masters {}}} {
+  # place. Pins and components named in added may be new here.
+  proc layout_faults {def_file base_def base_name {masters {}} {added {}}} {
     foreach file [list $def_file $base_def] {
       if {![file exists $file]} {
         return [list "outline: $file is missing"]
@@ -361,7 +415,7 @@ if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
       }
     }
     foreach name [dict keys $pins] {
-      if {![dict exists $base_pins $name]} {
+      if {![dict exists $base_pins $name] && $name ni $added} {
         lappend faults "pins: $name is not in $base_name"
       }
     }
@@ -383,7 +437,7 @@ if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
       }
     }
     dict for {name cell} $cells {
-      if {![dict exists $base_cells $name]} {
+      if {![dict exists $base_cells $name] && $name ni $added} {
         dict lappend changes added "cells: $name ([lindex $cell 0]) is not in $base_name"
       }
     }
@@ -411,6 +465,58 @@ if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
       lappend misses $fault
     }
     expect {[llength $faults] == 0} "clock: [llength $faults] clock nets differ from B0's"
+  } elseif {$level eq "plumbago8"} {
+    # Eight-lane derivative: the base top's outline, pins and lanes, with four
+    # more scan chains' pins and the eighth lane in the south-east place
+    set base_def [file join [file dirname $build] plumbago 2_floorplan.def]
+    set new_pins {}
+    foreach index {28 29 30 31} {
+      lappend new_pins "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    if {[catch {def_components $base_def [list $block_master]} base_lanes]} {
+      set faults [list "layout: $base_lanes"]
+      set new_lanes {}
+    } else {
+      set new_lanes [lmap lane $lanes {expr {[dict exists $base_lanes [$lane getName]] ? [continue] : $lane}}]
+      if {[catch {layout_faults $def_file $base_def plumbago [list $block_master] \
+                    [concat $new_pins [lmap lane $new_lanes {$lane getName}]]} faults]} {
+        set faults [list "layout: $faults"]
+      }
+    }
+    foreach fault $faults {
+      lappend misses $fault
+    }
+    expect {[llength $faults] == 0} "layout: the outline, pins or lanes differ from the plumbago floorplan's"
+
+    # The eighth lane below the north row's east lane
+    expect {[llength $new_lanes] == 1} "lanes: [llength $new_lanes] lanes that the base top lacks, not one"
+    set north_east [lindex [lsort -real -index 0 [dict get $rows north]] end]
+    set south_y [lindex [lsort -real -index 0 [dict get $rows south]] 0 2]
+    foreach lane $new_lanes {
+      lassign [box_of $lane] x0 y0 x1 y1
+      expect {abs($x0 - [lindex $north_east 0]) <= 0.01 && abs($y0 - $south_y) <= 0.01} \
+        [format "lanes: %s stands at (%.3f, %.3f) um, not in the south-east place" [$lane getName] $x0 $y0]
+    }
+
+    # New scan pins among the base's east-edge pins
+    set east_low $die_y1
+    set east_high $die_y0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $new_pins || [pin_side $bterm] ne "east"} continue
+      lassign [pin_center $bterm] x y
+      set east_low [expr {min($east_low, $y)}]
+      set east_high [expr {max($east_high, $y)}]
+    }
+    foreach name $new_pins {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        expect 0 "pins: new scan pin $name is missing"
+        continue
+      }
+      lassign [pin_center $bterm] x y
+      expect {[pin_side $bterm] eq "east" && $y >= $east_low && $y <= $east_high} \
+        [format "pins: new scan pin %s at (%.2f, %.2f) um is not among the east-edge pins (y = %.2f to %.2f um)" $name $x $y $east_low $east_high]
+    }
   } else {
     # B0: the base level's outline and pins, and its macros or lanes in their
     # places, from its floorplan
@@ -427,6 +533,77 @@ if {$level in {lane_b0 plumbago_b0 plumbago_b1}} {
     }
     expect {[llength $faults] == 0} "layout: the outline, pins or macros differ from the $base_level floorplan's"
   }
+}
+
+# Eight-lane derivative: the output buffer's fence in the logic channel's
+# lowest 26 to 30 um, with the skid buffer's flops in its group, and inside it
+# once they are placed. The ready's cone may take the fence's lowest rows in a
+# region and group of its own (output_ready).
+if {$level eq "plumbago8"} {
+  set region [$block findRegion output_buffer]
+  set group [$block findGroup output_buffer]
+  set ready_group [$block findGroup output_ready]
+  set fence_boxes {}
+  foreach name {output_buffer output_ready} {
+    set fence_region [$block findRegion $name]
+    if {$fence_region eq "NULL"} {
+      expect {$name eq "output_ready"} "fence: no region $name"
+      continue
+    }
+    set boxes [$fence_region getBoundaries]
+    foreach box $boxes {
+      lappend fence_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+    expect {[llength $boxes] > 0} "fence: the region $name has no box"
+    expect {[$fence_region getRegionType] ne "SUGGESTED"} "fence: the region $name is a guide, not a fence"
+  }
+  if {[llength $fence_boxes] && [llength $logic_channel_box]} {
+    lassign $logic_channel_box cx0 cy0 cx1 cy1
+    set fx0 [tcl::mathfunc::min {*}[lmap box $fence_boxes {lindex $box 0}]]
+    set fy0 [tcl::mathfunc::min {*}[lmap box $fence_boxes {lindex $box 1}]]
+    set fx1 [tcl::mathfunc::max {*}[lmap box $fence_boxes {lindex $box 2}]]
+    set fy1 [tcl::mathfunc::max {*}[lmap box $fence_boxes {lindex $box 3}]]
+    puts [format "fence: output buffer from (%.3f, %.2f) to (%.3f, %.2f) um, %.2f um tall" $fx0 $fy0 $fx1 $fy1 [expr {$fy1 - $fy0}]]
+    expect {$fx0 >= $cx0 - 0.01 && $fx1 <= $cx1 + 0.01 && abs($fy0 - $cy0) <= 0.01 && $fy1 - $cy0 >= 25.99 && $fy1 - $cy0 <= 30.01} \
+      [format "fence: output_buffer spans (%.3f, %.2f) to (%.3f, %.2f) um, not the logic channel's lowest 26 to 30 um" $fx0 $fy0 $fx1 $fy1]
+  } elseif {[llength $fence_boxes]} {
+    expect 0 "fence: no logic channel to hold the output_buffer fence"
+  }
+  if {$group eq "NULL"} {
+    expect 0 "fence: no group output_buffer"
+  } else {
+    expect {[$group getRegion] ne "NULL" && [[$group getRegion] getName] eq "output_buffer"} "fence: the group output_buffer is not on the region output_buffer"
+  }
+
+  set placed [expr {$stage ne "2_floorplan" && $stage ne "3_pdn"}]
+  set flops 0
+  set outside {}
+  foreach inst $cells {
+    if {![string match u_output_path.u_output_skid.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    incr flops
+    if {$group eq "NULL" || ([$inst getGroup] ne $group && ($ready_group eq "NULL" || [$inst getGroup] ne $ready_group))} {
+      lappend outside "fence: flop [$inst getName] is not in the group output_buffer or output_ready"
+      continue
+    }
+    if {!$placed} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    set inside 0
+    foreach box $fence_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 >= $bx0 - 0.001 && $x1 <= $bx1 + 0.001 && $y0 >= $by0 - 0.001 && $y1 <= $by1 + 0.001} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend outside [format "fence: flop %s at (%.3f, %.3f) um is outside the fence" [$inst getName] $x0 $y0]
+    }
+  }
+  puts "fence: $flops output buffer flops, [llength $outside] outside the fence or its group[expr {$placed ? "" : " (group only before placement)"}]"
+  expect {$flops > 0} "fence: no flop matches u_output_path.u_output_skid.*"
+  foreach fault [lrange $outside 0 19] {
+    lappend misses $fault
+  }
+  expect {[llength $outside] == 0} "fence: [llength $outside] of the $flops output buffer flops are outside the fence or its group"
 }
 
 # The net that a net is buffered from, back through buffers and inverters,
@@ -473,7 +650,7 @@ proc tie_net {net} {
 # master, gates with tied inputs and open outputs, ties that feed spares only,
 # and flops with D tied, SE on the scan enable, SI driven, QN in the chain and
 # the clock of their logic
-if {$level in {lane_b0 plumbago_b0} && $stage ne "2_floorplan" && $stage ne "3_pdn"} {
+if {$level in {lane_b0 plumbago_b0 plumbago8} && $stage ne "2_floorplan" && $stage ne "3_pdn"} {
   set spare_masters [lmap name $spare_unit {lindex [split $name _] 0}]
   set counts {gates 0 flops 0 register_flops 0 ties 0}
   set function_cells 0

@@ -141,8 +141,8 @@ proc clock_net_faults {eco_def base_def} {
 }
 
 # Every pin of a DEF against another's (the faster top against the base top):
-# a fault for each pin missing, moved or added
-proc same_pin_faults {def_file base_def} {
+# a fault for each pin missing, moved or added, except the pins listed in added
+proc same_pin_faults {def_file base_def {added {}}} {
   set pins [def_pins $def_file]
   set base [def_pins $base_def]
   set faults {}
@@ -154,7 +154,7 @@ proc same_pin_faults {def_file base_def} {
     }
   }
   dict for {name pin} $pins {
-    if {![dict exists $base $name]} {
+    if {![dict exists $base $name] && $name ni $added} {
       lappend faults "pins: $name is not in the base top"
     }
   }

@@ -51,6 +51,9 @@ set lanes [get_cells -quiet -filter "is_hierarchical == 1 && (ref_name == lane |
 if {[llength $lanes] == 0} {
   fail "no lane instance under plumbago"
 }
+if {[info exists ::env(LANES)] && [llength $lanes] != $::env(LANES)} {
+  fail "[llength $lanes] lane instances under plumbago, $::env(LANES) expected"
+}
 
 # Clock trees exist from the clock tree stage on
 set tree [expr {![string match 4_* $top_stage] && ![string match 4_* $lane_stage]}]

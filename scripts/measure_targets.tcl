@@ -49,7 +49,7 @@ proc box_um {box} {
 
 # Cells, macros and thresholds. Spare cells (revision B) are counted apart
 # from the function's, but in the SLVT share.
-set spare_levels {lane_b0 plumbago_b0 plumbago_b1}
+set spare_levels {lane_b0 plumbago_b0 plumbago_b1 plumbago8}
 set cell_count 0
 set slvt_count 0
 set cell_area 0.0
@@ -214,7 +214,7 @@ if {$level in {lane lane_fast lane_b0}} {
   set rows {}
   foreach lane $blocks {
     lassign [box_um [$lane getBBox]] x0 y0 x1 y1
-    dict lappend rows [format %.2f $y0] [list $x0 $x1]
+    dict lappend rows [format %.2f $y0] [list $x0 $x1 $y1]
   }
   figure plumbago_lanes [llength $blocks]
   set widest 0.0
@@ -243,20 +243,110 @@ if {$level in {lane lane_fast lane_b0}} {
     miss [format "aspect ratio %.3f is not within 10%% of 2:1" $aspect]
   }
 
+  # With every lane place taken, the logic channel is the one channel between
+  # lanes that has rows, and every other channel is plain
+  set north_count 0
+  set south_count 0
+  foreach lane $blocks {
+    lassign [box_um [$lane getBBox]] x0 y0 x1 y1
+    if {$y0 < ($die_y0 + $die_y1) / 2} {
+      incr south_count
+    } else {
+      incr north_count
+    }
+  }
+  set full_rows [expr {$south_count > 1 && $south_count == $north_count}]
+  set logic_box {}
+  if {$full_rows} {
+    set with_rows {}
+    dict for {y spans} $rows {
+      set spans [lsort -real -index 0 $spans]
+      set row_name [expr {$y < ($die_y0 + $die_y1) / 2 ? "south" : "north"}]
+      for {set k 1} {$k < [llength $spans]} {incr k} {
+        set cx0 [lindex $spans [expr {$k - 1}] 1]
+        set cx1 [lindex $spans $k 0]
+        set cy0 $y
+        set cy1 [expr {min([lindex $spans [expr {$k - 1}] 2], [lindex $spans $k 2])}]
+        set count 0
+        foreach row [$block getRows] {
+          lassign [box_um [$row getBBox]] x0 y0 x1 y1
+          if {$x1 > $cx0 + 0.01 && $x0 < $cx1 - 0.01 && $y1 > $cy0 + 0.01 && $y0 < $cy1 - 0.01} {
+            incr count
+          }
+        }
+        if {$count} {
+          lappend with_rows [list "$row_name [expr {$k - 1}]" $cx0 $cy0 $cx1 $cy1]
+        }
+      }
+    }
+    set channel_count [expr {$south_count + $north_count - 2}]
+    if {[llength $with_rows] == 1} {
+      lassign [lindex $with_rows 0] name cx0 cy0 cx1 cy1
+      set logic_box [list $cx0 $cy0 $cx1 $cy1]
+      figure ${level}_logic_channel [format "%s, %.2f um wide" $name [expr {$cx1 - $cx0}]]
+      figure ${level}_plain_channels [expr {$channel_count - 1}]
+      if {$cx1 - $cx0 > 12.0} {
+        miss [format "channels: the logic channel %s is %.2f um wide, above 12 um" $name [expr {$cx1 - $cx0}]]
+      }
+    } elseif {[llength $with_rows] == 0} {
+      miss "channels: every lane place is taken and no channel has rows, so there is no logic channel"
+    } else {
+      miss "channels: [llength $with_rows] channels have rows ([join [lmap channel $with_rows {lindex $channel 0}] {, }]), where only the logic channel may"
+    }
+  }
+
   # Utilization of the spine: the top's cells over its rows, which stand in
-  # the spine alone (and the output pocket of a level that has one)
+  # the spine alone (and the output pocket of a level that has one). The
+  # logic channel's cells and rows are counted apart.
   if {$level in $spare_levels} {
     set row_area 0.0
+    set channel_row_area 0.0
     foreach row [$block getRows] {
       lassign [box_um [$row getBBox]] x0 y0 x1 y1
-      set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+      set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+      if {[llength $logic_box] && $x0 >= [lindex $logic_box 0] - 0.01 && $x1 <= [lindex $logic_box 2] + 0.01
+          && $y0 >= [lindex $logic_box 1] - 0.01 && $y1 <= [lindex $logic_box 3] + 0.01} {
+        set channel_row_area [expr {$channel_row_area + $area}]
+      } else {
+        set row_area [expr {$row_area + $area}]
+      }
+    }
+    set spine_cell_area $cell_area
+    set spine_spare_area $spare_area
+    if {[llength $logic_box]} {
+      lassign $logic_box cx0 cy0 cx1 cy1
+      set channel_cell_area 0.0
+      set channel_spare_area 0.0
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} continue
+        if {[string match spare_* [$inst getName]]} {
+          set channel_spare_area [expr {$channel_spare_area + [area_of $master]}]
+        } else {
+          set channel_cell_area [expr {$channel_cell_area + [area_of $master]}]
+        }
+      }
+      set spine_cell_area [expr {$cell_area - $channel_cell_area}]
+      set spine_spare_area [expr {$spare_area - $channel_spare_area}]
+      if {$channel_row_area <= 0} {
+        miss "channels: the logic channel has no rows"
+      } else {
+        # The channel gets no limit, since the fence packs the output buffer on
+        # purpose and the placement density is a target for the whole core
+        figure ${level}_logic_channel_utilization_pct [expr {100.0 * ($channel_cell_area + $channel_spare_area) / $channel_row_area}] %.1f
+        figure ${level}_logic_channel_cells_um2 [format "%.1f on %.1f of rows" [expr {$channel_cell_area + $channel_spare_area}] $channel_row_area]
+      }
     }
     if {$row_area <= 0} {
       miss "spine: no rows"
     } else {
-      set utilization [expr {100.0 * ($cell_area + $spare_area) / $row_area}]
+      set utilization [expr {100.0 * ($spine_cell_area + $spine_spare_area) / $row_area}]
       figure ${level}_spine_utilization_pct $utilization %.1f
-      figure ${level}_spine_utilization_no_spares_pct [expr {100.0 * $cell_area / $row_area}] %.1f
+      figure ${level}_spine_utilization_no_spares_pct [expr {100.0 * $spine_cell_area / $row_area}] %.1f
       if {$utilization > 100.0 * $place_density} {
         miss [format "spine utilization %.1f%% is above the placement density of %.0f%%" $utilization [expr {100.0 * $place_density}]]
       }
@@ -297,7 +387,7 @@ if {$level in {lane lane_fast lane_b0}} {
   }
   check_pin_group clocks {clk axil_clk} north [expr {$middle - 2}] [expr {$middle + 2}]
   # The output stream lies within 12 um of the south row's channel beside an
-  # empty lane place, or of the middle with every place taken
+  # empty lane place, or with every place taken, of the logic channel's centre
   set south_x1 $die_x0
   foreach lane $blocks {
     lassign [box_um [$lane getBBox]] x0 y0 x1 y1
@@ -305,17 +395,24 @@ if {$level in {lane lane_fast lane_b0}} {
       set south_x1 [expr {max($south_x1, $x1)}]
     }
   }
-  set output_x $middle
+  set output_x ""
   if {$south_x1 < $die_x1 - $die_margin - $lane_width / 2} {
     set output_x [expr {$south_x1 + 3.0}]
+  } elseif {[llength $logic_box]} {
+    set output_x [expr {([lindex $logic_box 0] + [lindex $logic_box 2]) / 2}]
   }
-  check_pin_group stream_out {m_axis_*} south [expr {$output_x - 12.0}] [expr {$output_x + 12.0}]
+  if {$output_x ne ""} {
+    check_pin_group stream_out {m_axis_*} south [expr {$output_x - 12.0}] [expr {$output_x + 12.0}]
+  } else {
+    miss "pins: no logic channel for the output stream to stand beside"
+  }
   check_pin_group register_bus {s_axil_* irq} east $die_y0 $die_y1
   check_pin_group scan_reset {scan_* rst_n axil_rst_n} east $die_y0 $die_y1
 
-  # Faster top and revision B: the base top's outline and every signal pin
-  # with the same layer, shape and place, read from the DEF files
-  if {$level in {plumbago_fast plumbago_b0 plumbago_b1}} {
+  # Faster top, revision B and the eight-lane derivative: the base top's
+  # outline and every signal pin with the same layer, shape and place, read
+  # from the DEF files. The derivative's four more scan chains have new pins.
+  if {$level in {plumbago_fast plumbago_b0 plumbago_b1 plumbago8}} {
     source [file join [file dirname [info script]] eco_pins.tcl]
     set layout_def [expr {[file extension $layout] eq ".def" ? $layout : "$build/$stage.def"}]
     set base_def [file join [file dirname $build] plumbago 2_floorplan.def]
@@ -337,7 +434,13 @@ if {$level in {lane lane_fast lane_b0}} {
       miss "outline: die area [lindex $areas 0], where the base top has [lindex $areas 1]"
     }
 
-    if {[catch {list [dict size [def_pins $base_def]] [same_pin_faults $layout_def $base_def]} result]} {
+    set new_pins {}
+    if {$level eq "plumbago8"} {
+      foreach index {28 29 30 31} {
+        lappend new_pins "scan_in\[$index\]" "scan_out\[$index\]"
+      }
+    }
+    if {[catch {list [dict size [def_pins $base_def]] [same_pin_faults $layout_def $base_def $new_pins]} result]} {
       miss "pins: $result"
     } else {
       lassign $result base_count pin_faults
@@ -346,10 +449,38 @@ if {$level in {lane lane_fast lane_b0}} {
       }
       figure ${level}_pins_as_base "[expr {$base_count - [llength $pin_faults]}]/$base_count"
     }
+
+    # New scan pins on the east edge, among the base's pins there
+    if {[llength $new_pins]} {
+      set east_low $die_y1
+      set east_high $die_y0
+      foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $new_pins || [pin_edge $bterm] ne "east"} continue
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+        set east_low [expr {min($east_low, ($y0 + $y1) / 2)}]
+        set east_high [expr {max($east_high, ($y0 + $y1) / 2)}]
+      }
+      set placed 0
+      foreach name $new_pins {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [pin_edge $bterm] ne "east"} {
+          miss "pins: new scan pin $name is not on the east edge"
+          continue
+        }
+        lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] x0 y0 x1 y1
+        set y [expr {($y0 + $y1) / 2}]
+        if {$y < $east_low || $y > $east_high} {
+          miss [format "pins: new scan pin %s at y = %.2f um is off the east-edge pins (y = %.2f to %.2f um)" $name $y $east_low $east_high]
+          continue
+        }
+        incr placed
+      }
+      figure ${level}_pins_new "$placed/[llength $new_pins] east"
+    }
   }
 
   # Whole design, with the lane counts from its own run of this check
-  set lane_level [dict get {plumbago lane plumbago_eco lane plumbago_fast lane_fast plumbago_b0 lane_b0 plumbago_b1 lane_b0} $level]
+  set lane_level [dict get {plumbago lane plumbago_eco lane plumbago_fast lane_fast plumbago_b0 lane_b0 plumbago_b1 lane_b0 plumbago8 lane_b0} $level]
   set lane_report $out_dir/targets_$lane_level.rpt
   if {![file exists $lane_report]} {
     miss "the lane figures ($lane_report) are missing: run the lane first"
@@ -382,13 +513,24 @@ if {$level in {lane lane_fast lane_b0}} {
       figure all_levels_macros $all_macros
       figure all_levels_slvt_pct $all_slvt %.1f
       # About 320,000 cells is taken as within 10%. The macro count follows the
-      # lane count (112 at eight lanes, 14 a lane), which may be 5 to 8.
+      # lane count (112 at eight lanes, 14 a lane), which may be 5 to 8. The
+      # eight-lane derivative was planned at about 393,000 function cells and
+      # 8,800 spares, each taken as within 10%.
       figure lanes $lanes
-      if {$all_cells > 352000 || $all_cells < 288000} {
-        miss "cells: $all_cells placed in all levels, not within 10% of 320000"
+      set cell_target [expr {$level eq "plumbago8" ? 393000 : 320000}]
+      if {abs($all_cells - $cell_target) > 0.1 * $cell_target} {
+        miss "cells: $all_cells placed in all levels, not within 10% of $cell_target"
       }
       if {$lanes < 5 || $lanes > 8} {
         miss "lanes: $lanes, outside 5 to 8"
+      }
+      if {$level eq "plumbago8"} {
+        if {$lanes != 8} {
+          miss "lanes: $lanes, where the derivative has 8"
+        }
+        if {[info exists all_spares] && abs($all_spares - 8800) > 880} {
+          miss "spares: $all_spares in all levels, not within 10% of 8800"
+        }
       }
       if {$all_macros != 14 * $lanes} {
         miss "macros: $all_macros in all levels, not 14 for each of $lanes lanes"

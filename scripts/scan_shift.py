@@ -12,13 +12,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["7_final", "6_route", "5_cts", "4_place"]
 DESIGNS = {"lane": "lane", "plumbago": "plumbago", "lane_fast": "lane", "plumbago_fast": "plumbago",
-           "lane_b0": "lane", "plumbago_b0": "plumbago", "plumbago_b1": "plumbago"}
+           "lane_b0": "lane", "plumbago_b0": "plumbago", "plumbago_b1": "plumbago", "plumbago8": "plumbago"}
 # Chains of a level without blocks; a level with blocks has one chain for
-# each chain of each block instance
-CHAIN_COUNTS = {"lane": 4, "lane_fast": 4, "lane_b0": 4}
-BLOCKS = {"plumbago": ["lane"], "plumbago_fast": ["lane_fast"], "plumbago_b0": ["lane_b0"], "plumbago_b1": ["lane_b0"]}
+# each chain of each block instance, and where it is listed here as well, the
+# two counts must agree
+CHAIN_COUNTS = {"lane": 4, "lane_fast": 4, "lane_b0": 4, "plumbago8": 32}
+BLOCKS = {"plumbago": ["lane"], "plumbago_fast": ["lane_fast"], "plumbago_b0": ["lane_b0"], "plumbago_b1": ["lane_b0"],
+          "plumbago8": ["lane_b0"]}
 # Levels with spare flops (spare_*), each of which must be in a chain
-SPARE_LEVELS = {"lane_b0", "plumbago_b0", "plumbago_b1"}
+SPARE_LEVELS = {"lane_b0", "plumbago_b0", "plumbago_b1", "plumbago8"}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 
@@ -396,12 +398,13 @@ def latest_netlist(build, level):
     raise CheckError(f"no placed netlist of {level} under {build / level}")
 
 
-def run_simulation(folder, files, top, log, plusargs=()):
+def run_simulation(folder, files, top, log, plusargs=(), defines=()):
     command = os.environ.get("SIM_RUN")
     if not command:
         raise CheckError("SIM_RUN is not set: run through make (tools/checks.mk)")
     file_list = Path(folder).resolve() / "files.f"
-    file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
+    file_list.write_text("".join(f"+define+{define}\n" for define in defines)
+                         + "".join(f"{Path(path).resolve()}\n" for path in files))
     argv = shlex.split(command) + ["-f", str(file_list), "--top", top] + list(plusargs)
     with open(log, "w") as out:
         result = subprocess.run(argv, stdout=out, stderr=subprocess.STDOUT, cwd=folder)
@@ -447,12 +450,15 @@ def main():
         if module is None:
             raise CheckError(f"{netlists[args.level]} has no module {DESIGNS[args.level]}")
         level = Level(module, blocks)
+        block_chains = sum(len(blocks[master].chains) for master, _, _ in module.instances if master in blocks)
         if args.chains is not None:
             expected = args.chains
-        elif blocks:
-            expected = sum(len(blocks[master].chains) for master, _, _ in module.instances if master in blocks)
-        else:
+        elif args.level in CHAIN_COUNTS:
             expected = CHAIN_COUNTS[args.level]
+            if blocks and block_chains != expected:
+                raise CheckError(f"{module.name}: its blocks have {block_chains} chains, {expected} expected")
+        else:
+            expected = block_chains
         chains = learn_chains(level)
         if not chains:
             raise CheckError(f"{module.name} has no scan chains")

@@ -14,6 +14,13 @@ TESTBENCH = ROOT / "scripts" / "xcheck_tb.sv"
 # Registers read over the bus with --registers, and the bits named in the result
 REGISTERS = ("IRQ_STATUS", "IRQ_ENABLE", "CONFIG")
 NAMED_BITS = {"IRQ_STATUS": [6], "IRQ_ENABLE": [6]}
+# With --lanes the bench runs under this top, which reads the lane count off
+# the scan ports (four chains a lane), so that a define that did not take is seen
+LANE_PROBE = """module xcheck_lanes;
+  xcheck_tb bench ();
+  initial $display("XCHECK lanes %0d", $bits(bench.dut.scan_in) / 4);
+endmodule
+"""
 
 
 def rtl_files(levels):
@@ -23,14 +30,21 @@ def rtl_files(levels):
     return files
 
 
-def check(name, folder, files, registers=False):
+def check(name, folder, files, registers=False, defines=(), lanes=None):
     folder.mkdir(parents=True, exist_ok=True)
     for path in files:
         if not Path(path).exists():
             raise CheckError(f"{name}: {path} is missing")
     log = folder / "sim.log"
     options = ["+read_registers"] if registers else []
-    code = run_simulation(folder, list(files) + [TESTBENCH], "xcheck_tb", log, options)
+    files = list(files) + [TESTBENCH]
+    top = "xcheck_tb"
+    if lanes is not None:
+        probe = folder / "xcheck_lanes.sv"
+        probe.write_text(LANE_PROBE)
+        files.append(probe)
+        top = "xcheck_lanes"
+    code = run_simulation(folder, files, top, log, options, defines)
     text = log.read_text()
     results = re.findall(r"XCHECK output (\S+) unknown_cycles (\d+) first_edge (-?\d+)", text)
     reads = re.findall(r"XCHECK register (\S+) reads (\d+) value (\S+) unknown_bits (\S+)", text)
@@ -39,6 +53,13 @@ def check(name, folder, files, registers=False):
         print(text[-3000:])
         raise CheckError(f"{name}: the simulation did not finish (exit {code}), see {log}")
     failures = []
+    if lanes is not None:
+        found = re.search(r"XCHECK lanes (\d+)", text)
+        if not found:
+            raise CheckError(f"{name}: the lane count was not printed, see {log}")
+        print(f"XCHECK {name}: {found.group(1)} lanes")
+        if int(found.group(1)) != lanes:
+            failures.append(f"{name}: {found.group(1)} lanes, {lanes} expected")
     for output, cycles, first in results:
         if int(cycles):
             failures.append(f"{name}: {output} unknown in {cycles} cycles, first after edge {first}")
@@ -68,6 +89,9 @@ def main():
     parser.add_argument("--runs", default="netlist,rtl", help="netlist, rtl or both")
     parser.add_argument("--rtl", nargs="+", type=Path,
                         help="RTL of both levels, in place of rtl/common, rtl/lane and rtl/top")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define of the RTL run, such as the lane count")
+    parser.add_argument("--lanes", type=int, help="lanes that both runs must have")
     parser.add_argument("--registers", action="store_true",
                         help="also read IRQ_STATUS, IRQ_ENABLE and CONFIG after reset, every bit known")
     parser.add_argument("--out", help="output folder")
@@ -93,12 +117,14 @@ def main():
                 files.append(Path(lane_netlist))
                 print(f"XCHECK netlist: {top_netlist} with lanes from {lane_netlist}")
             files.append(top_netlist)
-            failures += check("netlist", folder / "netlist", files, args.registers)
+            failures += check("netlist", folder / "netlist", files, args.registers, lanes=args.lanes)
         if "rtl" in runs:
             files = args.rtl or rtl_files(["lane", "top"])
             files.extend(sorted((ROOT / "sim" / "cells").glob("*.v")))
             files.extend(sorted((ROOT / "sim" / "macros").glob("*.v")))
-            failures += check("rtl", folder / "rtl", files, args.registers)
+            if args.define:
+                print(f"XCHECK rtl: defines {' '.join(args.define)}")
+            failures += check("rtl", folder / "rtl", files, args.registers, args.define, args.lanes)
     except CheckError as error:
         print(f"XCHECK FAIL {error}")
         return 1

@@ -207,6 +207,37 @@ expect gds_gate_shape "GDS FAIL: 7/0 Gate drawing is below M1" "${gds_compare[@]
 expect gds_moved_cell "GDS FAIL: 18/0 V0 drawing is below M1" "${gds_compare[@]}" -rd revised="$out/gds/moved.gds"
 accept gds_metal_change "GDS LAYER 30/0 M3 drawing: differs" "${gds_compare[@]}" -rd revised="$out/gds/metal.gds"
 
+# Eight-lane derivative: the m_axis pins at the middle of the south edge, as
+# the rule for eight lanes had them, and a second channel with rows, each on a
+# copy of the derivative's built placement. These cases need
+# build/plumbago8/4_place.def and fail, not skip, without it.
+p8_def=$root/build/plumbago8/4_place.def
+p8_env=(env LEVEL=plumbago8 DESIGN=plumbago FLOW_DIR="$FLOW_DIR" LEVEL_BUILD="$root/build/plumbago8"
+  BLOCK_LEFS="$root/build/lane_b0/views/lane.lef" BLOCK_LIBS="$root/build/lane_b0/views/lane_ss.lib"
+  STAGE=4_place CHECKS_BUILD="$out/p8" THREADS=4)
+mkdir -p "$out/p8"
+rm -f "$out/p8"/*.def
+if [ -f "$p8_def" ]; then
+  python3 "$here/p8_bad_def.py" "$p8_def" "$out/p8"
+else
+  echo "FAIL p8_inputs: $p8_def is missing, so the derivative's cases below can't run (make plumbago8-place)"
+  failed=$((failed + 1))
+fi
+cp "${CHECKS_BUILD:-$root/build/checks}/targets_lane_b0.rpt" "$out/p8/" 2>/dev/null
+expect p8_floorplan_middle "MISS pins: m_axis_.* is not beside the output channel on the south edge" \
+  "${p8_env[@]}" CHECK_DEF="$out/p8/middle.def" $VIEWER_RUN scripts/check_floorplan.tcl
+seen p8_floorplan_middle_base p8_floorplan_middle "MISS pins: m_axis_.* is {.*}, where plumbago has {"
+expect p8_targets_middle "TARGETS MISS plumbago8: pins: 75 of 75 stream_out pins are off the south edge span" \
+  "${p8_env[@]}" TARGETS_DEF="$out/p8/middle.def" $PNR_RUN scripts/measure_targets.tcl
+expect p8_floorplan_two_channels "MISS channels: 2 channels have rows (south 0, south 2)" \
+  "${p8_env[@]}" CHECK_DEF="$out/p8/two_channels.def" $VIEWER_RUN scripts/check_floorplan.tcl
+expect p8_targets_two_channels "TARGETS MISS plumbago8: channels: 2 channels have rows (south 0, south 2)" \
+  "${p8_env[@]}" TARGETS_DEF="$out/p8/two_channels.def" $PNR_RUN scripts/measure_targets.tcl
+
+# The derivative's RTL read without its define has seven lanes
+expect xcheck_8_no_define "XCHECK FAIL rtl: 7 lanes, 8 expected" \
+  python3 scripts/xcheck.py --runs rtl --lanes 8 --out "$out/xcheck_8"
+
 # Release check: a release list whose sum for the base top differs from the build
 expect release_wrong_sum "FAIL plumbago: build/plumbago/7_final.gds is" \
   python3 scripts/release_check.py --release 9.9 --list "$here/release_bad.rst"
