@@ -14,7 +14,7 @@ check_stage = $(or $(STAGE),$(firstword $(foreach s,$(CHECK_STAGE_ORDER),$(if $(
 CHECK_ENV = BUILD_ROOT=$(abspath $(BUILD_ROOT)) PLATFORM_DIR=$(PLATFORM_DIR) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))
 
 check-scan-lane check-scan-plumbago check-scan-lane_fast check-scan-plumbago_fast \
-  check-scan-lane_b0 check-scan-plumbago_b0 check-scan-plumbago_b1: check-scan-%:
+  check-scan-lane_b0 check-scan-plumbago_b0 check-scan-plumbago_b1 check-scan-plumbago8: check-scan-%:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/scan_shift.py --level $* \
 	  2>&1 | tee $(CHECKS_BUILD)/scan_$*.log; exit $${PIPESTATUS[0]}
@@ -33,13 +33,13 @@ check-xcheck-fast:
 	  2>&1 | tee $(CHECKS_BUILD)/xcheck_fast.log; exit $${PIPESTATUS[0]}
 
 check-targets-lane check-targets-plumbago check-targets-plumbago_eco check-targets-lane_fast check-targets-plumbago_fast \
-  check-targets-lane_b0 check-targets-plumbago_b0 check-targets-plumbago_b1: check-targets-%:
+  check-targets-lane_b0 check-targets-plumbago_b0 check-targets-plumbago_b1 check-targets-plumbago8: check-targets-%:
 	@mkdir -p $(CHECKS_BUILD)
 	cd $(ROOT_DIR) && $($*_ENV) $(CHECK_ENV) STAGE=$(call check_stage,$*) \
 	  $(PNR_RUN) $(ROOT_DIR)/scripts/measure_targets.tcl 2>&1 | tee $(CHECKS_BUILD)/targets_$*.log; exit $${PIPESTATUS[0]}
 check-targets-plumbago check-targets-plumbago_eco: check-targets-lane
 check-targets-plumbago_fast: check-targets-lane_fast
-check-targets-plumbago_b0 check-targets-plumbago_b1: check-targets-lane_b0
+check-targets-plumbago_b0 check-targets-plumbago_b1 check-targets-plumbago8: check-targets-lane_b0
 
 # Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
 check-flat-timing:
@@ -85,6 +85,26 @@ check-flat-timing-b0 check-flat-timing-b1: check-flat-timing-%:
 	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$*_$$mode.log; \
 	done; exit $$status
 
+# Eight-lane derivative: its own synthesized netlist with the B0 lane's, and
+# the top's RTL read at eight lanes, which both runs must show
+check-xcheck-8:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_ENV) SIM_RUN="$(CHECK_SIM_RUN)" $(PYTHON) $(ROOT_DIR)/scripts/xcheck.py --out $(abspath $(CHECKS_BUILD))/xcheck_8 \
+	  --lanes 8 --top-netlist $(abspath $(plumbago8_BUILD))/1_synth.v --lane-netlist $(abspath $(BUILD_ROOT))/lane_b0/1_synth.v \
+	  $(addprefix --define ,$(plumbago8_DEFINES)) --rtl $(lane_RTL) $(filter-out $(lane_RTL),$(plumbago8_RTL)) \
+	  2>&1 | tee $(CHECKS_BUILD)/xcheck_8.log; exit $${PIPESTATUS[0]}
+
+# Eight-lane derivative with the B0 lane, reports in a folder of its own
+check-flat-timing-8:
+	@mkdir -p $(CHECKS_BUILD)/plumbago8
+	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(plumbago8_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/plumbago8 \
+	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_b0) MODE=$$mode LANES=8 \
+	    TOP_STAGE=$(call check_stage,plumbago8) LANE_STAGE=$(call check_stage,lane_b0) \
+	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_8_$$mode.log 2>&1) || status=1; \
+	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_8_$$mode.log; \
+	done; exit $$status
+
 # B1's GDS against B0's layer by layer, which fails where a layer below M1 differs
 check-gds-layers-b1:
 	@mkdir -p $(CHECKS_BUILD)
@@ -116,3 +136,8 @@ checks-b1: check-scan-plumbago_b1 check-xcheck-b1 check-targets-plumbago_b1 chec
 .PHONY: check-scan-lane_b0 check-scan-plumbago_b0 check-scan-plumbago_b1 check-targets-lane_b0 \
   check-targets-plumbago_b0 check-targets-plumbago_b1 check-xcheck-b1 check-flat-timing-b0 check-flat-timing-b1 \
   check-gds-layers-b1 checks-b0 checks-b1
+
+# Eight-lane derivative: 32 chains, the all-level sums at eight lanes, the RTL
+# at eight lanes, and the floorplan check of the logic channel and its fence
+checks-8: check-scan-plumbago8 check-targets-plumbago8 check-xcheck-8 check-flat-timing-8 plumbago8-check
+.PHONY: check-scan-plumbago8 check-targets-plumbago8 check-xcheck-8 check-flat-timing-8 checks-8
