@@ -64,6 +64,23 @@ plumbago,setup_slack_ns,0.03846
 plumbago,synth_cells,22472
 plumbago,timed_endpoints,32897
 plumbago,wire_length_um,319269
+plumbago8,bench_block_bytes_per_kcycle,2687.4
+plumbago8,bench_cycles,101712
+plumbago8,bench_incompressible_bytes_per_kcycle,1457.4
+plumbago8,bench_lanes,8
+plumbago8,cell_area_um2,4459.72
+plumbago8,core_area_um2,103463
+plumbago8,die_area_um2,202280
+plumbago8,excepted_endpoints,0
+plumbago8,exceptions,5
+plumbago8,hold_slack_ns,0.004278
+plumbago8,lane_block_bytes_per_kcycle,335.925
+plumbago8,period_ns,0.952
+plumbago8,power_mw,893.512
+plumbago8,setup_slack_ns,0.028764
+plumbago8,synth_cells,22718
+plumbago8,timed_endpoints,34143
+plumbago8,wire_length_um,339115
 plumbago_b0,bench_block_bytes_per_kcycle,2402
 plumbago_b0,bench_cycles,113797
 plumbago_b0,bench_incompressible_bytes_per_kcycle,1458.1
