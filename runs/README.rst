@@ -472,6 +472,56 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 195 spares used, no cell added, removed, resized or moved
+   * - 17 A
+     - plumbago8
+     - 348c974 (before)
+     - placement
+     - +44.9
+     - 0
+     - -1.3
+     -
+     -
+     - rows along the whole logic channel: 1,277 merger cells in it
+   * - 17 B
+     - plumbago8
+     - 348c974 (before)
+     - global route (stopped)
+     - -18.4 (tree stage)
+     -
+     -
+     - 664 gcell edges, 240% at worst
+     -
+     - port buffers outside the fence
+   * - 17 C
+     - plumbago8
+     - 348c974 (before)
+     - detailed route (stopped)
+     - -16.9 (global route)
+     - -73.5
+     - +15.4
+     - none
+     - 17 after 64 passes
+     - enable muxes outside the fence
+   * - 17 D
+     - plumbago8
+     - 348c974
+     - final
+     - +12.9
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - flat timing -8.7 ps at m_axis_tready
+   * - 17 E
+     - plumbago8
+     - 80b680a
+     - sign-off with --record, all checks but levels passed
+     - +28.8
+     - 0
+     - +4.3 (FF)
+     - none
+     - 0
+     - 26,088 cells and 911 spares, 893.5 mW, IR 1.53%
 
 Run times
 ---------
