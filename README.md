@@ -9,8 +9,10 @@ finds block markers and merges results in order, and seven copies of one
 hardened lane each decode a whole block. The ECO revision moves the input
 stream's pins from the north to the west edge, the faster grade runs at
 1.15 GHz in the same die and pins, and revision B adds spare cells (B0) and a
-register change on them on metal layers alone (B1). The RTL is frozen at
-commit c971f57.
+register change on them on metal layers alone (B1). The eight-lane derivative
+`plumbago8` puts an eighth lane into the place that the others leave empty,
+in the base's outline and pins. The RTL is frozen at commit c971f57, with one
+later edit that takes the lane count from a define.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_small.png)
 
@@ -35,19 +37,20 @@ only.
 | `lane_b0` | 952 ps | +30.4 / +2,938.9 ps | +6.5 / +6.5 ps | 45,946 + 987 spares | 64.6% | 0.84% | 110.0 mW | SIGNOFF PASS | 16 |
 | `plumbago_b0` | 952 ps | +33.4 / +2,988.7 ps | +9.1 / +9.1 ps | 25,753 + 911 spares | 35.9% (spine, run 14) | 1.53% | 782.9 mW | SIGNOFF PASS | 16 |
 | `plumbago_b1` | 952 ps | +33.4 / +2,987.9 ps | +6.2 / +2.3 ps | B0's, 195 spares used | — | 1.53% | 782.9 mW | SIGNOFF PASS | 16 |
-| `plumbago8` | — | — | — | — | — | — | — | not yet signed off | — |
+| `plumbago8` | 952 ps | +28.8 / +2,800.4 ps | +4.3 / +4.5 ps | 26,088 + 911 spares | 37.4% (spine), 59.0% (logic channel) | 1.53% | 893.5 mW | every check but `levels` (stale lane report) | 17 |
 
 A top's cells are its own, without its lanes; the ECO has the base's, 82
 moved and 8 sized. Utilization counts the spares (64.1% and 35.1% without),
-and the records give it for revision B0 alone. `plumbago8` is the eight-lane
-derivative of the same RTL. [Releases](doc/releases.rst) gives every target
+and the records give it for revision B0 alone. `plumbago8`'s row comes from
+run 17, a whole sign-off run with `--record` of the build of commit 80b680a. [Releases](doc/releases.rst) gives every target
 of each release with its figure and check.
 
 ## Targets not met, and open items
 
 * Cells at all levels: 345,952, 8% over the estimate of about 320,000;
   347,375 and 7,820 spares in revision B; 350,179 in the faster grade.
-* Lanes: 7, where 8 were planned and 5 to 8 accepted (98 macros, not 112).
+* Lanes: 7 in the released levels (98 macros). The eight-lane derivative
+  has 8 and 112 macros, with 393,656 cells, 23% over the estimate.
 * Incompressible data: 278.3 bytes per 1,000 cycles a lane, below the
   estimate; it has no target.
 * Four mutants are argued equivalent without a proof. A fifth,
@@ -75,10 +78,10 @@ to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | CI on every landing: model tests, benches, all eight flows to GDS, floorplan checks, flow gate, `make formal`, own checks with their bad inputs, equivalence by the checker (B1 by sign-off too), early sign-off; the faster levels' coverage, mutants and equivalence, and B1's coverage and mutants, are left to `make signoff` |
-| `make signoff` | all eight levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks, the proofs and the GDS checks of releases 1.0, 1.1 and 1.2; `SIGNOFF_ARGS=--release` for a release |
+| `make ci` (run by `.ci/run`) | CI on every landing: model tests, benches, all nine flows to GDS, floorplan checks, flow gate, `make formal`, own checks with their bad inputs, equivalence by the checker (B1 by sign-off too), early sign-off; the faster levels' coverage, mutants and equivalence, and B1's and `plumbago8`'s coverage and mutants, are left to `make signoff` |
+| `make signoff` | all nine levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks, the proofs and the GDS checks of releases 1.0, 1.1 and 1.2; `SIGNOFF_ARGS=--release` for a release |
 | `make LEVEL-final` | one level to GDS; `LEVEL-STAGE` stops at a stage (`synth floorplan pdn place cts route final`); `lane-views`, `lane_fast-views`, `lane_b0-views` give a lane's views |
-| `make checks`, `checks-fast`, `checks-b0`, `checks-b1` | own checks: scan shift, four-state reset, targets, flat timing, the ECO's pins and clock nets, B1's GDS against B0's |
+| `make checks`, `checks-fast`, `checks-b0`, `checks-b1`, `checks-8` | own checks: scan shift, four-state reset, targets, flat timing, the ECO's pins and clock nets, B1's GDS against B0's, the derivative's logic channel |
 | `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutants at `lane.sv:199` and `pointer_chase.sv:78` equal the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail |
 | `make release-check RELEASE=1.2` | the GDS under `build/` against a release's sums (1.0, 1.1, 1.2) |
 | `make handoff` | hand-off views of every level, with `build/handoff/MANIFEST.csv` |
