@@ -415,6 +415,63 @@ pins from the base floorplans, so make builds those first where they are
 missing. B1 starts from B0's final database. ``make handoff`` writes the views
 of ``plumbago_b0``, ``plumbago_b1`` and ``lane_b0`` beside the others.
 
+Eight-lane derivative
+---------------------
+
+``plumbago8`` is the base revision's function with an eighth lane in the
+south-east place, laid out with spare cells as revision B0 around eight B0
+lanes (*Plumbago-BSD specification*, section Eight-lane derivative). It is a
+drop-in for the base block: the cell name, the outline (621.216 by 325.62 um),
+the clocks, modes and budgets, the supply straps and every pin of the base
+stand as in the sections above. ``CONFIG`` bits 3:0 read 8, so one driver
+serves both by reading the lane count, and ``STATUS`` bits 15:8 show eight
+busy lanes.
+
+The only new pins are four more scan chains on the east edge, among the base's
+scan pins:
+
+===================  =====  ============================  ======
+Pins                 Count  Along the east edge (um)      Layer
+===================  =====  ============================  ======
+``scan_in[31:28]``   4      y = 152.592 to 152.988        M4, M6
+``scan_out[31:28]``  4      y = 149.388 to 149.840        M4, M6
+===================  =====  ============================  ======
+
+The appliance's larger controller takes the derivative in the base's place,
+and connects these eight pins to its tester as well. A controller that keeps
+seven lanes keeps the base or revision B, which draw less power and need four
+fewer chains at the tester. Chain ``i`` runs through chain ``i % 4`` of lane
+``i / 4`` for all 32 chains, with 3,390 to 3,399 flops each and 108,759 in
+all, as the scan shift check counts them on the derivative's netlist.
+
+The output stream's pins stand where the base has them. With every lane place
+taken they lie below the channel between the third and fourth south-row lanes,
+which holds the output buffer in its lowest 30 um (22 of the 75 pins stand
+under a neighbouring lane, with their wires in the strip below the lanes).
+The controller sees the same budgets at these pins as at the base's.
+
+=========================================  ============  =============  =====
+Figure (sign-off)                          ``plumbago``  ``plumbago8``  Limit
+=========================================  ============  =============  =====
+power at the workload, lanes included      781.4 mW      893.5 mW
+static IR drop in the top, VDD             1.52%         1.53%          2%
+static IR drop in the top, VSS                           1.49%          2%
+worst hold at FF, ``func``                 +9.3 ps       +4.3 ps        0
+=========================================  ============  =============  =====
+
+The base's figures are run 16's and the derivative's run 17's. The eighth lane
+adds its 110 mW at one more point of the same grid, so the worst drop stays
+at a lane's centre (``g_lane[5]``), as in the base. The controller's supply
+must carry about 112 mW more than for the seven-lane block. The derivative's
+worst hold is at ``m_axis_tready`` (into the output buffer's count), so the
+controller must not drive that input earlier than the base's budget allows
+(a minimum of 0 ps after the clock).
+
+Its views have the base's names (``plumbago``, ``plumbago_ss`` and so on), and
+``make handoff`` writes them to ``build/handoff/plumbago8``. ``make
+lane_b0-final lane_b0-views plumbago8-final`` builds it.
+
+
 Hand-off and rebuild
 --------------------
 
@@ -444,6 +501,7 @@ File                            Content
                                 and SPEF, copied from its final stage
 ``lane_fast/lane.*``            the same files for the faster lane
 ``lane_b0/lane.*``              the same files for the B0 lane
+``plumbago8/...``               the same files for the eight-lane derivative
 ``MANIFEST.csv``                one row a file and corner
 ==============================  ===================================================
 
