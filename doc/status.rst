@@ -6,12 +6,14 @@ and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
 and ``plumbago_fast``) at 1.15 GHz beside it, and release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
 register change on B0's spares on metal layers alone). The RTL is frozen at
-commit c971f57, and no RTL change has followed. The eight-lane derivative,
-``plumbago8``, has the same RTL and is not yet signed off, so it has no
-figures. The measured lane schedule (*Plumbago-BSD specification*, section
-Lane schedule) showed one phase, the table enumerator, that the RTL could
-bring closer to the plan. It would help only incompressible data, which has no
-target, so the RTL stays as signed off.
+commit c971f57. One edit has followed, for the eight-lane derivative
+``plumbago8``: the top's lane count comes from the define ``PLUMBAGO_LANES``
+where a level sets it, else seven, and the base top's synthesized netlist is
+byte-identical with it (section Eight-lane derivative). The measured lane
+schedule (*Plumbago-BSD specification*, section Lane schedule) showed one
+phase, the table enumerator, that the RTL could bring closer to the plan. It
+would help only incompressible data, which has no target, so the RTL stays as
+signed off.
 
 Where the figures come from
 ---------------------------
@@ -211,6 +213,34 @@ These items are open:
 * B1 used 181 spare gates from the reserve and the groups beside it, and
   took every NOR2, NOR3, AOI21 and AND2 within 60 um of the counters, so a
   second change there would draw on spares farther away.
+
+Eight-lane derivative
+~~~~~~~~~~~~~~~~~~~~~
+
+``plumbago8`` fills the south-east lane place in the base outline
+(*Plumbago-BSD specification*, section Eight-lane derivative). Run 17 laid it
+out in five attempts at full size and gave it a whole sign-off run with
+``--record``: every check passed but ``levels``, which read the lane's
+verdict from a report made before the define's edit; func setup +28.8 ps at
+SS and hold +4.3 ps at FF, 893.5 mW, IR drop 1.53%, every own check of
+``make checks-8`` passing with their bad inputs failing, and the equivalence
+checker's proof against the eight-lane RTL. The release run of all nine levels
+is run 18.
+
+These items are open:
+
+* The level's worst hold, +4.3 ps at FF into the output buffer's count from
+  ``m_axis_tready``, reads 5.6 ps worse at sign-off than in the flow (+9.9 ps).
+  The ready's clock there comes about 57 ps before the budget's reference at
+  SS and 44 ps after it at FF, so its setup and hold pull against each other.
+* The output buffer's fence is about 72% full after placement, so a later
+  change in the logic channel has little room.
+* The core reset synchronizer stands where its loads draw it, and
+  ``m_axis_tvalid``'s margin follows its place (review finding D8, no
+  placement region added).
+* Sign-off's ``levels`` check takes a lane's report as stale when any RTL file
+  of the lane's design description changes, the top's included, so a top's
+  run needs its lane's run of the same commit.
 
 Scripts and run times
 ~~~~~~~~~~~~~~~~~~~~~
