@@ -611,15 +611,19 @@ fault.
        the section
    * - D6
      - ``m_axis_tready`` reaches ``read_pointer`` and ``count``, and nothing
-       places these three flops near the pin. In the routed layout the ready
-       is the level's worst path (+12.9 ps at SS in the flow, against +42.9 ps
-       in B0), with one hold buffer in it.
+       placed these three flops near the pin. In the routed layout the ready
+       was the level's worst path (+12.9 ps at SS in the flow, against
+       +42.9 ps in B0), with one hold cell in it, and flat timing with the
+       lanes read it at -8.7 ps.
      - medium
-     - Proposed, not taken: a small region for the three flops and the
-       ready's cone in the fence's lowest rows. The level meets the ready's
-       budget, and the path stays on the list of places to watch.
+     - The ready's cone (10 cells, the three flops among them) takes a region
+       of its own in the fence's lowest 2.16 um, beside the pin, and the
+       routed stage runs the faster grade's ECO of the ready's cone (hold
+       cells out, repair on extracted wires with setup in hand). The flow
+       then read +20.2 ps, flat timing +20.0 ps, and sign-off +37.0 ps of
+       setup at the ready at SS and +4.3 ps of hold at FF (run 17).
      - setup at SS and hold at FF from ``m_axis_tready`` in sign-off's
-       ``slack`` step
+       ``slack`` step, and flat timing (``make checks-8``)
    * - D7
      - The fallback of a channel up to 17.4 um wide would fail the level's
        own checks, which hold every channel to 12 um and every pin to the
@@ -655,9 +659,9 @@ fault.
    * - D11
      - Smaller figures: the eighth lane stands at x = 468.384 um, the top
        has about 26,700 cells rather than 25,800, and two figures named no
-       run. The fence's top lies between rows, so one row holds only its end
+       run. The fence's top lay between rows, so one row held only its end
        cells.
      - low
-     - The figures are corrected and name run 17. The fence height stays at
-       30 um, off the row grid by 0.03 um.
+     - The figures are corrected and name run 17, and the fence is 29.97 um,
+       111 whole rows.
      - the floorplan and targets check logs of the level

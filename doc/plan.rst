@@ -891,7 +891,7 @@ only. With rows along the channel's whole length, the first placement of the
 level spread 1,277 cells of the merger down it (run 17).
 
 The script fences the output buffer in an exclusive region in the channel's
-lowest 30 um, right above the pins. The group holds:
+lowest 29.97 um (111 rows), right above the pins. The group holds:
 
 * the skid buffer's 150 scan flops
 * the 147 gates that load them (the entries' enable muxes), which drive
@@ -901,7 +901,10 @@ lowest 30 um, right above the pins. The group holds:
 * the 75 ``m_axis`` port buffers, which the placement adds to the group
   (``flow/plumbago8/port_buffers.tcl``)
 
-In the floorplan these are 537 cells of 91.2 um2 on 145.8 um2 (63%). The
+The ready's cone (the three flops that it loads, ``read_pointer`` and
+``count``, and the 7 gates before them) takes the fence's lowest 2.16 um in a
+region of its own, beside the ready's pin. In the floorplan the fence holds
+537 cells of 91.2 um2 on 145.7 um2 (63%). The
 resizer's new cells for group members join the group, and the output
 buffer's spare unit and a grid unit stand in the fence as well, so after
 placement it is about 72% full. The rows above the fence (30 to 40 um) carry a
@@ -920,7 +923,12 @@ turn north into the channel. The merger's path down to the buffer is
 registered at both ends and has a full cycle, and the 302 ps after
 ``m_axis_tready`` (952 - 620 - 30) are spent inside the channel. The ready
 reaches three of the flops (``read_pointer`` and ``count``), which the read
-pointer then turns into a select of every output.
+pointer then turns into a select of every output. The count's clock comes
+about 57 ps before the budget's reference at SS and 44 ps after it at FF, so
+the tree stage's hold cells on the ready cost its setup. The routed stage
+therefore runs the faster grade's ECO of the ready's cone
+(``flow/plumbago_fast/routed.tcl``): the port buffer sized up, the cone's hold
+cells out, and repair on extracted wires with 5 ps of setup in hand.
 
 The base floorplan put the ``m_axis`` pins at the middle of the south edge
 when every lane place is taken. That rule is replaced (the review's case D3).
