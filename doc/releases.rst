@@ -16,7 +16,9 @@ hold at FF; shift mode has a 10 ns scan clock. SRAM timing and power are
 estimates, since the kit's SRAM views are typical only. Power is sign-off's,
 at TT on the workload. Run 16 (``make signoff SIGNOFF_ARGS=--release`` in a
 clean checkout of commit 2656bbb) rebuilt the levels of all three releases
-and gave every figure of runs 11, 13 and 14 again, to the last digit shown.
+and gave every figure of runs 11, 13 and 14 again, to the last digit shown,
+and run 18 (the same command at commit ee64de6) did so again beside the
+eight-lane derivative of release 1.3.
 
 Every release carries the erratum of *Plumbago-BSD interface*, section
 Resets: a write to ``IRQ_STATUS`` taken at edge 0 or 1 of a register bus reset
@@ -469,6 +471,104 @@ added, removed, resized or moved.
      - 100 / 85% (lane), 96.7 / 95% (top), B0
 
 Power at the workload is 110.0 mW a lane and 782.9 mW for each top (B0, B1).
+
+Release 1.3
+-----------
+
+:Layouts and sign-off runs: commit ee64de6
+:Records: the commit that adds run 18's record (``runs/018_release_1_3.rst``),
+   README and this list; the commits between ee64de6 and it change the
+   records, documents and the review's text, no layout, constraint, script of
+   the flow or RTL
+:Run: run 18 (``runs/018_release_1_3.rst``): ``make signoff
+   SIGNOFF_ARGS=--release`` in a clean checkout of ee64de6, SIGNOFF PASS with the release bars at all nine
+   levels in the one run, with every own check, proof and earlier release's
+   GDS check passing
+:Delivers: releases 1.0, 1.1 and 1.2 unchanged, and the eight-lane derivative
+   ``plumbago8`` at 1.05 GHz (952 ps at SS): the base function with an eighth
+   lane in the south-east place, laid out with spare cells around eight B0
+   lanes in the base outline and pins, with four more scan chains
+   (*Plumbago-BSD specification*, section Eight-lane derivative), its hand-off
+   views (``make handoff``) and the integration notes' section on it
+
+Releases 1.0, 1.1 and 1.2 keep building to the same GDS beside the derivative
+(``make release-check`` in run 18: 3 of 3, 5 of 5 and 8 of 8 equal). The derivative is built by
+``make lane_b0-final lane_b0-views plumbago8-final`` and signed off by
+``signoff/plumbago8.toml``.
+
+.. list-table:: Release 1.3, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - 61db2c26091991501eab48926cbf756ef577bd4479d3281caba89bf2aed8e6b6
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - b67c2ee80e5af404d440af52d1098929e8c23099727ccda691e975b6a4738beb
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - 538e2db4234d1388249352aa29af5377f977597891c944c6b8c9ebcb300fc1f4
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - b0669b5e3be86d166bdc8260133a2bcb88c6eefdee1abdcd0b83db79aea5400f
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - 631f5be15788a0f4a9af00c1509bf5a2febeaf6672836858d63eede938ecc2e5
+   * - lane_b0
+     - build/lane_b0/7_final.gds
+     - 6ef531f1a2727dd1ae9aaf30d425b4fc1d68463f3333101a4ac17096beb062fe
+   * - plumbago_b0
+     - build/plumbago_b0/7_final.gds
+     - 816c4523be5b29a84615a63a39cc48ef68cbd01da142358e82141971b1979886
+   * - plumbago_b1
+     - build/plumbago_b1/7_final.gds
+     - 91d9a382dca41c3c43884ffc32068e07782abd6536130ff4402fd876a3a34cae
+   * - plumbago8
+     - build/plumbago8/7_final.gds
+     - a0de85cc257bf100993e3defb5fa6b5bc5b341324bd3bce468a903ae0d3b0aeb
+
+Run 18 took 244 minutes on the present machine (15 cores, 47 GB).
+
+.. list-table:: Release 1.3, the derivative's targets (run 18)
+   :header-rows: 1
+
+   * - Target
+     - ``plumbago8`` at 1.05 GHz
+   * - Clock
+     - +28.8 ps setup at SS (952 ps)
+   * - Hold
+     - +4.3 ps at FF (``m_axis_tready`` into the output buffer's count)
+   * - Shift mode (10 ns scan clock)
+     - setup +2,800.4 ps at SS, hold +4.5 ps at FF
+   * - ``m_axis`` ports
+     - ``m_axis_tready`` +37.0 ps setup at SS, +4.3 ps hold at FF; outputs +65.2 ps setup at SS, +68.8 ps hold at FF
+   * - Outline and pins
+     - the base's die (621.216 x 325.62 um) and 319 of 319 pins as the base, 8 new scan pins on the east edge
+   * - Lanes, macros
+     - 8 lanes of ``lane_b0``, 112 macros
+   * - Cells, all levels
+     - 393,656 (8 x 45,946 + 26,088), spares apart (8,807, 2.24%)
+   * - Utilization
+     - spine 37.4% (36.6% without spares), logic channel 59.0%
+   * - Channels
+     - one logic channel (5.98 um, rows in its lowest 40 um), five plain channels of 5.98 to 6.03 um
+   * - Throughput
+     - 335.9 sorted bytes per 1,000 cycles a lane (goal 312.5), all eight lanes busy
+   * - Power, static IR drop
+     - 893.5 mW at the workload; 1.53% (VDD), 1.49% (VSS), limit 2%
+   * - Register bus tree against core tree
+     - 13.8 ps at the register file (limit 30 ps)
+   * - Flat timing across the levels
+     - setup +20.0 ps at SS, hold +7.3 ps at FF
+   * - Scan
+     - 32 chains, 108,759 flops, shifted through every chain
+   * - Equivalence
+     - sign-off ``equiv`` and ``rtl``, and the equivalence checker, against the RTL at eight lanes
+   * - Mutants
+     - 100 / 95% (sign-off's draw at the level); the survivor ``lane.sv:199`` is proved by ``make formal``
 
 Pictures
 --------

@@ -1,11 +1,12 @@
 Plumbago-BSD status
 ===================
 
-All three releases are signed off. Release 1.0 holds the lane, the base top
+All four releases are signed off. Release 1.0 holds the lane, the base top
 and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
-and ``plumbago_fast``) at 1.15 GHz beside it, and release 1.2 adds revision B
+and ``plumbago_fast``) at 1.15 GHz beside it, release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
-register change on B0's spares on metal layers alone). The RTL is frozen at
+register change on B0's spares on metal layers alone), and release 1.3 adds
+the eight-lane derivative ``plumbago8``. The RTL is frozen at
 commit c971f57. One edit has followed, for the eight-lane derivative
 ``plumbago8``: the top's lane count comes from the define ``PLUMBAGO_LANES``
 where a level sets it, else seven, and the base top's synthesized netlist is
@@ -224,8 +225,11 @@ out in five attempts at full size and gave it a whole sign-off run with
 verdict from a report made before the define's edit; func setup +28.8 ps at
 SS and hold +4.3 ps at FF, 893.5 mW, IR drop 1.53%, every own check of
 ``make checks-8`` passing with their bad inputs failing, and the equivalence
-checker's proof against the eight-lane RTL. The release run of all nine levels
-is run 18.
+checker's proof against the eight-lane RTL. Run 18, a clean-checkout ``make
+signoff SIGNOFF_ARGS=--release`` of commit ee64de6, rebuilt all nine levels and
+gave SIGNOFF PASS with the release bars at each, ``plumbago8`` included with
+run 17's figures and GDS, and the eight released levels at release 1.2's GDS
+sums; release 1.3 names it (*Releases*).
 
 These items are open:
 

@@ -522,6 +522,16 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - 26,088 cells and 911 spares, 893.5 mW, IR 1.53%
+   * - 18
+     - all nine levels
+     - ee64de6
+     - release sign-off, PASS at all nine (one make signoff)
+     - as runs 16 and 17
+     - 0
+     - as runs 16 and 17
+     - none
+     - 0
+     - eight GDS at release 1.2's sums, plumbago8 as run 17
 
 Run times
 ---------

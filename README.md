@@ -18,10 +18,11 @@ later edit that takes the lane count from a define.
 
 ## Levels
 
-The figures come from run 16, `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of commit 2656bbb, which rebuilt all eight levels to the GDS sums of
-releases 1.0, 1.1 and 1.2, gave SIGNOFF PASS with the release bars at each, and
-repeated every figure of runs 11, 13 and 14 to the last digit. Setup is at SS
+The figures come from run 18, `make signoff SIGNOFF_ARGS=--release` in a clean
+checkout of commit ee64de6, which rebuilt all nine levels, the eight released
+ones to the GDS sums of releases 1.0, 1.1 and 1.2, gave SIGNOFF PASS with the
+release bars at each, and repeated every figure of runs 16 and 17 to the last
+digit. Release 1.3 adds `plumbago8`. Setup is at SS
 (0.63 V, 100 C, 5% derates, 10% on the SRAMs, 30 ps of setup uncertainty),
 hold at FF, power at TT on the workload. Shift mode has a 10 ns scan clock.
 SRAM timing and power are estimates, since the kit's SRAM views are typical
@@ -29,20 +30,19 @@ only.
 
 | Level | Clock | Setup WNS, SS, func / shift | Hold WNS, FF, func / shift | Cells | Utilization | IR drop | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| `lane` | 952 ps | +46.6 / +3,064.9 ps | +3.7 / +3.7 ps | 45,745 | — | 0.84% | 109.7 mW | SIGNOFF PASS | 16 |
-| `plumbago` | 952 ps | +38.5 / +3,002.6 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 16 |
-| `plumbago_eco` | 952 ps | +38.6 / +3,002.3 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 16 |
-| `lane_fast` | 869 ps | +30.7 / +2,935.3 ps | +5.9 / +5.9 ps | 46,317 | — | 0.92% | 120.4 mW | SIGNOFF PASS | 16 |
-| `plumbago_fast` | 869 ps | +4.4 / +2,962.3 ps | +5.5 / +5.3 ps | 25,960 | — | 1.67% | 857.1 mW | SIGNOFF PASS | 16 |
-| `lane_b0` | 952 ps | +30.4 / +2,938.9 ps | +6.5 / +6.5 ps | 45,946 + 987 spares | 64.6% | 0.84% | 110.0 mW | SIGNOFF PASS | 16 |
-| `plumbago_b0` | 952 ps | +33.4 / +2,988.7 ps | +9.1 / +9.1 ps | 25,753 + 911 spares | 35.9% (spine, run 14) | 1.53% | 782.9 mW | SIGNOFF PASS | 16 |
-| `plumbago_b1` | 952 ps | +33.4 / +2,987.9 ps | +6.2 / +2.3 ps | B0's, 195 spares used | — | 1.53% | 782.9 mW | SIGNOFF PASS | 16 |
-| `plumbago8` | 952 ps | +28.8 / +2,800.4 ps | +4.3 / +4.5 ps | 26,088 + 911 spares | 37.4% (spine), 59.0% (logic channel) | 1.53% | 893.5 mW | every check but `levels` (stale lane report) | 17 |
+| `lane` | 952 ps | +46.6 / +3,064.9 ps | +3.7 / +3.7 ps | 45,745 | — | 0.84% | 109.7 mW | SIGNOFF PASS | 18 |
+| `plumbago` | 952 ps | +38.5 / +3,002.6 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 18 |
+| `plumbago_eco` | 952 ps | +38.6 / +3,002.3 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 18 |
+| `lane_fast` | 869 ps | +30.7 / +2,935.3 ps | +5.9 / +5.9 ps | 46,317 | — | 0.92% | 120.4 mW | SIGNOFF PASS | 18 |
+| `plumbago_fast` | 869 ps | +4.4 / +2,962.3 ps | +5.5 / +5.3 ps | 25,960 | — | 1.67% | 857.1 mW | SIGNOFF PASS | 18 |
+| `lane_b0` | 952 ps | +30.4 / +2,938.9 ps | +6.5 / +6.5 ps | 45,946 + 987 spares | 64.6% | 0.84% | 110.0 mW | SIGNOFF PASS | 18 |
+| `plumbago_b0` | 952 ps | +33.4 / +2,988.7 ps | +9.1 / +9.1 ps | 25,753 + 911 spares | 35.9% (spine, run 14) | 1.53% | 782.9 mW | SIGNOFF PASS | 18 |
+| `plumbago_b1` | 952 ps | +33.4 / +2,987.9 ps | +6.2 / +2.3 ps | B0's, 195 spares used | — | 1.53% | 782.9 mW | SIGNOFF PASS | 18 |
+| `plumbago8` | 952 ps | +28.8 / +2,800.4 ps | +4.3 / +4.5 ps | 26,088 + 911 spares | 37.4% (spine), 59.0% (logic channel) | 1.53% | 893.5 mW | SIGNOFF PASS | 18 |
 
 A top's cells are its own, without its lanes; the ECO has the base's, 82
 moved and 8 sized. Utilization counts the spares (64.1% and 35.1% without),
-and the records give it for revision B0 alone. `plumbago8`'s row comes from
-run 17, a whole sign-off run with `--record` of the build of commit 80b680a. [Releases](doc/releases.rst) gives every target
+and the records give it for revision B0 and the derivative alone. [Releases](doc/releases.rst) gives every target
 of each release with its figure and check.
 
 ## Targets not met, and open items
@@ -63,7 +63,7 @@ of each release with its figure and check.
 * A W1C write taken in the first two edges of a register bus reset is
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
-* `make signoff` takes 155 minutes, one sign-off at a time for memory.
+* `make signoff` takes 244 minutes for nine levels, one sign-off at a time for memory.
 
 [Plumbago-BSD status](doc/status.rst) gives the closed and open items in full.
 
