@@ -60,6 +60,8 @@ of each release with its figure and check.
 * Faster grade: thin `m_axis_tready` margins, one waived flow gate item, and
   no west-edge ECO.
 * B1's hold in shift at FF is +2.3 ps.
+* `plumbago8`'s worst hold is +4.3 ps at FF, at `m_axis_tready`, and its
+  output buffer's fence is about 72% full.
 * A W1C write taken in the first two edges of a register bus reset is
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
