@@ -66,6 +66,9 @@ of each release with its figure and check.
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
 * `make signoff` takes 244 minutes for nine levels, one sign-off at a time for memory.
+* CI with the derivative's steps has had no whole dry run: the one of this
+  landing ran beside run 18 and was killed for memory. Its new steps passed
+  one by one on the working build (run 18's record).
 
 [Plumbago-BSD status](doc/status.rst) gives the closed and open items in full.
 
