@@ -16,7 +16,13 @@ they, and not the sign-off's, would be killed first. The kernel killed
 several of them and the dry run's own shell (its ``formal`` step failed when
 the lane mutant's proof was killed at 137), and it also killed
 ``plumbago_b0``'s mutant proof at 20 GB, as it does in every top run. That
-dry run proves nothing about CI and is not counted.
+dry run proves nothing about CI and is not counted. Before it was killed, its
+flow step had built all nine levels in 663 s and its nine floorplan checks and
+five bench steps had passed. CI's new steps were run one at a time on the
+working build of commit 80b680a's layout instead: ``make checks-8`` (every
+check passed), ``make check-bad-inputs`` (35 passed, 0 failed),
+``make plumbago8-equivalence`` (exit 0) and sign-off's early run of
+``plumbago8`` (PARTIAL, 5 passed).
 
 Sign-off, each report's ``release`` field true::
 
