@@ -82,7 +82,7 @@ ci:
 # alone. SIGNOFF_SLOTS keeps the form 'level,level' for a slot of runs side by
 # side, should a larger machine allow it. Each run's output goes to
 # build/signoff_logs.
-SIGNOFF_LEVELS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8
+SIGNOFF_LEVELS := $(shell cat $(FLOW_DIR)/levels)
 SIGNOFF_SLOTS := lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8
 SIGNOFF_LOGS := $(BUILD_ROOT)/signoff_logs
 signoff:

@@ -7,7 +7,16 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-4}
 flow_jobs=${FLOW_JOBS:-3}
 parallel=${CI_PARALLEL:-4}
-flow_targets=${FLOW_TARGETS:-"lane-final lane-views plumbago-final plumbago_eco-final lane_fast-final lane_fast-views plumbago_fast-final lane_b0-final lane_b0-views plumbago_b0-final plumbago_b1-final plumbago8-final"}
+
+# Every level that CI lays out, which the flow gate reads too, and each lane's views
+levels=$(cat flow/levels) || exit 1
+flow_targets=
+for level in $levels; do
+  flow_targets+=" $level-final"
+  case $level in lane*) flow_targets+=" $level-views" ;; esac
+done
+flow_targets=${FLOW_TARGETS:-$flow_targets}
+
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -107,7 +116,7 @@ bench_job=$!
 step flow make -j "$flow_jobs" THREADS="$threads" $flow_targets
 
 # Floorplan checks, proofs and the flow gate
-for level in lane plumbago plumbago_eco lane_fast plumbago_fast lane_b0 plumbago_b0 plumbago_b1 plumbago8; do
+for level in $levels; do
   start_step $level-floorplan-check make $level-check
 done
 start_step formal make formal

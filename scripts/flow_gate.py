@@ -3,15 +3,17 @@
 
 Reads what the flow's final stage writes under build/LEVEL: reports/7_final_layout.rpt,
 the timing report of each mode and corner, the unconstrained endpoints of each mode,
-and the timing sessions' logs for SDC lines that matched nothing. A row
-'LEVEL:flow:ITEM reason' in flow/flow_gate.pending lets that item miss; each such
-row is printed with its reason.
+and the timing sessions' logs for SDC lines that matched nothing. The levels are those
+given, or else every level in flow/levels, which CI lays out. A row 'LEVEL:flow:ITEM
+reason' in flow/flow_gate.pending lets that item miss; each such row is printed with
+its reason.
 """
 import argparse
 import re
 import sys
 from pathlib import Path
 
+LEVELS = Path("flow/levels")
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
 LAYOUT_ITEMS = {
@@ -94,10 +96,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build", type=Path, help="folder holding one folder a level")
     parser.add_argument("--pending", default="flow/flow_gate.pending", type=Path)
-    parser.add_argument("levels", nargs="*",
-                        default=["lane", "plumbago", "plumbago_eco", "lane_fast", "plumbago_fast",
-                                 "lane_b0", "plumbago_b0", "plumbago_b1"])
+    parser.add_argument("levels", nargs="*", help=f"levels to read instead of those in {LEVELS}")
     args = parser.parse_args()
+
+    levels = args.levels
+    if not levels:
+        if not LEVELS.is_file():
+            print(f"FAIL flow gate: {LEVELS} is missing")
+            return 1
+        levels = LEVELS.read_text().split()
+        if not levels:
+            print(f"FAIL flow gate: {LEVELS} names no level")
+            return 1
 
     pending = read_pending(args.pending)
     for key, reason in sorted(pending.items()):
@@ -105,7 +115,7 @@ def main():
             print(f"allowed miss {key}: {reason}")
 
     passed = failed = allowed = 0
-    for level in args.levels:
+    for level in levels:
         try:
             items = list(level_items(args.build / level))
         except Unreadable as problem:

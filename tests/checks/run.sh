@@ -238,6 +238,30 @@ expect p8_targets_two_channels "TARGETS MISS plumbago8: channels: 2 channels hav
 expect xcheck_8_no_define "XCHECK FAIL rtl: 7 lanes, 8 expected" \
   python3 scripts/xcheck.py --runs rtl --lanes 8 --out "$out/xcheck_8"
 
+# Flow gate: made-up final reports of every level in flow/levels with every
+# item met, which must pass, and a copy with router violations and an overflow
+# in the derivative's layout report, which must fail and name the derivative
+gate=$out/gate
+rm -rf "$gate"
+for level in $(cat flow/levels); do
+  mkdir -p "$gate/good/$level/reports" "$gate/good/$level/logs"
+  printf '%s 0\n' macro_faults placement_faults unconnected_supply_pins power_grid_faults \
+    unrouted_nets wiring_faults router_violations overflow_markers > "$gate/good/$level/reports/7_final_layout.rpt"
+  for mode in func shift; do
+    echo "unconstrained_endpoints 0" > "$gate/good/$level/reports/7_final_${mode}_endpoints.rpt"
+    for name in 7_final_$mode 7_final_${mode}_ff; do
+      printf 'setup_wns_ps 12.0\nhold_wns_ps 3.0\n' > "$gate/good/$level/reports/$name.rpt"
+      echo "read $root/flow/$level/$mode.sdc" > "$gate/good/$level/logs/$name.log"
+    done
+  done
+done
+cp -r "$gate/good" "$gate/bad"
+sed -i 's/^router_violations 0$/router_violations 17/; s/^overflow_markers 0$/overflow_markers 1/' \
+  "$gate/bad/plumbago8/reports/7_final_layout.rpt"
+accept flow_gate_met "pass plumbago8:flow:router_violations" bash scripts/flow_gate.sh --build "$gate/good"
+expect flow_gate_p8_router "FAIL plumbago8:flow:router_violations  17" bash scripts/flow_gate.sh --build "$gate/bad"
+seen flow_gate_p8_overflow flow_gate_p8_router "FAIL plumbago8:flow:overflow  1"
+
 # Release check: a release list whose sum for the base top differs from the build
 expect release_wrong_sum "FAIL plumbago: build/plumbago/7_final.gds is" \
   python3 scripts/release_check.py --release 9.9 --list "$here/release_bad.rst"
