@@ -35,19 +35,21 @@ phases:
 	bash tests/phases/run.sh $(BUILD_ROOT)/phases
 
 # Worst paths of each level, mode and corner on the final layouts, with the
-# parasitics of each level's last whole sign-off run, outside CI
+# parasitics of each level's last whole sign-off run, outside CI. A level is
+# timed in its own flow environment (plumbago8_ENV for plumbago8), which names
+# the lane views that it was laid out around. A name without one stops make.
 WORST_BUILD := $(BUILD_ROOT)/worst_paths
+worst_level = $(firstword $(subst -, ,$*))
 worst-paths:
 	@mkdir -p $(WORST_BUILD)
 	@status=0; for level in $(SIGNOFF_LEVELS); do for mode in func shift; do for corner in ss ff; do \
 	  $(MAKE) -s worst-path-$$level-$$mode-$$corner || status=1; done; done; done; exit $$status
 worst-path-%:
+	$(if $($(worst_level)_ENV),,$(error worst-path-$*: $(worst_level) has no flow environment))
 	@set -- $(subst -, ,$*); level=$$1; mode=$$2; corner=$$3; \
 	code=$$(echo $$corner | tr a-z A-Z); \
-	LEVEL=$$level MODE=$$mode CORNER=$$corner DEF=$(BUILD_ROOT)/$$level/7_final.def \
+	$($(worst_level)_ENV) MODE=$$mode CORNER=$$corner DEF=$(BUILD_ROOT)/$$level/7_final.def \
 	  SPEF=$(BUILD_ROOT)/signoff/$$level/parasitics/$$code.spef SDC=$(FLOW_DIR)/$$level/$$mode.sdc \
-	  BLOCK_LEFS="$(if $(filter lane%,$*),,$(if $(filter plumbago_fast-%,$*),$(plumbago_fast_BLOCK_LEFS),$(plumbago_BLOCK_LEFS)))" \
-	  BLOCK_LIBS="$(if $(filter lane%,$*),,$(if $(filter plumbago_fast-%,$*),$(plumbago_fast_BLOCK_LIBS),$(plumbago_BLOCK_LIBS)))" \
 	  OUT=$(abspath $(WORST_BUILD)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(VIEWER_RUN) scripts/worst_paths.tcl > $(WORST_BUILD)/$*.log 2>&1; status=$$?; grep '^WORST' $(WORST_BUILD)/$*.log; exit $$status
 
