@@ -1,8 +1,10 @@
 // Bit window over the staging ring for the header parser and the Huffman decoder.
 // A four-word queue is filled from the ring ahead of use; the window is the first two
-// queue words shifted by the bit offset, so at least 65 bits are always offered.
-// Words past the last link word are pushed as zeros, and a consume that reaches past
-// the last valid bit raises overrun.
+// queue words shifted by the bit offset, and window_bits says how many of its bits the
+// queue holds (64 with two words). Slots past the held words read zero, so the window
+// is padded with zeros, and a consumer takes a step only when its length fits the held
+// bits. Words past the last link word are pushed as zeros, and a consume that reaches
+// past the last valid bit raises overrun.
 module bit_reader #(
   parameter int RING_WORDS = 1024
 ) (
@@ -30,7 +32,7 @@ module bit_reader #(
 
   // window
   output logic [63:0] window,
-  output logic        window_valid,
+  output logic [6:0]  window_bits,
   input  logic        consume,
   input  logic [6:0]  consume_count,
   output logic        overrun,
@@ -66,7 +68,8 @@ module bit_reader #(
 
   assign pair         = {queue[0], queue[1]} << offset;
   assign window       = pair[127 -: 64];
-  assign window_valid = queue_count >= 3'd2;
+  assign window_bits  = queue_count >= 3'd2 ? 7'd64
+                      : queue_count == 3'd1 ? 7'd64 - {1'b0, offset} : 7'd0;
 
   // consume
   logic [6:0] bit_sum;
@@ -81,12 +84,16 @@ module bit_reader #(
   assign push       = fetch_pending;
   assign push_word  = fetch_zero ? 64'd0 : ring_read_data;
 
+  // Only the first two slots reach the window, and a slot that a shift leaves past the
+  // held words is cleared, so those two never show an old word as padding
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (push && kept_count == 3'(i))
+      if ((!reset_n || start || cancel) && i < 2)
+        queue[i] <= '0;
+      else if (push && kept_count == 3'(i))
         queue[i] <= push_word;
       else if (advance && i < 3)
-        queue[i] <= queue[(i + 1) % 4];
+        queue[i] <= 3'(i + 1) < queue_count ? queue[(i + 1) % 4] : '0;
     end
   end
 

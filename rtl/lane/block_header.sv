@@ -12,7 +12,7 @@ module block_header (
 
   // bit window
   input  logic [63:0] window,
-  input  logic        window_valid,
+  input  logic [6:0]  window_bits,
   output logic        consume,
   output logic [6:0]  consume_count,
 
@@ -66,11 +66,12 @@ module block_header (
   logic [8:0]  symbol_index;
   logic [4:0]  current_length;
   logic        map_end;
+  logic        fits;
 
   assign alpha_size     = used_count + 9'd2;
   assign selector_value = selectors[selector_index];
   assign waiting        = state inside {MAGIC, CRC, ORIGIN, MAP, SUBMAP, GROUPS, SELECTORS,
-                                        LENGTH_START, LENGTHS} && !window_valid;
+                                        LENGTH_START, LENGTHS} && !fits;
   assign done           = state == DONE;
   assign error          = state == FAILED;
 
@@ -141,7 +142,7 @@ module block_header (
 
   assign length_value = step_length[step_end][4:0];
   assign length_last  = symbol_index == alpha_size - 9'd1;
-  assign length_valid = state == LENGTHS && window_valid && !stop && step_ends && !length_error;
+  assign length_valid = state == LENGTHS && fits && !stop && step_ends && !length_error;
 
   // field checks
   logic [3:0] field_error;
@@ -192,7 +193,9 @@ module block_header (
     endcase
   end
 
-  assign step    = window_valid && !stop && state inside {MAGIC, CRC, ORIGIN, MAP, SUBMAP, GROUPS,
+  // A field is taken once all its bits are held, and the bits past them read zero
+  assign fits    = consume_count <= window_bits;
+  assign step    = fits && !stop && state inside {MAGIC, CRC, ORIGIN, MAP, SUBMAP, GROUPS,
                    SELECTORS, LENGTH_START, LENGTHS} && (state != LENGTHS || length_ready);
   assign consume = step;
 

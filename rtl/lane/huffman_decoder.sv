@@ -22,7 +22,7 @@ module huffman_decoder (
 
   // bit window
   input  logic [16:0]  peek,
-  input  logic         window_valid,
+  input  logic [6:0]   window_bits,
   output logic         consume,
   output logic [6:0]   consume_count,
   input  logic         overrun,
@@ -89,6 +89,17 @@ module huffman_decoder (
 
   assign no_match = !match[17];
 
+  // A code is taken once all its bits are held. The length comes from the held bits
+  // alone, since the limit compare of length l reads only the first l bits.
+  logic [17:1] room;
+  logic        fits;
+
+  for (genvar l = 1; l <= 17; l++) begin : g_room
+    assign room[l] = window_bits >= 7'(l);
+  end
+
+  assign fits = room[17] || |(first[16:1] & room[16:1]);
+
   always_comb begin
     length = 5'd0;
     base   = 9'd0;
@@ -120,7 +131,7 @@ module huffman_decoder (
 
   assign credit  = 4'(queue_count) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid)
                    < 4'(QUEUE_DEPTH);
-  assign attempt = state == RUN && window_valid && credit && !stop;
+  assign attempt = state == RUN && fits && credit && !stop;
 
   assign consume       = attempt && group_ok;
   assign consume_count = no_match ? 7'd17 : {2'd0, length};
@@ -134,7 +145,7 @@ module huffman_decoder (
   assign decoding  = state == RUN;
   assign end_found = state == FINISH || state == DONE;
   assign finished  = state == DONE;
-  assign waiting   = state == RUN && !window_valid;
+  assign waiting   = state == RUN && !fits;
   assign error     = state == FAILED;
 
   always_ff @(posedge clk)

@@ -185,7 +185,7 @@ module lane (
 
   assign symbol_end_taken = symbol_valid && symbol_end && symbol_ready;
 
-  // The newest block is the front end's while it is busy, else the one past it
+  // A cancel is for the newest block, and only one past the front end frees the macros
   assign cancel_front  = cancel && !front_idle;
   assign cancel_middle = cancel && (front_idle || !middle_holds_older);
   assign cancel_back   = cancel && front_idle;
@@ -196,7 +196,7 @@ module lane (
       big_owner_back     <= 1'b0;
       middle_holds_older <= 1'b0;
     end else begin
-      if (cancel_middle || cancel_back) begin
+      if (cancel_back) begin
         banks_owner <= OWNER_FRONT;
       end else if (symbol_end_taken) begin
         banks_owner <= OWNER_MIDDLE;
@@ -206,7 +206,7 @@ module lane (
         banks_owner <= OWNER_FRONT;
       end
 
-      if (cancel_middle || cancel_back) begin
+      if (cancel_back) begin
         big_owner_back <= 1'b0;
       end else if (end_checked) begin
         big_owner_back <= 1'b1;

@@ -111,7 +111,7 @@ module lane_front #(
 
   // bit window
   logic [63:0] window;
-  logic        window_valid;
+  logic [6:0]  window_bits;
   logic        consume;
   logic [6:0]  consume_count;
   logic        overrun;
@@ -137,7 +137,7 @@ module lane_front #(
     .ring_read_data    (ring_read_data),
     .fetch_word        (fetch_word),
     .window            (window),
-    .window_valid      (window_valid),
+    .window_bits       (window_bits),
     .consume           (consume),
     .consume_count     (consume_count),
     .overrun           (overrun),
@@ -168,7 +168,7 @@ module lane_front #(
     .start          (block_start),
     .stop           (error),
     .window         (window),
-    .window_valid   (window_valid),
+    .window_bits    (window_bits),
     .consume        (header_consume),
     .consume_count  (header_consume_count),
     .header_valid   (header_valid),
@@ -250,7 +250,7 @@ module lane_front #(
     .selector_value  (selector_value),
     .selector_count  (selector_count),
     .peek            (window[63:47]),
-    .window_valid    (window_valid),
+    .window_bits     (window_bits),
     .consume         (decoder_consume),
     .consume_count   (decoder_consume_count),
     .overrun         (overrun),

@@ -27,7 +27,7 @@ module lane_phase_monitor (
   input logic        enumerate_end,
   input logic        tables_done,
   input logic [2:0]  decoder_state,
-  input logic        window_valid,
+  input logic        decoder_waiting,
   input logic        decoder_credit,
   input logic        symbol_taken,
   input logic        end_taken,
@@ -220,7 +220,7 @@ module lane_phase_monitor (
         if (decoder_state == DECODER_LOAD && decoder_state_q != DECODER_LOAD) t_decode[f] = cycle;
         if (decoder_state == DECODER_FINISH && decoder_state_q != DECODER_FINISH) t_end_code[f] = cycle;
         if (t_decode[f] >= 0 && t_end_code[f] < 0) begin
-          if (!window_valid) starved_cycles[f]++;
+          if (decoder_waiting) starved_cycles[f]++;
           else if (!decoder_credit) credit_cycles[f]++;
         end
         if (symbol_taken) symbols[f]++;
@@ -305,7 +305,7 @@ bind lane lane_phase_monitor u_phase_monitor (
   .enumerate_end   (u_front.u_tables.copy_pending),
   .tables_done     (u_front.tables_done && u_front.header_done),
   .decoder_state   (u_front.u_decoder.state),
-  .window_valid    (u_front.window_valid),
+  .decoder_waiting (u_front.decoder_waiting),
   .decoder_credit  (u_front.u_decoder.credit),
   .symbol_taken    (symbol_valid && symbol_ready),
   .end_taken       (symbol_end_taken),
