@@ -5,8 +5,8 @@
 # the port registers under the north pin edge. The input side (input buffer,
 # symbol tables, decoder) lies west of the stacks and the output side (block
 # store, counts, drain, output buffer) east of them, under their halves of
-# the pin edge. The width then follows from the cell area at the target
-# utilization.
+# the pin edge. The width is fixed, and the cell area must fit it at the
+# target utilization.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -67,7 +67,11 @@ foreach inst [$block getInsts] {
 set stack_height [expr {4 * $bank_height}]
 set core_height [expr {ceil(($stack_height + $macro_halo + $north_band) / $row_height) * $row_height}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set needed_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {$lane_width - 2 * $core_margin}]
+if {$needed_width > $core_width + 0.001} {
+  error "lane floorplan: the cells need a core $needed_width um wide at $utilization, above the outline's $core_width um"
+}
 
 # A memory's pins sit on one M4 edge. The pin edges of the stacks and the
 # block store are moved to the middle between two M5 straps, because a strap
@@ -208,3 +212,6 @@ set output_pins [get_ports {out_* status_*}]
 set_io_pin_constraint -pin_names $input_pins -region top:0-[expr {1.4 * $third}]
 set_io_pin_constraint -pin_names $middle_pins -region top:[expr {1.4 * $third}]-[expr {1.6 * $third}]
 set_io_pin_constraint -pin_names $output_pins -region top:[expr {1.6 * $third}]-$die_width
+
+# Pins as released, so that every top keeps its routes to them
+source $flow_dir/copy_pins.tcl

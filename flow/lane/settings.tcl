@@ -1,7 +1,10 @@
 # Lane settings by stage
 
 # Floorplan
+# Every top places the lane by this outline, so it stays as released
 set utilization 0.62
+set lane_width 148.77
+set pins_from_def $flow_dir/lane/pins.def
 set core_margin 1.08
 set macro_halo 2.0
 set row_halo [list $macro_halo $macro_halo]
