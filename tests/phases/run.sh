@@ -6,15 +6,20 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(mkdir -p "${1:-$root/build/phases}" && cd "${1:-$root/build/phases}" && pwd)
 export PYTHONDONTWRITEBYTECODE=1
 
-# Design and bench sources as the sign-off bench lists them
+# Design and bench sources and defines as the sign-off bench lists them;
+# DESIGN=designs/plumbago8.json runs the eight-lane derivative
+design=${DESIGN:-designs/plumbago.json}
 mapfile -t sources < <(python3 -c '
 import json, sys
 design = json.load(open(sys.argv[1]))
-print("\n".join(design["files"] + design["bench"]["files"]))' "$root/designs/plumbago.json")
+print("\n".join(design["files"] + design["bench"]["files"]))' "$root/$design")
+mapfile -t defines < <(python3 -c '
+import json, sys
+print("\n".join("-D" + define for define in json.load(open(sys.argv[1])).get("defines", [])))' "$root/$design")
 
 cd "$root"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  -j 4 --top-module plumbago_tb --Mdir "$out/obj" -o plumbago_tb \
+  -j 4 --top-module plumbago_tb --Mdir "$out/obj" -o plumbago_tb "${defines[@]}" \
   sim/macros/*.v sim/cells/*.v "${sources[@]}" tests/phases/lane_phase_monitor.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
