@@ -92,6 +92,22 @@ decode, because the staging ring is filled while the front end parses it.
    runs, computes the CRC-32 and fills the output buffer. The output buffer is
    sent once the merger grants this block.
 
+The header parser and the decoder read the stream through the bit reader's
+64-bit window, which starts at the next unread bit and spans the next two words
+of the staging ring. With only one word held, the window's bits past that word
+read zero. A header field, a code length step or a Huffman code is taken once all
+its bits are held, so a block whose end code lies in the last word that the lane
+holds is decoded without waiting for the next word. The lane reports itself
+starved (``status_starved``) when it has taken every word sent to it and its next
+step needs a bit past them, and the dispatcher's discard rule reads that.
+
+A cancel is for the newest block of the lane. While the front end holds it, the
+cancel clears the front end, and the middle too unless it holds an older block.
+The pointer banks and the 256x128 then stay with the older block in its chase or
+drain. Once the newest block is past the front end, the lane holds no other, so
+the cancel clears the middle and the back end and gives both macros back to the
+front end.
+
 
 Front end to middle
 -------------------
