@@ -69,12 +69,12 @@ ci:
 
 # Every level of both speed grades, of revision B and the eight-lane
 # derivative from a clean checkout to GDS, the ECO revisions included, a
-# whole sign-off run of each, the
-# project's own checks, the proofs, and the GDS against the sums of releases
-# 1.0, 1.1 and 1.2 (each release holds the one before it unchanged: 1.1 adds
-# the faster two, 1.2 revision B's three). Runs outside CI; its failures are
-# the next work. Every step runs even after a failure, and the target fails if
-# any step did. SIGNOFF_ARGS=--release holds every run to the release bars.
+# whole sign-off run of each, the project's own checks and the proofs. Runs
+# outside CI; its failures are the next work. Every step runs even after a
+# failure, and the target fails if any step did. SIGNOFF_ARGS=--release holds
+# every run to the release bars. The GDS sums of releases 1.0 to 1.3 come from
+# the lane before its cancel and bit window mend, so make release-check
+# matches them only in a checkout of that RTL (doc/releases.rst).
 #
 # Sign-off runs go one at a time, each lane before its tops, whose levels
 # check reads the lane's verdict. Two runs side by side don't fit in memory
@@ -107,9 +107,6 @@ signoff:
 	$(MAKE) THREADS=$(THREADS) checks-b1 || status=1; \
 	$(MAKE) THREADS=$(THREADS) checks-8 || status=1; \
 	$(MAKE) formal || status=1; \
-	$(MAKE) release-check RELEASE=1.0 || status=1; \
-	$(MAKE) release-check RELEASE=1.1 || status=1; \
-	$(MAKE) release-check RELEASE=1.2 || status=1; \
 	exit $$status
 
 # The faster grade's output buffer against release 1.0's, and the proof on two
