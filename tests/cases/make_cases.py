@@ -141,8 +141,13 @@ def tables(text, rng):
     return case
 
 
-def chance_markers(text):
+def chance_markers(text, late_text, late_rng):
     case = Case("chance_markers")
+    stream, output = waiting_block_stream(late_text, late_rng)
+    case.add(stream, source=output)
+    stream, output = shared_word_stream(late_text, late_rng)
+    case.add(stream, source=output)
+
     layouts = (
         [("block", 0), ("block-pointer", 32), ("block-map", 63)],
         [("end", 0), ("end", 32), ("end", 63)],
@@ -155,8 +160,10 @@ def chance_markers(text):
     return case
 
 
-def errors(text):
+def errors(text, late_rng):
     case = Case("errors")
+    for stream, expect in failure_after_kept_blocks(late_rng):
+        case.add(stream, expect)
 
     def encoded(size, limit):
         data = text.text(size)
@@ -195,6 +202,116 @@ def errors(text):
     data = text.text(1000)
     case.add(bsd_encode.encode(data, block_limit=600), source=data)
     return case
+
+
+def scattered_bytes(rng, size):
+    """Bytes from a random alphabet of 64 values, which code to about six bits each."""
+    alphabet = rng.sample(range(256), 64)
+    return bytes(rng.choice(alphabet) for _ in range(size))
+
+
+def failure_after_kept_blocks(rng):
+    """Streams that fail after seven good blocks while seven more follow.
+
+    The first has two stray bits after the seventh block and the second a
+    block with table count 7 there. The blocks behind the failure are all
+    candidates, so the cancels go round every lane while the kept blocks
+    still wait for their turn to send.
+    """
+    before = [scattered_bytes(rng, size) for size in (1980, 359, 2620, 1390, 3003, 2160, 2324)]
+    after = [scattered_bytes(rng, rng.randint(359, 3003)) for _ in range(7)]
+    damaged = scattered_bytes(rng, 800)
+    streams = []
+    for damage in ("stray", "table_count"):
+        writer = bsd_encode.BitWriter()
+        bsd_encode.write_stream_header(writer, 9)
+        combined = 0
+        for data in before:
+            combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+        damage_at = writer.size
+        if damage == "stray":
+            writer.write(2, 0b10)
+        else:
+            combined = bsd_encode.encode_blocks(writer, damaged, FULL_BLOCK, None, False, combined)
+        for data in after:
+            combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+        bsd_encode.write_stream_end(writer, combined)
+        stream = writer.to_bytes()
+        if damage == "stray":
+            streams.append((stream, "format"))
+        else:
+            block = bsd_model.decode_block(bsd_model.bit_string(stream), damage_at)
+            stream = put_bits(stream, block.table_count_at, 3, 7)
+            streams.append((stream, ("decode", bsd_model.TABLE_COUNT)))
+    return streams
+
+
+def long_runs(rng, size):
+    """Runs of 200 to 259 equal letters, each run five sorted symbols."""
+    data = bytearray()
+    letter = None
+    while len(data) < size:
+        letter = rng.choice([value for value in range(0x61, 0x7B) if value != letter])
+        data += bytes([letter]) * min(rng.randint(200, 259), size - len(data))
+    return bytes(data)
+
+
+def write_planted(writer, plants, rng, tail_symbols, combined):
+    """Write a crafted block carrying the plants; return the combined CRC and its bytes."""
+    block, orig_ptr, used, tables, selectors, symbols = bsd_encode.planted_block(
+        plants, writer.size, rng, tail_symbols)
+    output = bytes(bsd_model.expand_runs(bsd_model.unsort(block, orig_ptr)))
+    crc = bsd_model.block_crc(output)
+    bsd_encode.write_block_header(writer, crc, orig_ptr, used, tables, selectors)
+    bsd_encode.write_symbols(writer, tables, selectors, symbols)
+    return bsd_model.combine_crc(combined, crc), output
+
+
+PASSING_OFFSETS = (45, 43, 48, 60, 60, 61, 33, 2)
+
+
+def waiting_block_stream(text, rng):
+    """A long block, a text block, then a block with seven candidates inside.
+
+    The long block gives 155,000 bytes, so the text block waits a long time to
+    send. The candidates take every lane that is free, then the long block's
+    lane and, with seven or eight lanes, the text block's lane while it waits
+    for its turn. Six copies reach that lane only with seven lanes.
+    """
+    writer = bsd_encode.BitWriter()
+    bsd_encode.write_stream_header(writer, 9)
+    combined = 0
+    output = b""
+    for data in (long_runs(rng, 155000), text.text(1500)):
+        assert len(bsd_encode.first_stage(data, FULL_BLOCK)) == 1
+        combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+        output += data
+    plants = [("block-pass", offset) for offset in PASSING_OFFSETS[:7]]
+    combined, planted = write_planted(writer, plants, rng, 2500, combined)
+    bsd_encode.write_stream_end(writer, combined)
+    return writer.to_bytes(), output + planted
+
+
+def shared_word_stream(text, rng):
+    """A block with eight candidates inside that ends in the word of the next marker.
+
+    The candidates hold every lane but the block's own, so no lane is free when
+    the next block's marker is found. The end-of-block code lies wholly in that
+    word, because the block ends at least 17 bits into it.
+    """
+    plants = [("block-pass", offset) for offset in PASSING_OFFSETS]
+    tail_symbols = 200
+    while True:
+        writer = bsd_encode.BitWriter()
+        bsd_encode.write_stream_header(writer, 9)
+        combined, output = write_planted(writer, plants, rng, tail_symbols, 0)
+        if writer.size % 64 >= bsd_model.MAX_CODE_LENGTH:
+            break
+        tail_symbols += 1
+    data = text.text(491)
+    combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+    bsd_encode.write_stream_end(writer, combined)
+    return writer.to_bytes(), output + data
 
 
 def truncated(rng):
@@ -479,10 +596,15 @@ def check_case(case, model):
         assert [block.table_count for block in blocks] == list(range(2, 7))
         assert all(block.longest_code == 17 and len(block.used) == 256 for block in blocks)
     if case.name == "chance_markers":
+        check_waiting(model.results[0])
+        check_shared_word(model.results[1])
         check_markers(case, model)
-        assert counters["candidates_discarded"] == 2
+        assert counters["candidates_discarded"] == 7 + 8 + 2
     if case.name == "errors":
         assert counters["streams_ok"] == 2
+        for result in model.results[:2]:
+            assert len(result.blocks) == 7
+            assert all(359 <= len(block.output) <= 3003 for block in result.blocks)
     if case.name == "truncated":
         assert counters["decode_errors"] == len(case.packets)
         assert counters["blocks_ok"] == 0
@@ -517,10 +639,23 @@ def check_selectors(blocks):
         assert block.mtf_positions == set(range(block.table_count)), block.mtf_positions
 
 
+def check_waiting(result):
+    long_block, waiting, planted = result.blocks
+    assert len(long_block.output) == 155000 and len(waiting.output) == 1500
+    assert result.counters["candidates_discarded"] == 7
+
+
+def check_shared_word(result):
+    first, second = result.blocks
+    assert result.counters["candidates_discarded"] == 8
+    assert first.end % 64 >= bsd_model.MAX_CODE_LENGTH and len(second.output) == 491
+
+
 def check_markers(case, model):
     wanted = ([0, 32, 63], [], [17, 63])
     wanted_end = ([], [0, 32, 63], [])
-    for packet, result, blocks_at, ends_at in zip(case.packets, model.results, wanted, wanted_end):
+    for packet, result, blocks_at, ends_at in zip(case.packets[-3:], model.results[-3:], wanted,
+                                                  wanted_end):
         bits = bsd_model.bit_string(packet)
         starts = {block.start for block in result.blocks}
         inside = [offset % 64 for offset in marker_offsets(bits, bsd_model.BLOCK_MARKER)
@@ -567,17 +702,19 @@ def main(arguments):
 
     text = TextSource(SEED)
     rng = random.Random(SEED)
+    late_text = TextSource(SEED + 3)
+    late_rng = random.Random(SEED + 3)
     cases = [
         small(text),
         tables(text, rng),
-        chance_markers(text),
-        errors(text),
+        chance_markers(text, late_text, late_rng),
+        errors(text, late_rng),
         incompressible(rng),
         workload(text),
     ]
 
-    # Cases added later draw from their own generators, so the cases above keep
-    # their contents.
+    # Cases and streams added later draw from their own generators, so the
+    # streams that were there before keep their contents.
     text = TextSource(SEED + 1)
     rng = random.Random(SEED + 1)
     cases += [
