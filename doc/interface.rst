@@ -20,7 +20,8 @@ Port                Width  Clock      Function
 ``rst_n``           1      clk        core reset, active low
 ``axil_rst_n``      1      axil_clk   register bus reset, active low
 ``s_axis_tdata``    64     clk        compressed data, byte 0 in bits 7:0 is the earliest
-``s_axis_tkeep``    8      clk        valid bytes, all ones except on the last beat of a packet
+``s_axis_tkeep``    8      clk        valid bytes, contiguous from byte 0, all ones except on
+                                      the last beat of a packet, which keeps 1 to 8 bytes
 ``s_axis_tlast``    1      clk        last beat of a stream
 ``s_axis_tvalid``   1      clk
 ``s_axis_tready``   1      clk
@@ -53,9 +54,9 @@ Each input packet holds exactly one stream in bzip2's bitstream layout. The
 stream starts with the bytes ``BZh`` and a digit from ``1`` to ``9`` (the digit is
 not used). Blocks follow, each starting with the 48-bit block marker
 0x314159265359, and the stream ends with the 48-bit end marker 0x177245385090, the
-32-bit combined CRC and 0 to 7 pad bits. Bits are taken from each byte most
-significant bit first. The block-sort format differs from bzip2 only in its
-limits:
+32-bit combined CRC and 0 to 7 pad bits of any value. Bits are taken from each
+byte most significant bit first. The block-sort format differs from bzip2 only in
+its limits:
 
 * the sorted block (the block after the first run-length stage) holds at most
   4,096 symbols, so ``origPtr`` is below 4,096,
@@ -63,11 +64,16 @@ limits:
 * randomised blocks are refused,
 * a block has at most 128 selectors.
 
+A block whose sorted data ends in four equal bytes, with no count byte after
+them, gives those four bytes. bzip2 takes such a block as corrupt.
+
 Each input packet gives exactly one output packet. The output bytes of all blocks
 of a stream are packed into 64-bit words across block boundaries, so only the
-last beat of a packet has a partial ``m_axis_tkeep``. A stream that gives no
-bytes (because it is empty or fails before its first block) gives one beat with
-``m_axis_tkeep`` of zero and ``m_axis_tlast`` set.
+last beat of a packet can have a partial ``m_axis_tkeep``. ``m_axis_tlast`` is
+set on the beat that holds the stream's last byte, which is a full beat when the
+output is a multiple of eight bytes. A stream that gives no bytes (because it is
+empty or fails before any block is sent) gives one beat with ``m_axis_tkeep`` of
+zero and ``m_axis_tlast`` set, and no other beat has ``m_axis_tkeep`` of zero.
 
 Output order follows input order. Streams may follow each other back to back,
 and the block keeps accepting input while earlier streams are still being
@@ -81,7 +87,10 @@ bzip2 does not escape its markers, so the 48-bit block marker can also appear
 inside coded data. Every place where it appears is a candidate. A candidate is
 dispatched to a lane only if the header after it holds a randomised bit of 0, an
 ``origPtr`` below 4,096 and a non-zero 16-bit symbol map, and the packet holds all
-121 bits from the marker's first bit on.
+121 bits from the marker's first bit on. Each dispatched candidate goes to the
+next free lane after the lane that took the previous candidate, in lane order
+and wrapping round from the last lane to lane 0. The count starts at lane 0
+after a core reset and carries on from one stream to the next.
 
 The first block must start at stream bit 32. Each block that decodes gives the
 bit just after its end-of-block code, and the next block must start exactly
@@ -109,9 +118,12 @@ Error                                            Counter                Stream
 ===============================================  =====================  =========================
 stream does not start with ``BZh`` and a digit   ``FORMAT_ERRORS``      fails
 a block is missing (candidate after the          ``FORMAT_ERRORS``      fails
-expected start, or none at it)
+expected start, or none at it, as when the
+marker there fails the dispatch checks)
 end marker missing or not at the expected bit,   ``FORMAT_ERRORS``      fails
 or not ending at the packet's last byte
+last input beat keeps no byte (the end marker    ``FORMAT_ERRORS``      fails
+search finds no marker)
 block fails to decode (header field out of       ``DECODE_ERRORS``      fails
 range, code that matches no symbol, too many
 symbols, ``origPtr`` not below the block
@@ -132,9 +144,10 @@ including a CRC mismatch.
 Registers
 ---------
 
-Every register is 32 bits wide. A read of an address that is not listed returns
-zero and a write there is ignored. Every response is OKAY. Writes use only the
-byte lanes that ``s_axil_wstrb`` enables.
+Every register is 32 bits wide. Address bits 1:0 are ignored, so an access goes
+to the word that holds its address (a read at 0x00B returns ``STATUS``). A read
+of a word that is not listed returns zero and a write there is ignored. Every
+response is OKAY. Writes use only the byte lanes that ``s_axil_wstrb`` enables.
 
 =======  ========================  ======  ====================================================
 Offset   Name                      Access  Contents
@@ -155,8 +168,12 @@ Offset   Name                      Access  Contents
 0x030    ``STREAM_CRC_ERRORS``     RO      streams with a combined CRC mismatch
 0x034    ``DECODE_ERRORS``         RO      blocks that failed to decode
 0x038    ``FORMAT_ERRORS``         RO      stream header, missing block and end marker errors
-0x03C    ``CANDIDATES_DISCARDED``  RO      marker candidates that lay inside a block
-0x040    ``BYTES_OUT``             RO      output bytes, modulo 2^32
+0x03C    ``CANDIDATES_DISCARDED``  RO      candidates that passed the dispatch checks and
+                                           lay inside a block that decoded, none after a
+                                           format or decode error of the stream
+0x040    ``BYTES_OUT``             RO      output bytes, counted as the output path takes
+                                           them from a lane, at most 24 bytes ahead of
+                                           ``m_axis``, modulo 2^32
 =======  ========================  ======  ====================================================
 
 The counters count up by one for each event, wrap at 2^32, and are cleared only by
@@ -226,8 +243,9 @@ Reset           Minimum length  Clears
 
 A core reset alone discards every stream in progress, including a partly sent
 output packet, which then ends without ``m_axis_tlast``. The register bus keeps
-working during it and reads the counters as zero. A register bus reset alone drops
-a transaction in progress without a response and leaves decoding untouched.
+working during it and reads ``STATUS`` and the counters as zero. A register bus
+reset alone drops a transaction in progress without a response and leaves
+decoding untouched.
 
 Let edge 0 be the first rising edge of the reset's clock at which its reset input
 is sampled low. The ports behave as follows:
@@ -244,11 +262,11 @@ is sampled low. The ports behave as follows:
   complete at edge R+3.
 
 ``irq`` is gated like the ready outputs, so it is low from just after edge 1 of
-``axil_rst_n``. A core reset clears ``IRQ_STATUS`` at edge 3, and ``irq`` follows at
-the next rising edge of ``axil_clk``. The lanes come out of reset
-two ``clk`` cycles after the rest of the core domain and are ready for their first
-block 4 cycles later, well within the time that the first block's header takes
-to arrive.
+``axil_rst_n``. A core reset clears the counters and ``IRQ_STATUS`` at edge 3 and
+``STATUS`` at edge 6, and ``irq`` follows ``IRQ_STATUS`` at the next rising edge
+of ``axil_clk``. The lanes come out of reset two ``clk`` cycles after the rest of
+the core domain and are ready for their first block 4 cycles later, well within
+the time that the first block's header takes to arrive.
 
 Erratum: a write at the start of a register bus reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
