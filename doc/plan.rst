@@ -62,8 +62,9 @@ beat around so that the earliest stream bit is bit 63, and the scanner compares 
 so each hit is only a candidate. A block candidate is kept only if the header
 after it holds (randomised bit 0, ``origPtr`` below 4,096, a non-zero symbol map).
 
-The dispatcher gives each kept candidate to the next free lane, together with
-its start bit, and sends every word of the stream over the input spine to each
+The dispatcher gives each kept candidate, together with its start bit, to the
+next free lane after the one that took the previous candidate, in lane order and
+wrapping round, and sends every word of the stream over the input spine to each
 lane that still needs it. A lane needs words from its block's start until it has
 decoded the end-of-block code, so a word near a block boundary reaches the lane
 that ends there and the lane that starts there. Each lane returns one credit for
@@ -80,11 +81,11 @@ so the lanes share a pipelined AND-OR output bus along the spine. The merger pac
 bytes across block boundaries, builds the combined CRC from the lanes' block CRCs,
 and checks it at the stream end. A two-entry skid buffer drives ``m_axis``.
 
-For example, take a stream of three blocks A, B and C on an idle block. A goes to
-lane 0 at bit 32. While lane 0 decodes A, the scanner finds B's marker and B goes
-to lane 1, then C to lane 2. Lane 0 reports that A ends at bit 20,145, which is
-where B starts, so B is kept. The merger grants lane 0, then lane 1 once A's last
-word has arrived, and so on.
+For example, take a stream of three blocks A, B and C just after a core reset. A
+goes to lane 0 at bit 32. While lane 0 decodes A, the scanner finds B's marker and
+B goes to lane 1, then C to lane 2. Lane 0 reports that A ends at bit 20,145,
+which is where B starts, so B is kept. The merger grants lane 0, then lane 1 once
+A's last word has arrived, and so on.
 
 
 Dispatch rules
@@ -99,10 +100,13 @@ These rules came out of the protocol model of dispatch, credits and merge (see
   has taken it and every candidate in it has a lane. A lane takes the word when it
   has a credit.
 * If a candidate finds no free lane while the oldest unresolved candidate is a
-  kept block (it starts where the next block must start) and its lane has taken
-  the candidate's word, holds no unread words and still needs more bits, that
-  block runs past the candidate, so the candidate is discarded. Without this rule
-  every lane busy inside one long block would wait for the others.
+  kept block (it starts where the next block must start), and that block's lane
+  has taken the candidate's word and its next step needs a bit past the last
+  word that it holds, that block runs past the candidate, so the candidate is
+  discarded. Without this rule every lane busy inside one long block would wait
+  for the others. A lane decodes a block whose end code lies in the last word
+  that it holds without waiting for the next word, and it reports itself starved
+  only when its next step needs a bit past that word.
 * A lane that is given a block in a word that it has already taken as a listener
   gets that word again, with its start mark. A lane drops every word that
   arrives while it has no block, and the link keeps order, so late words of an
@@ -975,7 +979,8 @@ rather than raise the drop at the east end. The throughput target is unchanged
 at 312.5 sorted bytes per 1,000 cycles a lane or more, and the workload run must
 see all eight lanes busy. Sign-off's bench step on the eight-lane RTL printed
 ``FIGURE lanes 8`` and ``bench_block_bytes_per_kcycle`` 2687.4, which is 336 a
-lane (run 17).
+lane (run 17). The incompressible rate of 278.3 bytes per 1,000 cycles a lane
+(section Lane schedule) is the figure of the seven-lane levels.
 
 The layouts should be watched in these places:
 
