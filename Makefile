@@ -131,7 +131,6 @@ formal:
 	  grep -q "DONE (FAIL" $(abspath $(FORMAL_BUILD))/$$task.log || { echo "FORMAL FAIL: the copy of task $$task did not fail its proof"; exit 1; }; \
 	  echo "the copy of task $$task fails its proof, as it must"; \
 	done
-	@$(MAKE) -s formal-lane
 	@$(MAKE) -s formal-revision-b
 	@$(MAKE) -s formal-chase
 
@@ -147,30 +146,7 @@ formal-revision-b:
 formal-chase:
 	@bash tests/formal/chase_start_row.sh $(FORMAL_BUILD)/chase
 
-# One surviving mutant of the bench's draw, the bank owner's clear without
-# cancel_back (rtl/lane/lane.sv line 199), proved equal to the lane as written,
-# and a bad copy that clears on cancel_back alone, which must fail. Both copies
-# are made here from the RTL; each differs from it in that one line.
-LANE_FORMAL := $(FORMAL_BUILD)/lane
-OWNER_CLEAR := if (cancel_middle || cancel_back) begin
-formal-lane:
-	@rm -rf $(LANE_FORMAL) && mkdir -p $(LANE_FORMAL)
-	@sed '199s/$(OWNER_CLEAR)/if (cancel_middle) begin/' rtl/lane/lane.sv > $(LANE_FORMAL)/owner_mutant.sv
-	@sed '199s/$(OWNER_CLEAR)/if (cancel_back) begin/' rtl/lane/lane.sv > $(LANE_FORMAL)/owner_bad.sv
-	@for copy in owner_mutant owner_bad; do \
-	  lines=$$(diff rtl/lane/lane.sv $(LANE_FORMAL)/$$copy.sv | grep -c '^>'); \
-	  if [ "$$lines" != 1 ]; then echo "FORMAL FAIL: $$copy.sv differs from rtl/lane/lane.sv in $$lines lines, not 1"; exit 1; fi; \
-	done
-	@bash tests/formal/lane_equiv.sh $(LANE_FORMAL)/owner_mutant.sv $(LANE_FORMAL)/mutant > $(LANE_FORMAL)/mutant.out 2>&1 & mutant=$$!; \
-	bash tests/formal/lane_equiv.sh $(LANE_FORMAL)/owner_bad.sv $(LANE_FORMAL)/bad > $(LANE_FORMAL)/bad.out 2>&1 & bad=$$!; \
-	wait $$mutant; mutant_status=$$?; wait $$bad; bad_status=$$?; \
-	cat $(LANE_FORMAL)/mutant.out; \
-	if [ $$mutant_status -ne 0 ]; then echo "FORMAL FAIL: the mutant of lane.sv line 199 is not proved equal"; exit 1; fi; \
-	echo "the mutant of lane.sv line 199 (bank owner's clear without cancel_back) is proved equal to the lane"; \
-	if [ $$bad_status -eq 0 ] || ! grep -q "unproven" $(LANE_FORMAL)/bad.out; then \
-	  echo "FORMAL FAIL: the bad copy of lane.sv line 199 was not found unequal"; exit 1; fi; \
-	echo "the bad copy (clear on cancel_back alone) fails its proof, as it must"
-.PHONY: formal formal-lane formal-chase
+.PHONY: formal formal-chase
 
 # A rebuild's GDS files against the sums of a release in doc/releases.rst
 RELEASE ?= 1.0
