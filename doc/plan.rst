@@ -980,7 +980,12 @@ at 312.5 sorted bytes per 1,000 cycles a lane or more, and the workload run must
 see all eight lanes busy. Sign-off's bench step on the eight-lane RTL printed
 ``FIGURE lanes 8`` and ``bench_block_bytes_per_kcycle`` 2687.4, which is 336 a
 lane (run 17). The incompressible rate of 278.3 bytes per 1,000 cycles a lane
-(section Lane schedule) is the figure of the seven-lane levels.
+(section Lane schedule) is the figure of the seven-lane levels. At eight lanes
+the same 49 random blocks give 248.6 a lane from each lane's third block, or
+1,989 for the block, and 222.0 a lane over the whole run (``make phases`` with
+``DESIGN=designs/plumbago8.json``, run 19). Each lane keeps the stream's words
+until it has decoded its end code, and its staging ring holds less than two
+random blocks, so an eighth lane adds little on random data.
 
 The layouts should be watched in these places:
 
