@@ -160,8 +160,9 @@ def chance_markers(text, late_text, late_rng):
     return case
 
 
-def errors(text, late_rng):
+def errors(text, late_rng, chase_text, chase_rng):
     case = Case("errors")
+    case.add(failure_in_chase(chase_text, chase_rng), "format")
     for stream, expect in failure_after_kept_blocks(late_rng):
         case.add(stream, expect)
 
@@ -208,6 +209,32 @@ def scattered_bytes(rng, size):
     """Bytes from a random alphabet of 64 values, which code to about six bits each."""
     alphabet = rng.sample(range(256), 64)
     return bytes(rng.choice(alphabet) for _ in range(size))
+
+
+def failure_in_chase(text, rng):
+    """A stream that fails while a kept block is in its pointer chase.
+
+    The first block has 4,000 bytes from a 64-value alphabet and the second
+    4,000 random bytes, which reach their chase about 1,800 cycles after the
+    first block's. The short third block is kept only once the first has been
+    sent, about halfway through the second block's chase, and the stray bits
+    behind it fail the stream then. The candidates of the twenty text blocks
+    that follow are cancelled in turn in every lane. With seven or eight lanes,
+    two of them reach the second block's lane before its chase ends.
+    """
+    blocks = [scattered_bytes(rng, 4000), bytes(rng.getrandbits(8) for _ in range(4000)),
+              text.text(300)]
+    writer = bsd_encode.BitWriter()
+    bsd_encode.write_stream_header(writer, 9)
+    combined = 0
+    for data in blocks:
+        assert len(bsd_encode.first_stage(data, FULL_BLOCK)) == 1
+        combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+    writer.write(2, 0b10)
+    for _ in range(20):
+        combined = bsd_encode.encode_blocks(writer, text.text(2000), FULL_BLOCK, None, False, combined)
+    bsd_encode.write_stream_end(writer, combined)
+    return writer.to_bytes()
 
 
 def failure_after_kept_blocks(rng):
@@ -602,7 +629,10 @@ def check_case(case, model):
         assert counters["candidates_discarded"] == 7 + 8 + 2
     if case.name == "errors":
         assert counters["streams_ok"] == 2
-        for result in model.results[:2]:
+        chase = model.results[0]
+        assert [len(block.sorted_block) for block in chase.blocks] == [4000, 4000, 300]
+        assert len(chase.blocks[1].used) == 256
+        for result in model.results[1:3]:
             assert len(result.blocks) == 7
             assert all(359 <= len(block.output) <= 3003 for block in result.blocks)
     if case.name == "truncated":
@@ -704,11 +734,13 @@ def main(arguments):
     rng = random.Random(SEED)
     late_text = TextSource(SEED + 3)
     late_rng = random.Random(SEED + 3)
+    chase_text = TextSource(SEED + 4)
+    chase_rng = random.Random(SEED + 4)
     cases = [
         small(text),
         tables(text, rng),
         chance_markers(text, late_text, late_rng),
-        errors(text, late_rng),
+        errors(text, late_rng, chase_text, chase_rng),
         incompressible(rng),
         workload(text),
     ]
