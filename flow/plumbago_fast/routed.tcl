@@ -77,11 +77,14 @@ run_hook routed_margin
 # The repair leaves the registers whose short path comes through the ready's
 # inverted branch (RSZ-0064), since their long path, through the other input
 # of the same gate, has no setup to give. A delay cell goes on that branch's
-# load pin alone, one a round, until hold holds 3 ps at FF. Extraction in this
-# session annotates one corner, so each round reads the extracted parasitics
-# back for both corners, as sign-off times them.
+# load pin alone, one a round, until hold holds 3 ps at FF. The cell takes
+# about 30 ps at SS, so a load pin whose own setup at SS is below that and the
+# repair's 5 ps keeps its hold as it is. Extraction in this session annotates
+# one corner, so each round reads the extracted parasitics back for both
+# corners, as sign-off times them.
 set hold_margin 3.0
 set delay_cell BUFx2_ASAP7_75t_L
+set delay_cell_setup 35.0
 set inserted 0
 for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -99,6 +102,12 @@ for {set round 0} {$round < 4} {incr round} {
     set long_pins [lmap point [get_property $long points] {get_full_name [get_property $point pin]}]
     if {[lsearch -exact $long_pins $load_pin] >= 0} {
       puts [format "ready cone: %s has %.1f ps of hold, and its long path shares %s" $endpoint [get_property $path slack] $load_pin]
+      continue
+    }
+    set through [lindex [find_timing_paths -path_delay max -corner ss -through [get_pins $load_pin]] 0]
+    if {[get_property $through slack] < $delay_cell_setup} {
+      puts [format "ready cone: %s has %.1f ps of hold, and %.1f ps of setup through %s" $endpoint \
+        [get_property $path slack] [get_property $through slack] $load_pin]
       continue
     }
     lappend load_pins $load_pin
