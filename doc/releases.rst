@@ -24,6 +24,17 @@ Every release carries the erratum of *Plumbago-BSD interface*, section
 Resets: a write to ``IRQ_STATUS`` taken at edge 0 or 1 of a register bus reset
 is carried out.
 
+Releases 1.0 to 1.3 also carry two faults of the lane, which every level of
+them shares. A cancel of a lane's newest block could take the pointer banks
+or the 256x128 from an older kept block of the same lane, whose bytes then
+came out wrong. And a block whose end-of-block code lay in the last input word
+that its lane held was taken as running past the next marker when no lane was
+free, so the next block was dropped and a valid stream failed. The lane was
+mended after release 1.3 (*Lane design*, section Phases, and run 19), and no
+release holds the mended lane yet. The GDS sums below are of the lane before
+the mend, so ``make release-check`` matches them in a checkout of commit
+56d85c1, and not at later commits.
+
 Release 1.0
 -----------
 

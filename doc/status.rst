@@ -6,15 +6,17 @@ and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
 and ``plumbago_fast``) at 1.15 GHz beside it, release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
 register change on B0's spares on metal layers alone), and release 1.3 adds
-the eight-lane derivative ``plumbago8``. The RTL is frozen at
-commit c971f57. One edit has followed, for the eight-lane derivative
-``plumbago8``: the top's lane count comes from the define ``PLUMBAGO_LANES``
-where a level sets it, else seven, and the base top's synthesized netlist is
-byte-identical with it (section Eight-lane derivative). The measured lane
-schedule (*Plumbago-BSD specification*, section Lane schedule) showed one
-phase, the table enumerator, that the RTL could bring closer to the plan. It
-would help only incompressible data, which has no target, so the RTL stays as
-signed off.
+the eight-lane derivative ``plumbago8``.
+
+After release 1.3 the lane was mended for two faults that every level of
+every release shares (*Releases*, and section Mended lane below). All nine
+levels were laid out again around the mended lane, and the levels are being
+signed off again one at a time (run 20). No release holds the mended lane yet.
+Apart from the mend and the derivative's lane-count define, the RTL is that of
+commit c971f57. The measured lane schedule (*Plumbago-BSD specification*,
+section Lane schedule) showed one phase, the table enumerator, that the RTL
+could bring closer to the plan. It would help only incompressible data, which
+has no target, so it is not changed.
 
 Where the figures come from
 ---------------------------
@@ -89,9 +91,9 @@ Open
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Three lane mutants and one top mutant survive. Each is argued equivalent in
-writing below, with no formal proof. Sign-off's own attempt at the top ran out
-of memory, ours on the whole lane ran out of time after 25 minutes, and the
+Three lane mutants and two top mutants survive sign-off's draw on the mended
+lane (runs 19 and 20). Each is argued equivalent in writing below, with no
+formal proof. Sign-off's own attempt at the top ran out of memory, and the
 equivalence checker refused the mutated netlist.
 
 .. list-table::
@@ -101,7 +103,7 @@ equivalence checker refused the mutated netlist.
      - Mutant
      - Why it is equivalent
    * - lane
-     - ``block_header.sv:201``, no reset for ``header_valid``
+     - ``block_header.sv:204``, no reset for ``header_valid``
      - It can differ only in the one cycle after the lane's reset falls. The
        lane's reset is ``rst_n`` delayed by five flops while the interface asks
        for 16 cycles, so that cycle lies inside the reset, and the next header
@@ -120,18 +122,18 @@ equivalence checker refused the mutated netlist.
      - ``input_path.sv:392``, lane 1's start bit read from spine column 0
      - That column holds the value one cycle early, and the dispatcher never
        changes a lane's start bit in the cycle after it starts that lane.
+   * - top
+     - ``bit_reader.sv:148``, ``drained`` without ``!last_known``
+     - Once the block's last word is known, the bit reader fetches a zero word
+       every cycle while its queue has room, so ``fetch_pending`` is high in
+       every cycle unless the queue was full a cycle before. A full queue
+       leaves at least two words after one consume, so the window holds every
+       step's bits and the lane is not waiting, and the mutant's ``drained``
+       never reaches ``status_starved``.
 
-A fifth top mutant, ``lane.sv:199`` (``cancel_back`` dropped from the bank
-owner's clear), is proved equal to the lane as written by ``make formal``. The
-proof (``tests/formal/lane_equiv.sh``) reads the whole lane twice, once with
-that line changed, and proves every matched register and net equal over two
-cycles of its cone (20,867 of 20,867). A bad copy that clears on
-``cancel_back`` alone leaves 2 unproven and fails, as it must. Sign-off still
-counts the mutant as a survivor, because its own proof does not finish at the
-top.
-
-The other two survivors are killed by new bench cases
-(``open_codes``, and the ``starved`` run).
+The bank owner mutant at ``lane.sv:199`` that ``make formal`` proved equal to
+the lane before the mend is now the fault itself, and the bench's new cases
+kill it (run 19). ``pointer_chase.sv:78`` is still proved by ``make formal``.
 
 Incompressible data
 ~~~~~~~~~~~~~~~~~~~
@@ -160,13 +162,22 @@ ECO revision
   the reading.
 * The scan shift, four-state and flat timing checks run on the base only,
   because the ECO changes no register, chain or lane.
+* On the base laid out around the mended lane, the ECO's incremental global
+  route leaves three gcell edges at the spine's west end over their adjusted
+  capacity, each with free tracks, and its detailed route ends clean. The flow
+  gate lets that item pass, with its reason in ``flow/flow_gate.pending``.
 
 Faster grade
 ~~~~~~~~~~~~
 
-* The flow gate lets one item of the flow's own reports miss, listed with its
-  reason in ``flow/flow_gate.pending``. It is the faster top's shift-mode hold
-  at SS, which the flow's report reads as -4.7 ps and sign-off as +9.4 ps.
+* The faster lane has a routed ECO of its own (``flow/lane_fast/routed.tcl``):
+  the tree builder hangs the counts bank a level deeper than the pointer
+  banks, and the ECO sizes that branch's two buffers up so that the nine
+  128x64 banks' clocks sit within 20 ps (18.3 ps, run 19).
+* The faster top's ready ECO puts a hold delay cell on a load pin only where
+  that pin's own setup at SS can pay for it (35 ps). Eight output skid
+  registers keep 1.6 to 2.0 ps of hold at FF in the ECO's reading, and the
+  flow's final reports give +5.9 ps of hold at FF and +4.2 ps of setup at SS.
 * The faster top's margins on the ``m_axis_tready`` paths are thin, +4.4 ps of
   setup and +5.3 ps of hold at sign-off. The 620 ps budget outside leaves a
   window of 10 to 25 ps between setup at SS and hold at FF once the clock
@@ -176,9 +187,8 @@ Faster grade
   registers stay in the channel beside it, 20 um nearer their pins than
   before. A region for the output buffer would give more margin.
 * The faster grade's west-edge ECO is not part of this work.
-* The faster top's two surviving mutants are those of the base top
-  (``input_path.sv:392``, argued equivalent above, and ``lane.sv:199``, proved
-  equal by ``make formal``).
+* The faster top's surviving mutants are those of the base top, argued
+  equivalent above.
 
 Revision B
 ~~~~~~~~~~

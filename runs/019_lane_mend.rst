@@ -44,8 +44,13 @@ figures did not move: ``bench_block_bytes_per_kcycle`` 2402 and
 bench's cycle count unchanged.
 
 A copy of the mended lane that restores the old clear of the pointer banks'
-owner alone (line 199) passes the errors and chance runs, so these streams
-reach only the 256x128's owner.
+owner alone (line 199) passed the errors and chance runs, so those four
+streams reached only the 256x128's owner. A fifth stream, now first in
+``errors`` (commit b76105c), fails while a kept block of the same lane is in
+its pointer chase. With it the bench fails on that copy (errors, registers and
+back-to-back runs, first at output beat 786 with seven lanes and 787 with
+eight) and on the copy that restores only the 256x128's clear (line 209, beat
+588 and 592), and passes on the mended lane at seven and eight lanes.
 
 Layout
 ------
@@ -98,6 +103,32 @@ net. On the layouts of release 1.3 (the base top rebuilt at commit 56d85c1)
 the same ECO left none. The base top now differs from release 1.3's because
 the lane's timing views changed, and the item is listed in
 ``flow/flow_gate.pending`` with its reason.
+
+Faster grade
+------------
+
+CI's dry run of commit acca1ca (in a clean clone with an empty HOME, 2,353 s,
+40 passed, 1 failed) failed on our targets check of ``lane_fast``: the nine
+128x64 banks' clock arrivals spread over 20.3 ps, where the plan allows 20.
+The tree builder had hung the counts bank one level deeper than the pointer
+banks, behind two BUFx3 branch buffers (their leaves' inputs at 154.2 ps, the
+pointer banks' at 129 to 140 ps). Moving the counts bank's clock pins onto a
+pointer bank's leaves at the tree stage took the paths into the counts bank
+to +2.6 ps (``lane_fast``) and +3.1 ps (``lane``), since they had lived on
+that bank's late clock, and the tops laid out around those lanes moved too
+(``plumbago8``'s global route overflowed). That change was dropped. Instead a
+routed ECO of ``lane_fast`` alone (``flow/lane_fast/routed.tcl``, commit
+556c873) sizes the two branch buffers to BUFx12f: the spread is 18.3 ps and
+the flow's setup at SS stays +19.7 ps.
+
+The faster top laid out around that lane then read -14.5 ps of setup at SS
+from ``m_axis_tready`` into eight output skid registers. The top's routed ECO
+had put a BUFx2 (about 30 ps at SS) on the ready's inverted branch of each,
+for hold of 1.6 to 2.0 ps at FF against its 3 ps margin. It now leaves a load
+pin whose own setup at SS through it is below 35 ps (commit 4b2f47b), and the
+flow's final reports read +4.2 ps setup at SS and +5.9 ps hold at FF. The
+same script serves ``plumbago8``'s routed stage, which inserted no such cell,
+and its GDS came out unchanged (d140b5de...).
 
 Function checks
 ---------------
