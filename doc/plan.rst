@@ -863,10 +863,11 @@ testbench may not override a parameter, so the count is carried by one define,
 parameter takes the define as its default, and 7 without it. This is the fix
 of the review's case D1.
 
-The define is the one edit to the frozen RTL. It keeps the line count of
-``rtl/top/plumbago.sv``, and the base top's synthesized netlist came out
-byte-identical with it. ``rtl/`` still builds releases 1.0 to 1.2, whose GDS
-sums ``make release-check`` checks.
+The define keeps the line count of ``rtl/top/plumbago.sv``, and the base
+top's synthesized netlist came out byte-identical with it, so ``rtl/`` built
+releases 1.0 to 1.2 unchanged beside it. The lane's later mend (*Lane
+design*, section Phases) changes every level, and the GDS sums of releases
+1.0 to 1.3 are those of a checkout before it (commit 56d85c1).
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
