@@ -10,8 +10,10 @@ the eight-lane derivative ``plumbago8``.
 
 After release 1.3 the lane was mended for two faults that every level of
 every release shares (*Releases*, and section Mended lane below). All nine
-levels were laid out again around the mended lane, and the levels are being
-signed off again one at a time (run 20). No release holds the mended lane yet.
+levels were laid out again around the mended lane (run 19). Run 20 signed
+off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco`` again, found ``plumbago_fast`` and ``plumbago8`` short of
+hold at ``m_axis_tready``, and did not reach ``plumbago_b0`` and ``plumbago_b1``. No release holds
+the mended lane yet.
 Apart from the mend and the derivative's lane-count define, the RTL is that of
 commit c971f57. The measured lane schedule (*Plumbago-BSD specification*,
 section Lane schedule) showed one phase, the table enumerator, that the RTL
@@ -87,6 +89,42 @@ Closed
 
 Open
 ----
+
+Mended lane
+~~~~~~~~~~~
+
+The lane's mend (run 19) clears the pointer banks' and the 256x128's owners
+only on a cancel that reaches the back end, and lets the header parser and
+the decoder use the bit window down to its last held bit, so a lane reports
+itself starved only when its next step needs a bit past the words that it
+holds. Five streams in the ``errors`` and ``chance_markers`` cases fail the
+bench on the old lane at seven and eight lanes and pass on the mended one.
+Every level was laid out again. The lane keeps its released outline and pins
+(``flow/lane/pins.def``), the faster lane has a routed ECO that brings its
+banks' clocks within 20 ps, and the faster top's ready ECO adds a hold cell
+only where setup can pay for it.
+
+These items are open:
+
+* Run 20 signed off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco`` with ``--record``, without the release
+  bars, since sign-off writes the record only in a run of its own. A release
+  needs a second whole run of each level with ``--release``.
+* ``plumbago_fast`` fails sign-off's slack check by 0.1 ps of hold at FF in
+  func and 0.3 ps in shift, from ``m_axis_tready`` to one output skid
+  register, and seven more registers of the same branch read +0.1 to +0.3 ps.
+  The branch keeps 4.7 ps of setup at SS in the ECO's reading, and every
+  slower cell for its buffer took setup below zero (run 20's record). A
+  layout in which the output skid registers' clock tracks the budget's
+  reference across corners would widen that window.
+* Not signed off around the mended lane: ``plumbago_b0`` and ``plumbago_b1``. They were
+  laid out and pass CI's checks, without a whole sign-off run in this
+  session.
+* ``plumbago8`` fails sign-off's slack check by 2.7 ps of hold at FF from
+  ``m_axis_tready`` into the output buffer's ``count[0]`` (+4.3 ps in release
+  1.3). Sign-off reads that path about 6.6 ps below the flow, and the ready
+  ECO's 3 ps margin does not cover it.
+* Our flat timing of the faster levels reads +0.9 ps of hold at FF.
+* Releases 1.0 to 1.3 carry the lane's two faults (*Releases*).
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -217,7 +255,7 @@ These items are open:
   both taken at edge 0 or 1 of a register bus reset is still carried out one
   edge later, without a response, where *Plumbago-BSD interface*, section
   Resets, said such a beat is lost. The base RTL does the same for bits 5:0.
-  The RTL is frozen, so the interface now states it as an erratum of every
+  The released RTL keeps it, so the interface states it as an erratum of every
   revision and of the eight-lane derivative, with what software should do
   (section Resets, Erratum: a write at the start of a register bus reset).
   Only a later revision of the RTL would remove it.
@@ -262,6 +300,9 @@ Scripts and run times
 * ``tests/unit/*_run.sh`` list their RTL files by hand, and
   ``flow/register_clock.tcl`` tells the register clock mux's inputs apart by
   the tree builder's net names.
+* In run 20 a whole sign-off run took 23 to 32 minutes a level and 50 for
+  ``plumbago8``, since the bench's new streams lengthen gate-level
+  simulation and mutants, so all nine levels take about five hours.
 * A whole ``make signoff`` of all eight levels took 157 minutes in run 15 and
   155 in run 16, one sign-off at a time (13 minutes a lane, about 20 a top, in
   run 15). Two sign-off runs

@@ -532,6 +532,26 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - eight GDS at release 1.2's sums, plumbago8 as run 17
+   * - 19
+     - all nine levels
+     - 57871c1
+     - final, around the mended lane (its record)
+     - +4.2 (plumbago_fast) to +38.4 (plumbago), flow
+     - 0
+     - +3.9 (plumbago8, FF), flow
+     - three edges at plumbago_eco's ECO, free tracks
+     - 0
+     - lane outline and pins as released
+   * - 20
+     - the levels in its record
+     - 57871c1
+     - sign-off with ``--record`` (its record)
+     - see its record
+     - 0
+     - -0.1 (plumbago_fast, FF), else positive
+     - none
+     - 0
+     - plumbago_fast fails by one hold endpoint
 
 Run times
 ---------

@@ -3,84 +3,84 @@ lane,bench_block_bytes_per_kcycle,2402
 lane,bench_cycles,113797
 lane,bench_incompressible_bytes_per_kcycle,1458.1
 lane,bench_lanes,7
-lane,cell_area_um2,7955.29
+lane,cell_area_um2,7932.31
 lane,core_area_um2,21494.5
 lane,die_area_um2,22132.5
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.00367
+lane,hold_slack_ns,0.003826
 lane,period_ns,0.952
-lane,power_mw,109.744
-lane,setup_slack_ns,0.046634
-lane,synth_cells,41904
+lane,power_mw,109.966
+lane,setup_slack_ns,0.030438
+lane,synth_cells,41355
 lane,timed_endpoints,67123
-lane,wire_length_um,327607
+lane,wire_length_um,323936
 lane_b0,bench_block_bytes_per_kcycle,2402
 lane_b0,bench_cycles,113797
 lane_b0,bench_incompressible_bytes_per_kcycle,1458.1
 lane_b0,bench_lanes,7
-lane_b0,cell_area_um2,8077.84
+lane_b0,cell_area_um2,8047.46
 lane_b0,core_area_um2,21494.5
 lane_b0,die_area_um2,22132.5
 lane_b0,excepted_endpoints,0
 lane_b0,exceptions,1
-lane_b0,hold_slack_ns,0.00648
+lane_b0,hold_slack_ns,0.003247
 lane_b0,period_ns,0.952
-lane_b0,power_mw,109.954
-lane_b0,setup_slack_ns,0.030419
-lane_b0,synth_cells,41904
-lane_b0,timed_endpoints,67264
-lane_b0,wire_length_um,329702
+lane_b0,power_mw,110.042
+lane_b0,setup_slack_ns,0.043164
+lane_b0,synth_cells,41355
+lane_b0,timed_endpoints,67261
+lane_b0,wire_length_um,329953
 lane_fast,bench_block_bytes_per_kcycle,2402
 lane_fast,bench_cycles,113797
 lane_fast,bench_incompressible_bytes_per_kcycle,1458.1
 lane_fast,bench_lanes,7
-lane_fast,cell_area_um2,8026.71
+lane_fast,cell_area_um2,7992.23
 lane_fast,core_area_um2,21494.5
 lane_fast,die_area_um2,22132.5
 lane_fast,excepted_endpoints,0
 lane_fast,exceptions,1
-lane_fast,hold_slack_ns,0.005861
+lane_fast,hold_slack_ns,0.006452
 lane_fast,period_ns,0.869
-lane_fast,power_mw,120.402
-lane_fast,setup_slack_ns,0.030719
-lane_fast,synth_cells,41904
+lane_fast,power_mw,120.403
+lane_fast,setup_slack_ns,0.023513
+lane_fast,synth_cells,41355
 lane_fast,timed_endpoints,67123
-lane_fast,wire_length_um,329145
+lane_fast,wire_length_um,331736
 plumbago,bench_block_bytes_per_kcycle,2402
 plumbago,bench_cycles,113797
 plumbago,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago,bench_lanes,7
-plumbago,cell_area_um2,4246.25
+plumbago,cell_area_um2,4240.17
 plumbago,core_area_um2,103132
 plumbago,die_area_um2,202280
 plumbago,excepted_endpoints,0
 plumbago,exceptions,5
-plumbago,hold_slack_ns,0.009312
+plumbago,hold_slack_ns,0.008463
 plumbago,lane_block_bytes_per_kcycle,343.143
 plumbago,period_ns,0.952
-plumbago,power_mw,781.407
-plumbago,setup_slack_ns,0.03846
-plumbago,synth_cells,22472
+plumbago,power_mw,782.956
+plumbago,setup_slack_ns,0.045528
+plumbago,synth_cells,22239
 plumbago,timed_endpoints,32897
-plumbago,wire_length_um,319269
+plumbago,wire_length_um,323264
 plumbago8,bench_block_bytes_per_kcycle,2687.4
-plumbago8,bench_cycles,101712
+plumbago8,bench_cycles,101710
 plumbago8,bench_incompressible_bytes_per_kcycle,1457.4
 plumbago8,bench_lanes,8
-plumbago8,cell_area_um2,4459.72
+plumbago8,cell_area_um2,4478.39
 plumbago8,core_area_um2,103463
 plumbago8,die_area_um2,202280
 plumbago8,excepted_endpoints,0
 plumbago8,exceptions,5
-plumbago8,hold_slack_ns,0.004278
+plumbago8,hold_slack_ns,-0.002717
 plumbago8,lane_block_bytes_per_kcycle,335.925
 plumbago8,period_ns,0.952
-plumbago8,power_mw,893.512
-plumbago8,setup_slack_ns,0.028764
-plumbago8,synth_cells,22718
-plumbago8,timed_endpoints,34143
-plumbago8,wire_length_um,339115
+plumbago8,power_mw,894.292
+plumbago8,setup_slack_ns,0.040104
+plumbago8,synth_cells,22927
+plumbago8,timed_endpoints,34146
+plumbago8,wire_length_um,344466
 plumbago_b0,bench_block_bytes_per_kcycle,2402
 plumbago_b0,bench_cycles,113797
 plumbago_b0,bench_incompressible_bytes_per_kcycle,1458.1
@@ -123,20 +123,20 @@ plumbago_eco,bench_block_bytes_per_kcycle,2402
 plumbago_eco,bench_cycles,113797
 plumbago_eco,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago_eco,bench_lanes,7
-plumbago_eco,cell_area_um2,4246.77
+plumbago_eco,cell_area_um2,4240.42
 plumbago_eco,core_area_um2,103132
 plumbago_eco,die_area_um2,202280
-plumbago_eco,eco_cells_added_or_moved,82
+plumbago_eco,eco_cells_added_or_moved,77
 plumbago_eco,excepted_endpoints,0
 plumbago_eco,exceptions,5
-plumbago_eco,hold_slack_ns,0.009312
+plumbago_eco,hold_slack_ns,0.008463
 plumbago_eco,lane_block_bytes_per_kcycle,343.143
 plumbago_eco,period_ns,0.952
-plumbago_eco,power_mw,781.437
-plumbago_eco,setup_slack_ns,0.038566
-plumbago_eco,synth_cells,22472
+plumbago_eco,power_mw,782.986
+plumbago_eco,setup_slack_ns,0.0256
+plumbago_eco,synth_cells,22239
 plumbago_eco,timed_endpoints,32897
-plumbago_eco,wire_length_um,318040
+plumbago_eco,wire_length_um,321808
 plumbago_fast,bench_block_bytes_per_kcycle,2402
 plumbago_fast,bench_cycles,113797
 plumbago_fast,bench_incompressible_bytes_per_kcycle,1458.1

@@ -11,64 +11,80 @@ stream's pins from the north to the west edge, the faster grade runs at
 1.15 GHz in the same die and pins, and revision B adds spare cells (B0) and a
 register change on them on metal layers alone (B1). The eight-lane derivative
 `plumbago8` puts an eighth lane into the place that the others leave empty,
-in the base's outline and pins. The RTL is frozen at commit c971f57, with one
-later edit that takes the lane count from a define.
+in the base's outline and pins.
+
+After release 1.3 the lane was mended for two faults that all nine levels
+shared: a cancel of a lane's newest block could take the memories of an older
+kept block, and a block whose end code lay in the last word that its lane held
+looked as if it ran past the next marker, so that block was dropped. The
+bench now has a stream for each case, and every level was laid out again
+around the mended lane (run 19). Apart from the mend and the derivative's
+lane-count define, the RTL is that of commit c971f57.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_small.png)
 
 ## Levels
 
-The figures come from run 18, `make signoff SIGNOFF_ARGS=--release` in a clean
-checkout of commit ee64de6, which rebuilt all nine levels, the eight released
-ones to the GDS sums of releases 1.0, 1.1 and 1.2, gave SIGNOFF PASS with the
-release bars at each, and repeated every figure of runs 16 and 17 to the last
-digit. Release 1.3 adds `plumbago8`. Setup is at SS
-(0.63 V, 100 C, 5% derates, 10% on the SRAMs, 30 ps of setup uncertainty),
-hold at FF, power at TT on the workload. Shift mode has a 10 ns scan clock.
-SRAM timing and power are estimates, since the kit's SRAM views are typical
-only.
+The figures of signed-off levels come from run 20: a whole sign-off run of
+each level with `--record`, one at a time, on the layouts that commit 57871c1
+builds. Sign-off refuses to write the record and apply the release bars in
+one run, so these runs are without the release bars, and no release holds the
+mended lane yet. Setup is at SS (0.63 V, 100 C, 5% derates, 10% on the SRAMs,
+30 ps of setup uncertainty), hold at FF, power at TT on the workload. Shift
+mode has a 10 ns scan clock. SRAM timing and power are estimates, since the
+kit's SRAM views are typical only. Rows without a sign-off give the flow's own
+final reports (run 19).
 
-| Level | Clock | Setup WNS, SS, func / shift | Hold WNS, FF, func / shift | Cells | Utilization | IR drop | Power | Verdict | Run |
-|---|---|---|---|---|---|---|---|---|---|
-| `lane` | 952 ps | +46.6 / +3,064.9 ps | +3.7 / +3.7 ps | 45,745 | — | 0.84% | 109.7 mW | SIGNOFF PASS | 18 |
-| `plumbago` | 952 ps | +38.5 / +3,002.6 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 18 |
-| `plumbago_eco` | 952 ps | +38.6 / +3,002.3 ps | +9.3 / +9.3 ps | 25,737 | — | 1.52% | 781.4 mW | SIGNOFF PASS | 18 |
-| `lane_fast` | 869 ps | +30.7 / +2,935.3 ps | +5.9 / +5.9 ps | 46,317 | — | 0.92% | 120.4 mW | SIGNOFF PASS | 18 |
-| `plumbago_fast` | 869 ps | +4.4 / +2,962.3 ps | +5.5 / +5.3 ps | 25,960 | — | 1.67% | 857.1 mW | SIGNOFF PASS | 18 |
-| `lane_b0` | 952 ps | +30.4 / +2,938.9 ps | +6.5 / +6.5 ps | 45,946 + 987 spares | 64.6% | 0.84% | 110.0 mW | SIGNOFF PASS | 18 |
-| `plumbago_b0` | 952 ps | +33.4 / +2,988.7 ps | +9.1 / +9.1 ps | 25,753 + 911 spares | 35.9% (spine, run 14) | 1.53% | 782.9 mW | SIGNOFF PASS | 18 |
-| `plumbago_b1` | 952 ps | +33.4 / +2,987.9 ps | +6.2 / +2.3 ps | B0's, 195 spares used | — | 1.53% | 782.9 mW | SIGNOFF PASS | 18 |
-| `plumbago8` | 952 ps | +28.8 / +2,800.4 ps | +4.3 / +4.5 ps | 26,088 + 911 spares | 37.4% (spine), 59.0% (logic channel) | 1.53% | 893.5 mW | SIGNOFF PASS | 18 |
+| Level | Clock | Setup WNS, SS, func / shift | Hold WNS, FF, func / shift | Placed cells | IR drop | Power | Verdict | Run |
+|---|---|---|---|---|---|---|---|---|
+| `lane` | 952 ps | +30.4 / +3,187.3 ps | +3.8 / +3.8 ps | 45,377 | 0.84% | 110.0 mW | SIGNOFF PASS | 20 |
+| `plumbago` | 952 ps | +45.5 / +3,031.2 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
+| `plumbago_eco` | 952 ps | +25.6 / +3,031.0 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
+| `lane_fast` | 869 ps | +23.5 / +3,027.7 ps | +6.5 / +6.5 ps | 46,045 | 0.92% | 120.4 mW | SIGNOFF PASS | 20 |
+| `plumbago_fast` | 869 ps | +8.6 / +2,788.4 ps | -0.1 / -0.3 ps | — | — | — | SIGNOFF FAIL (slack; run stopped after it) | 20 |
+| `lane_b0` | 952 ps | +43.2 / +3,060.5 ps | +3.2 / +3.2 ps | 46,504 | 0.84% | 110.0 mW | SIGNOFF PASS | 20 |
+| `plumbago_b0` | 952 ps | +22.3 / +2,825.3 ps (flow) | +7.8 / +7.8 ps (flow) | — | — | — | not signed off since the mend | 19 |
+| `plumbago_b1` | 952 ps | +22.3 / +2,823.9 ps (flow) | +6.4 / +7.8 ps (flow) | — | — | — | not signed off since the mend | 19 |
+| `plumbago8` | 952 ps | +40.1 / +3,033.9 ps | -2.7 / -2.7 ps | 27,379 | 1.53% | 894.3 mW | SIGNOFF FAIL | 20 |
 
-A top's cells are its own, without its lanes; the ECO has the base's, 82
-moved and 8 sized. Utilization counts the spares (64.1% and 35.1% without),
-and the records give it for revision B0 and the derivative alone. [Releases](doc/releases.rst) gives every target
-of each release with its figure and check.
+Placed cells are sign-off's count at the level, without its lanes for a top.
+[Releases](doc/releases.rst) gives every target of releases 1.0 to 1.3 with
+its figure and check; their GDS are of the lane before the mend.
 
 ## Targets not met, and open items
 
-* Cells at all levels: 345,952, 8% over the estimate of about 320,000;
-  347,375 and 7,820 spares in revision B; 350,179 in the faster grade.
-* Lanes: 7 in the released levels (98 macros). The eight-lane derivative
-  has 8 and 112 macros, with 393,656 cells, 23% over the estimate.
-* Incompressible data: 278.3 bytes per 1,000 cycles a lane, below the
-  estimate; it has no target.
-* Four mutants are argued equivalent without a proof. A fifth,
-  `lane.sv:199`, is proved by `make formal` but counted by sign-off.
+* `plumbago_fast` fails sign-off by 0.1 ps of hold at FF (0.3 ps in shift),
+  from `m_axis_tready` into one output skid register; seven more read +0.1 to
+  +0.3 ps. The ready's window on that branch is about 6 ps (run 20).
+* `plumbago8` fails sign-off by 2.7 ps of hold at FF, from `m_axis_tready`
+  into the output buffer's `count[0]` (+4.3 ps in release 1.3); sign-off
+  reads that path about 6.6 ps below the flow (run 20).
+* Not signed off around the mended lane: `plumbago_b0`, `plumbago_b1`
+  (laid out and checked in CI; no whole sign-off run in this session).
+* No release holds the mended lane: a release run with the release bars, a
+  second whole sign-off of each level after the recording one, is still to
+  do. Releases 1.0 to 1.3 carry the lane's two faults.
+* Cells at all levels: 345,952 in release 1.0, 8% over the estimate of about
+  320,000; the eight-lane derivative has 393,656 and 112 macros.
+* Incompressible data: 278.3 bytes per 1,000 cycles a lane at seven lanes and
+  248.6 at eight (run 19), below the estimate; it has no target.
+* Five mutants survive sign-off's draw (three in the lane, two at the top),
+  each argued equivalent without a proof ([status](doc/status.rst)).
+* The ECO level's global route leaves three edges over their adjusted
+  capacity, each with free tracks; the flow gate lists it with its reason.
 * The ECO's stream budget and clock wires rest on our own checks, and the
   floorplan owner should confirm its pin order.
-* Faster grade: thin `m_axis_tready` margins, one waived flow gate item, and
-  no west-edge ECO.
-* B1's hold in shift at FF is +2.3 ps.
-* `plumbago8`'s worst hold is +4.3 ps at FF, at `m_axis_tready`, and its
-  output buffer's fence is about 72% full.
+* Faster grade: thin `m_axis_tready` margins (flat timing hold +0.9 ps at
+  FF), and no west-edge ECO.
+* `plumbago8`'s output buffer fence is about 72% full.
 * A W1C write taken in the first two edges of a register bus reset is
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
-* `make signoff` takes 244 minutes for nine levels, one sign-off at a time for memory.
-* CI with the derivative's steps has had no whole dry run: the one of this
-  landing ran beside run 18 and was killed for memory. Its new steps passed
-  one by one on the working build (run 18's record).
+* A whole sign-off run now takes 23 to 50 minutes a level, one at a time for
+  memory; nine levels no longer fit in one session beside the work.
+* CI's last whole dry run was of commit acca1ca (40 passed, 1 failed: the
+  faster lane's bank clock spread, mended since by the lane's routed ECO);
+  the later changes' own steps were run one by one (run 19's record).
 
 [Plumbago-BSD status](doc/status.rst) gives the closed and open items in full.
 
@@ -83,14 +99,14 @@ to a folder outside the checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | CI on every landing: model tests, benches, all nine flows to GDS, floorplan checks, flow gate, `make formal`, own checks with their bad inputs, equivalence by the checker (B1 by sign-off too), early sign-off; the faster levels' coverage, mutants and equivalence, and B1's and `plumbago8`'s coverage and mutants, are left to `make signoff` |
-| `make signoff` | all nine levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks, the proofs and the GDS checks of releases 1.0, 1.1 and 1.2; `SIGNOFF_ARGS=--release` for a release |
+| `make ci` (run by `.ci/run`) | CI on every landing: model tests, benches, all nine flows to GDS (the levels of `flow/levels`), floorplan checks, flow gate, `make formal`, own checks with their bad inputs, equivalence by the checker (B1 by sign-off too), early sign-off; the faster levels' coverage, mutants and equivalence, and B1's and `plumbago8`'s coverage and mutants, are left to `make signoff` |
+| `make signoff` | all nine levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks and the proofs; `SIGNOFF_ARGS=--release` for a release, `--record` to write `runs/signoff.csv` |
 | `make LEVEL-final` | one level to GDS; `LEVEL-STAGE` stops at a stage (`synth floorplan pdn place cts route final`); `lane-views`, `lane_fast-views`, `lane_b0-views` give a lane's views |
 | `make checks`, `checks-fast`, `checks-b0`, `checks-b1`, `checks-8` | own checks: scan shift, four-state reset, targets, flat timing, the ECO's pins and clock nets, B1's GDS against B0's, the derivative's logic channel |
-| `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutants at `lane.sv:199` and `pointer_chase.sv:78` equal the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail |
-| `make release-check RELEASE=1.2` | the GDS under `build/` against a release's sums (1.0, 1.1, 1.2) |
+| `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutant at `pointer_chase.sv:78` equals the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail |
+| `make release-check RELEASE=1.3` | the GDS under `build/` against a release's sums; releases 1.0 to 1.3 match only a build of commit 56d85c1, the last before the lane's mend, where `make formal` also runs the proof of the old bank owner mutant |
 | `make handoff` | hand-off views of every level, with `build/handoff/MANIFEST.csv` |
-| `make worst-paths`, `phases`, `spare-maps`, `model`, `cases` | worst paths of each level, mode and corner (last sign-off's parasitics); the lane's cycles per phase on the RTL; maps of B0's spares from the final DEFs; the Murphi protocol model; regenerates `tests/cases` |
+| `make worst-paths`, `phases`, `spare-maps`, `model`, `cases` | worst paths of each level, mode and corner, with the lane views that the level was laid out around (last sign-off's parasitics); the lane's cycles per phase on the RTL (`DESIGN=designs/plumbago8.json` for eight lanes); maps of B0's spares from the final DEFs; the Murphi protocol model; regenerates `tests/cases` |
 
 Folders: `rtl/` (`common/` wrappers, `lane/`, `top/`, and `fast/`, the
 faster output buffer); `tb/`, the locked top bench and `tb/pending`; `model/`,
