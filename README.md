@@ -83,8 +83,9 @@ its figure and check; their GDS are of the lane before the mend.
 * A whole sign-off run now takes 23 to 50 minutes a level, one at a time for
   memory; nine levels no longer fit in one session beside the work.
 * CI's last whole dry run was of commit acca1ca (40 passed, 1 failed: the
-  faster lane's bank clock spread, mended since by the lane's routed ECO);
-  the later changes' own steps were run one by one (run 19's record).
+  faster lane's bank clock spread, mended since by the lane's routed ECO).
+  After it, only the flow gate and the faster levels' targets, floorplan and
+  flat timing checks were run, one at a time, on the working build.
 
 [Plumbago-BSD status](doc/status.rst) gives the closed and open items in full.
 
