@@ -77,12 +77,14 @@ run_hook routed_margin
 # The repair leaves the registers whose short path comes through the ready's
 # inverted branch (RSZ-0064), since their long path, through the other input
 # of the same gate, has no setup to give. A delay cell goes on that branch's
-# load pin alone, one a round, until hold holds 3 ps at FF. The cell takes
-# about 30 ps at SS, so a load pin whose own setup at SS is below that and the
-# repair's 5 ps keeps its hold as it is. Extraction in this session annotates
+# load pin alone, one a round, until hold holds the margin at FF (3 ps unless
+# the level sets ready_hold_margin before it sources this script). The cell
+# takes about 30 ps at SS, so a load pin whose own setup at SS, through that
+# pin, is below 35 ps keeps its hold as it is; that bound also covers a long
+# path that runs through the same pin. Extraction in this session annotates
 # one corner, so each round reads the extracted parasitics back for both
 # corners, as sign-off times them.
-set hold_margin 3.0
+set hold_margin [expr {[info exists ready_hold_margin] ? $ready_hold_margin : 3.0}]
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_cell_setup 35.0
 set inserted 0
@@ -98,12 +100,6 @@ for {set round 0} {$round < 4} {incr round} {
     set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
     set load_pin [lindex $pins end-2]
     set endpoint [lindex $pins end]
-    set long [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $endpoint]] 0]
-    set long_pins [lmap point [get_property $long points] {get_full_name [get_property $point pin]}]
-    if {[lsearch -exact $long_pins $load_pin] >= 0} {
-      puts [format "ready cone: %s has %.1f ps of hold, and its long path shares %s" $endpoint [get_property $path slack] $load_pin]
-      continue
-    }
     set through [lindex [find_timing_paths -path_delay max -corner ss -through [get_pins $load_pin]] 0]
     if {[get_property $through slack] < $delay_cell_setup} {
       puts [format "ready cone: %s has %.1f ps of hold, and %.1f ps of setup through %s" $endpoint \
@@ -127,3 +123,81 @@ for {set round 0} {$round < 4} {incr round} {
     -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
 }
 puts "ready cone: $inserted delay cells on the inverted branch"
+
+# Registers of the cone still short of the margin, where no delay cell fits:
+# the scan flop's other drive strengths and thresholds move its hold time,
+# setup time and clock-to-output by several ps, and not all the same way
+# (out_data[10] of the faster top, SDFHx1 L to SDFHx2 SL: +2.5 ps of hold at
+# FF and +3.3 ps of setup at SS, on the parasitics of the routed database).
+# Each register takes the variant with the largest least slack over its own
+# checks and the paths that it launches: hold at FF less the margin, setup at
+# SS less the repair's 5 ps, on parasitics extracted after the last delay
+# cell. The router then mends the moved pins.
+set setup_margin 5.0
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route_eco.spef
+}
+proc flop_score {cell hold_margin setup_margin} {
+  set score 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == input && !is_register_clock"] {
+    foreach {delay corner margin} [list min ff $hold_margin max ss $setup_margin] {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to $pin] 0]
+      if {$path ne ""} {
+        set score [expr {min($score, [get_property $path slack] - $margin)}]
+      }
+    }
+  }
+  foreach {delay corner margin} [list min ff $hold_margin max ss $setup_margin] {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -from $cell] 0]
+    if {$path ne ""} {
+      set score [expr {min($score, [get_property $path slack] - $margin)}]
+    }
+  }
+  return $score
+}
+set flop_variants [lsort -unique [lmap lib_cell [get_lib_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}] {get_name $lib_cell}]]
+set short [find_timing_paths -path_delay min -corner ff -from $ready_port -group_path_count 500 \
+  -endpoint_path_count 1 -slack_max $hold_margin]
+set seen {}
+set swapped 0
+global_route -start_incremental
+foreach path $short {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[dict exists $seen $name] || $master ni $flop_variants} {
+    continue
+  }
+  dict set seen $name 1
+  set best $master
+  set best_score [flop_score $cell $hold_margin $setup_margin]
+  set first_score $best_score
+  foreach variant $flop_variants {
+    if {$variant eq $master} {
+      continue
+    }
+    replace_cell $cell $variant
+    set score [flop_score $cell $hold_margin $setup_margin]
+    if {$score > $best_score + 0.1} {
+      set best $variant
+      set best_score $score
+    }
+  }
+  replace_cell $cell $best
+  if {$best ne $master} {
+    incr swapped
+  }
+  puts [format "ready cone: %s %s -> %s, least slack over the margins %.1f -> %.1f ps" $name $master $best \
+    $first_score $best_score]
+}
+if {$swapped} {
+  detailed_placement
+}
+global_route -end_incremental
+if {$swapped} {
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
+}
+puts "ready cone: $swapped registers take another flop variant"
