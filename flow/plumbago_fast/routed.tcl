@@ -77,14 +77,16 @@ run_hook routed_margin
 # The repair leaves the registers whose short path comes through the ready's
 # inverted branch (RSZ-0064), since their long path, through the other input
 # of the same gate, has no setup to give. A delay cell goes on that branch's
-# load pin alone, one a round, until hold holds the margin at FF (3 ps unless
-# the level sets ready_hold_margin before it sources this script). The cell
+# load pin alone, one a round, until hold holds the margin at FF: 6 ps here,
+# since sign-off reads these registers' hold 2 to 3 ps below this flow (with
+# a 3 ps margin, out_data[27] came out +0.5 ps at sign-off), and whatever a
+# level that sources this script sets as ready_hold_margin. The cell
 # takes about 30 ps at SS, so a load pin whose own setup at SS, through that
 # pin, is below 35 ps keeps its hold as it is; that bound also covers a long
 # path that runs through the same pin. Extraction in this session annotates
 # one corner, so each round reads the extracted parasitics back for both
 # corners, as sign-off times them.
-set hold_margin [expr {[info exists ready_hold_margin] ? $ready_hold_margin : 3.0}]
+set hold_margin [expr {[info exists ready_hold_margin] ? $ready_hold_margin : 6.0}]
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_cell_setup 35.0
 set inserted 0
