@@ -283,7 +283,9 @@ lane's port budgets against the spine paths, and power and IR drop at
        ``out_data[39]`` at -8.8 ps of hold with 25 ps of setup to spare.
      - medium
      - The plan states the rule as the script has it. The pocket removed the
-       late leaf, and the ECO now needs no delay cell.
+       late leaf, and the ECO then needed no delay cell. Since run 21 the rule
+       is a setup bound of 35 ps at SS through the pin, which also covers a
+       long path through it.
      - run 12
    * - F5
      - No power or IR drop figure at 1.15 GHz; the lane's drop is 0.92%

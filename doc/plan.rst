@@ -555,8 +555,16 @@ routed database (``flow/plumbago_fast/routed.tcl``) sizes the port buffer up,
 takes every hold cell out of the ready's cone, lets the routed repair put back
 what extraction shows with 5 ps of setup in hand (for the gap to sign-off),
 and puts a delay cell on a register's short branch where the repair refuses
-(RSZ-0064), but only on a load pin that the register's long path does not
-use, with each round's parasitics read back for both corners.
+(RSZ-0064), but only on a load pin whose own setup at SS, through that pin,
+is at least 35 ps, with each round's parasitics read back for both corners.
+Registers of the cone still short of the hold margin then take the scan
+flop's drive strength and threshold with the largest least slack over their
+own checks and the paths that they launch (hold at FF less the margin, setup
+at SS less 5 ps), since those variants move hold time, setup time and
+clock-to-output apart. The margin is 6 ps at the faster top, where sign-off
+reads the skid registers' hold 2 to 3 ps below the flow, and 10 ps at the
+eight-lane top, whose extraction at sign-off lumps a long clock wire on the
+skid count's branch (6.6 ps below the flow at ``count[0]``, run 20).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
