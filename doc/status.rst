@@ -11,9 +11,11 @@ the eight-lane derivative ``plumbago8``.
 After release 1.3 the lane was mended for two faults that every level of
 every release shares (*Releases*, and section Mended lane below). All nine
 levels were laid out again around the mended lane (run 19). Run 20 signed
-off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco`` again, found ``plumbago_fast`` and ``plumbago8`` short of
-hold at ``m_axis_tready``, and did not reach ``plumbago_b0`` and ``plumbago_b1``. No release holds
-the mended lane yet.
+off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco``
+again and found ``plumbago_fast`` and ``plumbago8`` short of hold at
+``m_axis_tready``. Run 21 mended the ready ECO of those two tops and signed
+off ``plumbago_fast``, ``plumbago_b0``, ``plumbago_b1`` and ``plumbago8``.
+No release holds the mended lane yet.
 Apart from the mend and the derivative's lane-count define, the RTL is that of
 commit c971f57. The measured lane schedule (*Plumbago-BSD specification*,
 section Lane schedule) showed one phase, the table enumerator, that the RTL
@@ -102,27 +104,20 @@ bench on the old lane at seven and eight lanes and pass on the mended one.
 Every level was laid out again. The lane keeps its released outline and pins
 (``flow/lane/pins.def``), the faster lane has a routed ECO that brings its
 banks' clocks within 20 ps, and the faster top's ready ECO adds a hold cell
-only where setup can pay for it.
+only where setup can pay for it and otherwise picks the skid register's scan
+flop variant (run 21).
 
 These items are open:
 
-* Run 20 signed off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco`` with ``--record``, without the release
-  bars, since sign-off writes the record only in a run of its own. A release
-  needs a second whole run of each level with ``--release``.
-* ``plumbago_fast`` fails sign-off's slack check by 0.1 ps of hold at FF in
-  func and 0.3 ps in shift, from ``m_axis_tready`` to one output skid
-  register, and seven more registers of the same branch read +0.1 to +0.3 ps.
-  The branch keeps 4.7 ps of setup at SS in the ECO's reading, and every
-  slower cell for its buffer took setup below zero (run 20's record). A
-  layout in which the output skid registers' clock tracks the budget's
-  reference across corners would widen that window.
-* Not signed off around the mended lane: ``plumbago_b0`` and ``plumbago_b1``. They were
-  laid out and pass CI's checks, without a whole sign-off run in this
-  session.
-* ``plumbago8`` fails sign-off's slack check by 2.7 ps of hold at FF from
-  ``m_axis_tready`` into the output buffer's ``count[0]`` (+4.3 ps in release
-  1.3). Sign-off reads that path about 6.6 ps below the flow, and the ready
-  ECO's 3 ps margin does not cover it.
+* Runs 20 and 21 signed off all nine levels with ``--record``, without the
+  release bars, since sign-off writes the record only in a run of its own. A
+  release needs a second whole run of each level with ``--release``, about
+  five hours for nine levels.
+* The ready's hold at ``plumbago_fast`` and ``plumbago8`` rests on the ready
+  ECO's margins, 6 ps and 10 ps at FF in the flow, since sign-off's
+  extraction reads these paths 2 to 7 ps lower: it takes a long straight
+  wire as one resistor with its capacitance at the ends (run 21's record).
+  Sign-off gives +3.3 ps (``plumbago_fast``) and +4.1 ps (``plumbago8``).
 * Our flat timing of the faster levels reads +0.9 ps of hold at FF.
 * Releases 1.0 to 1.3 carry the lane's two faults (*Releases*).
 
@@ -213,9 +208,11 @@ Faster grade
   banks, and the ECO sizes that branch's two buffers up so that the nine
   128x64 banks' clocks sit within 20 ps (18.3 ps, run 19).
 * The faster top's ready ECO puts a hold delay cell on a load pin only where
-  that pin's own setup at SS can pay for it (35 ps). Eight output skid
-  registers keep 1.6 to 2.0 ps of hold at FF in the ECO's reading, and the
-  flow's final reports give +5.9 ps of hold at FF and +4.2 ps of setup at SS.
+  that pin's own setup at SS can pay for it (35 ps), and gives the skid
+  registers still short of its 6 ps margin the scan flop variant with the
+  largest least slack (39 registers, run 21). The flow's final reports give
+  +6.0 ps of hold at FF and +4.9 ps of setup at SS, sign-off +3.3 ps and
+  +8.9 ps.
 * The faster top's margins on the ``m_axis_tready`` paths are thin, +4.4 ps of
   setup and +5.3 ps of hold at sign-off. The 620 ps budget outside leaves a
   window of 10 to 25 ps between setup at SS and hold at FF once the clock

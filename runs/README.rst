@@ -552,6 +552,16 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - plumbago_fast fails by one hold endpoint
+   * - 21
+     - plumbago_fast, plumbago_b0, plumbago_b1, plumbago8
+     - 6e0e7fb
+     - sign-off with ``--record`` (its record), after the ready ECO's mend
+     - +8.9 (plumbago_fast) to +45.0 (plumbago_b1)
+     - 0
+     - +3.3 (plumbago_fast, FF) to +7.7 (plumbago_b0, FF)
+     - none
+     - 0
+     - PASS at plumbago_fast, plumbago_b0, plumbago_b1, plumbago8 (+4.1 ps hold at FF)
 
 Run times
 ---------

@@ -68,36 +68,36 @@ plumbago8,bench_block_bytes_per_kcycle,2687.4
 plumbago8,bench_cycles,101710
 plumbago8,bench_incompressible_bytes_per_kcycle,1457.4
 plumbago8,bench_lanes,8
-plumbago8,cell_area_um2,4478.39
+plumbago8,cell_area_um2,4478.47
 plumbago8,core_area_um2,103463
 plumbago8,die_area_um2,202280
 plumbago8,excepted_endpoints,0
 plumbago8,exceptions,5
-plumbago8,hold_slack_ns,-0.002717
+plumbago8,hold_slack_ns,0.004097
 plumbago8,lane_block_bytes_per_kcycle,335.925
 plumbago8,period_ns,0.952
 plumbago8,power_mw,894.292
-plumbago8,setup_slack_ns,0.040104
+plumbago8,setup_slack_ns,0.0401
 plumbago8,synth_cells,22927
 plumbago8,timed_endpoints,34146
-plumbago8,wire_length_um,344466
+plumbago8,wire_length_um,344467
 plumbago_b0,bench_block_bytes_per_kcycle,2402
 plumbago_b0,bench_cycles,113797
 plumbago_b0,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago_b0,bench_lanes,7
-plumbago_b0,cell_area_um2,4350.63
+plumbago_b0,cell_area_um2,4388.78
 plumbago_b0,core_area_um2,103132
 plumbago_b0,die_area_um2,202280
 plumbago_b0,excepted_endpoints,0
 plumbago_b0,exceptions,5
-plumbago_b0,hold_slack_ns,0.009147
+plumbago_b0,hold_slack_ns,0.007651
 plumbago_b0,lane_block_bytes_per_kcycle,343.143
 plumbago_b0,period_ns,0.952
-plumbago_b0,power_mw,782.936
-plumbago_b0,setup_slack_ns,0.033371
-plumbago_b0,synth_cells,22472
-plumbago_b0,timed_endpoints,33050
-plumbago_b0,wire_length_um,324152
+plumbago_b0,power_mw,783.765
+plumbago_b0,setup_slack_ns,0.044686
+plumbago_b0,synth_cells,22239
+plumbago_b0,timed_endpoints,33044
+plumbago_b0,wire_length_um,326638
 plumbago_b1,b1_cells_added,0
 plumbago_b1,b1_cells_moved,0
 plumbago_b1,b1_cells_removed,0
@@ -106,19 +106,19 @@ plumbago_b1,bench_block_bytes_per_kcycle,2402
 plumbago_b1,bench_cycles,113797
 plumbago_b1,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago_b1,bench_lanes,7
-plumbago_b1,cell_area_um2,4350.63
+plumbago_b1,cell_area_um2,4388.78
 plumbago_b1,core_area_um2,103132
 plumbago_b1,die_area_um2,202280
 plumbago_b1,excepted_endpoints,0
 plumbago_b1,exceptions,5
-plumbago_b1,hold_slack_ns,0.002286
+plumbago_b1,hold_slack_ns,0.007523
 plumbago_b1,lane_block_bytes_per_kcycle,343.143
 plumbago_b1,period_ns,0.952
-plumbago_b1,power_mw,782.941
-plumbago_b1,setup_slack_ns,0.033371
-plumbago_b1,synth_cells,22492
-plumbago_b1,timed_endpoints,33078
-plumbago_b1,wire_length_um,326845
+plumbago_b1,power_mw,783.769
+plumbago_b1,setup_slack_ns,0.044961
+plumbago_b1,synth_cells,22483
+plumbago_b1,timed_endpoints,33072
+plumbago_b1,wire_length_um,329257
 plumbago_eco,bench_block_bytes_per_kcycle,2402
 plumbago_eco,bench_cycles,113797
 plumbago_eco,bench_incompressible_bytes_per_kcycle,1458.1
@@ -141,16 +141,16 @@ plumbago_fast,bench_block_bytes_per_kcycle,2402
 plumbago_fast,bench_cycles,113797
 plumbago_fast,bench_incompressible_bytes_per_kcycle,1458.1
 plumbago_fast,bench_lanes,7
-plumbago_fast,cell_area_um2,4248.28
+plumbago_fast,cell_area_um2,4262.08
 plumbago_fast,core_area_um2,103132
 plumbago_fast,die_area_um2,202280
 plumbago_fast,excepted_endpoints,0
 plumbago_fast,exceptions,5
-plumbago_fast,hold_slack_ns,0.005326
+plumbago_fast,hold_slack_ns,0.00334
 plumbago_fast,lane_block_bytes_per_kcycle,343.143
 plumbago_fast,period_ns,0.869
-plumbago_fast,power_mw,857.13
-plumbago_fast,setup_slack_ns,0.004401
-plumbago_fast,synth_cells,22354
+plumbago_fast,power_mw,857.307
+plumbago_fast,setup_slack_ns,0.008908
+plumbago_fast,synth_cells,22606
 plumbago_fast,timed_endpoints,32887
-plumbago_fast,wire_length_um,319695
+plumbago_fast,wire_length_um,321562

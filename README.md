@@ -25,15 +25,17 @@ lane-count define, the RTL is that of commit c971f57.
 
 ## Levels
 
-The figures of signed-off levels come from run 20: a whole sign-off run of
-each level with `--record`, one at a time, on the layouts that commit 57871c1
-builds. Sign-off refuses to write the record and apply the release bars in
+The figures come from whole sign-off runs with `--record`, one level at a
+time: run 20 for `lane`, `plumbago`, `plumbago_eco`, `lane_fast` and
+`lane_b0`, on the layouts that commit 57871c1 builds, and run 21 for
+`plumbago_fast`, `plumbago_b0`, `plumbago_b1` and `plumbago8`, on the
+layouts that commit 6e0e7fb builds (the first five levels build unchanged
+there). Sign-off refuses to write the record and apply the release bars in
 one run, so these runs are without the release bars, and no release holds the
 mended lane yet. Setup is at SS (0.63 V, 100 C, 5% derates, 10% on the SRAMs,
 30 ps of setup uncertainty), hold at FF, power at TT on the workload. Shift
 mode has a 10 ns scan clock. SRAM timing and power are estimates, since the
-kit's SRAM views are typical only. Rows without a sign-off give the flow's own
-final reports (run 19).
+kit's SRAM views are typical only.
 
 | Level | Clock | Setup WNS, SS, func / shift | Hold WNS, FF, func / shift | Placed cells | IR drop | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|---|
@@ -41,11 +43,11 @@ final reports (run 19).
 | `plumbago` | 952 ps | +45.5 / +3,031.2 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
 | `plumbago_eco` | 952 ps | +25.6 / +3,031.0 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
 | `lane_fast` | 869 ps | +23.5 / +3,027.7 ps | +6.5 / +6.5 ps | 46,045 | 0.92% | 120.4 mW | SIGNOFF PASS | 20 |
-| `plumbago_fast` | 869 ps | +8.6 / +2,788.4 ps | -0.1 / -0.3 ps | — | — | — | SIGNOFF FAIL (slack; run stopped after it) | 20 |
+| `plumbago_fast` | 869 ps | +8.9 / +2,788.4 ps | +3.3 / +3.6 ps | 26,136 | 1.67% | 857.3 mW | SIGNOFF PASS | 21 |
 | `lane_b0` | 952 ps | +43.2 / +3,060.5 ps | +3.2 / +3.2 ps | 46,504 | 0.84% | 110.0 mW | SIGNOFF PASS | 20 |
-| `plumbago_b0` | 952 ps | +22.3 / +2,825.3 ps (flow) | +7.8 / +7.8 ps (flow) | — | — | — | not signed off since the mend | 19 |
-| `plumbago_b1` | 952 ps | +22.3 / +2,823.9 ps (flow) | +6.4 / +7.8 ps (flow) | — | — | — | not signed off since the mend | 19 |
-| `plumbago8` | 952 ps | +40.1 / +3,033.9 ps | -2.7 / -2.7 ps | 27,379 | 1.53% | 894.3 mW | SIGNOFF FAIL | 20 |
+| `plumbago_b0` | 952 ps | +44.7 / +2,834.5 ps | +7.7 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 21 |
+| `plumbago_b1` | 952 ps | +45.0 / +2,832.7 ps | +7.5 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 21 |
+| `plumbago8` | 952 ps | +40.1 / +3,033.9 ps | +4.1 / +4.2 ps | 27,380 | 1.53% | 894.3 mW | SIGNOFF PASS | 21 |
 
 Placed cells are sign-off's count at the level, without its lanes for a top.
 [Releases](doc/releases.rst) gives every target of releases 1.0 to 1.3 with
@@ -53,17 +55,13 @@ its figure and check; their GDS are of the lane before the mend.
 
 ## Targets not met, and open items
 
-* `plumbago_fast` fails sign-off by 0.1 ps of hold at FF (0.3 ps in shift),
-  from `m_axis_tready` into one output skid register; seven more read +0.1 to
-  +0.3 ps. The ready's window on that branch is about 6 ps (run 20).
-* `plumbago8` fails sign-off by 2.7 ps of hold at FF, from `m_axis_tready`
-  into the output buffer's `count[0]` (+4.3 ps in release 1.3); sign-off
-  reads that path about 6.6 ps below the flow (run 20).
-* Not signed off around the mended lane: `plumbago_b0`, `plumbago_b1`
-  (laid out and checked in CI; no whole sign-off run in this session).
 * No release holds the mended lane: a release run with the release bars, a
   second whole sign-off of each level after the recording one, is still to
-  do. Releases 1.0 to 1.3 carry the lane's two faults.
+  do (about five hours for nine levels). Releases 1.0 to 1.3 carry the
+  lane's two faults.
+* The ready's hold at the two fast-reading tops rests on ECO margins of 6 ps
+  (`plumbago_fast`) and 10 ps (`plumbago8`) against sign-off's extraction,
+  which reads these paths 2 to 7 ps below the flow's (run 21).
 * Cells at all levels: 345,952 in release 1.0, 8% over the estimate of about
   320,000; the eight-lane derivative has 393,656 and 112 macros.
 * Incompressible data: 278.3 bytes per 1,000 cycles a lane at seven lanes and
