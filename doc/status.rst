@@ -118,7 +118,8 @@ These items are open:
   extraction reads these paths 2 to 7 ps lower: it takes a long straight
   wire as one resistor with its capacitance at the ends (run 21's record).
   Sign-off gives +3.3 ps (``plumbago_fast``) and +4.1 ps (``plumbago8``).
-* Our flat timing of the faster levels reads +0.9 ps of hold at FF.
+* Our flat timing of the faster levels reads +7.3 ps of setup at SS and
+  +4.2 ps of hold at FF (CI's dry run of commit 06671eb).
 * Releases 1.0 to 1.3 carry the lane's two faults (*Releases*).
 
 Surviving mutants
@@ -299,7 +300,8 @@ Scripts and run times
   the tree builder's net names.
 * In run 20 a whole sign-off run took 23 to 32 minutes a level and 50 for
   ``plumbago8``, since the bench's new streams lengthen gate-level
-  simulation and mutants, so all nine levels take about five hours.
+  simulation and mutants; in run 21 the tops took 20 to 23 minutes each
+  (``plumbago8`` 21), with nothing else running beside them.
 * A whole ``make signoff`` of all eight levels took 157 minutes in run 15 and
   155 in run 16, one sign-off at a time (13 minutes a lane, about 20 a top, in
   run 15). Two sign-off runs

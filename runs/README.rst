@@ -566,6 +566,11 @@ the last recording sign-off run of each level; it is written by
 Run times
 ---------
 
+``.ci/run`` in a clean clone of commit 06671eb with an empty HOME passed on
+the present machine in 36 minutes, with 41 passed and 0 failed; its flows
+of all nine levels took 248 s, and the nine GDS files equal those of the
+working build that runs 20 and 21 signed off.
+
 ``.ci/run`` in a clean clone of commit c9aa57e with an empty HOME passed on
 the present machine in 25 minutes, with 36 passed and 0 failed, the flows of
 the levels side by side; the new step that proves B1 with the equivalence

@@ -72,18 +72,18 @@ its figure and check; their GDS are of the lane before the mend.
   capacity, each with free tracks; the flow gate lists it with its reason.
 * The ECO's stream budget and clock wires rest on our own checks, and the
   floorplan owner should confirm its pin order.
-* Faster grade: thin `m_axis_tready` margins (flat timing hold +0.9 ps at
-  FF), and no west-edge ECO.
+* Faster grade: `m_axis_tready` margins of a few ps (sign-off +8.9 ps setup
+  at SS and +3.3 ps hold at FF; our flat timing +7.3 and +4.2 ps in CI's
+  dry run of commit 06671eb), and no west-edge ECO.
 * `plumbago8`'s output buffer fence is about 72% full.
 * A W1C write taken in the first two edges of a register bus reset is
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
-* A whole sign-off run now takes 23 to 50 minutes a level, one at a time for
-  memory; nine levels no longer fit in one session beside the work.
-* CI's last whole dry run was of commit acca1ca (40 passed, 1 failed: the
-  faster lane's bank clock spread, mended since by the lane's routed ECO).
-  After it, only the flow gate and the faster levels' targets, floorplan and
-  flat timing checks were run, one at a time, on the working build.
+* A whole sign-off run takes 20 to 32 minutes a level, one at a time for
+  memory (runs 20 and 21), so nine levels take about four hours.
+* CI's whole dry run of commit 06671eb (`.ci/run` in a clean clone, empty
+  HOME) passed 41 of 41 steps in 36 minutes, and the nine GDS files that it
+  built equal those of the working build that runs 20 and 21 signed off.
 
 [Plumbago-BSD status](doc/status.rst) gives the closed and open items in full.
 
