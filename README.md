@@ -102,7 +102,7 @@ to a folder outside the checkout.
 | `make signoff` | all nine levels from a clean checkout to GDS, a whole sign-off run of each, one at a time, the own checks and the proofs; `SIGNOFF_ARGS=--release` for a release, `--record` to write `runs/signoff.csv` |
 | `make LEVEL-final` | one level to GDS; `LEVEL-STAGE` stops at a stage (`synth floorplan pdn place cts route final`); `lane-views`, `lane_fast-views`, `lane_b0-views` give a lane's views |
 | `make checks`, `checks-fast`, `checks-b0`, `checks-b1`, `checks-8` | own checks: scan shift, four-state reset, targets, flat timing, the ECO's pins and clock nets, B1's GDS against B0's, the derivative's logic channel |
-| `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutant at `pointer_chase.sv:78` equals the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail |
+| `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutant at `pointer_chase.sv:78` equals the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail. `tests/formal/lane_equiv.sh`, which proved the old bank owner mutant (`lane.sv:199`) equal to the lane before the mend, is outside make and CI; it runs as `make formal-lane` at commit 56d85c1 |
 | `make release-check RELEASE=1.3` | the GDS under `build/` against a release's sums; releases 1.0 to 1.3 match only a build of commit 56d85c1, the last before the lane's mend, where `make formal` also runs the proof of the old bank owner mutant |
 | `make handoff` | hand-off views of every level, with `build/handoff/MANIFEST.csv` |
 | `make worst-paths`, `phases`, `spare-maps`, `model`, `cases` | worst paths of each level, mode and corner, with the lane views that the level was laid out around (last sign-off's parasitics); the lane's cycles per phase on the RTL (`DESIGN=designs/plumbago8.json` for eight lanes); maps of B0's spares from the final DEFs; the Murphi protocol model; regenerates `tests/cases` |
