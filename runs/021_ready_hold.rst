@@ -112,3 +112,24 @@ The tops' surviving mutants are those of run 20 (``bit_reader.sv:148`` at
 every top, and ``input_path.sv:392`` at the seven-lane tops); sign-off's own
 equivalence attempt on them ran out of memory again (yosys exited with -9),
 as its notes say.
+
+Worst paths on sign-off's parasitics
+------------------------------------
+
+``make worst-paths`` (``scripts/worst_paths.tcl``, each level, mode and
+corner, on sign-off's own parasitics of these runs) first read the faster
+top's ready hold at FF as +6.0 ps against sign-off's +3.3 ps: it read the SDC
+before the parasitics, so the budget's reference register was picked on an
+unextracted clock tree. With the parasitics read first (commit 26b34d1), all
+36 figures equal sign-off's to 0.1 ps (setup at SS, hold at FF)::
+
+    Level          func SS   func FF   shift SS    shift FF
+    lane           +30.4     +3.8      +3,187.3    +3.8
+    plumbago       +45.5     +8.5      +3,031.2    +8.5
+    plumbago_eco   +25.6     +8.5      +3,031.0    +8.5
+    lane_fast      +23.5     +6.5      +3,027.7    +6.5
+    plumbago_fast  +8.9      +3.3      +2,788.4    +3.6
+    lane_b0        +43.2     +3.2      +3,060.5    +3.2
+    plumbago_b0    +44.7     +7.7      +2,834.5    +7.7
+    plumbago_b1    +45.0     +7.5      +2,832.7    +7.7
+    plumbago8      +40.1     +4.1      +3,033.9    +4.2
