@@ -30,10 +30,11 @@ or the 256x128 from an older kept block of the same lane, whose bytes then
 came out wrong. And a block whose end-of-block code lay in the last input word
 that its lane held was taken as running past the next marker when no lane was
 free, so the next block was dropped and a valid stream failed. The lane was
-mended after release 1.3 (*Lane design*, section Phases, and run 19), and no
-release holds the mended lane yet. The GDS sums below are of the lane before
-the mend, so ``make release-check`` matches them in a checkout of commit
-56d85c1, and not at later commits.
+mended after release 1.3 (*Lane design*, section Phases, and run 19), and
+release 1.4 holds the mended lane at all nine levels. The GDS sums of
+releases 1.0 to 1.3 are of the lane before the mend, so ``make
+release-check`` matches them in a checkout of commit 56d85c1, and release
+1.4's from commit 06671eb on.
 
 Release 1.0
 -----------
@@ -580,6 +581,157 @@ Run 18 took 244 minutes on the present machine (15 cores, 47 GB).
      - sign-off ``equiv`` and ``rtl``, and the equivalence checker, against the RTL at eight lanes
    * - Mutants
      - 100 / 95% (sign-off's draw at the level); the survivor ``lane.sv:199`` is proved by ``make formal``
+
+Release 1.4
+-----------
+
+:Layouts and sign-off runs: commit 06671eb (the layouts that commit 6e0e7fb
+   builds; the commits between change records and documents alone)
+:Records: the commit that adds run 22's record (``runs/022_release_1_4.rst``),
+   README and this list
+:Run: run 22 (``runs/022_release_1_4.rst``): one whole sign-off run of each
+   level with ``--release``, one at a time, in the clean checkout of 06671eb
+   that CI's dry run had built (41 of 41 steps passed, own checks and
+   ``make formal`` included)
+:Delivers: the nine levels of releases 1.0 to 1.3 (lane, base and ECO tops,
+   the faster grade, revision B0 and B1, the eight-lane derivative) with the
+   mended lane (*Lane design*, section Phases): the same functions, outlines,
+   pins and clocks, and the lane's two faults gone
+
+.. list-table:: Release 1.4, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - a9e62df5dab07d23a6a478c5d87f8f5b70ba38bc4212626f2d80143cfedfa44d
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - 51eb677c2588df336f375295baaf1c79e0246baf742b9187e23f7969b09d7e0b
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - f8a402ac91fff50dc4b01d1719039f66f5040ed470d4869974eb3f2fb0b46250
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - 354cfc70f3041b464639b6253cb1380a7b316635035cc7b86218cc31c6f37b97
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - b02c1573a0c440749119ce412cefc050b8b8e9b1c1abd92e1e7b136c0248b957
+   * - lane_b0
+     - build/lane_b0/7_final.gds
+     - da7be298ec4f4bbc4b6a2ce29f19a37255d6560c5e50b8cd710e38a694589fee
+   * - plumbago_b0
+     - build/plumbago_b0/7_final.gds
+     - 3f45a4b1c8082152b9ec77f3d7caeb6048609f3e340f18ce676067253db1e082
+   * - plumbago_b1
+     - build/plumbago_b1/7_final.gds
+     - 7c89172a6af0c762b24f0cf909fdb228d6e398fcb96de2340c791b7b42ef6c80
+   * - plumbago8
+     - build/plumbago8/7_final.gds
+     - e9136cc08fe70378cd5174e5b7c91cd4a9a3e2580ef388fc4863ee9b0be9f81f
+
+.. list-table:: Release 1.4, sign-off of each level (run 22)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Setup at SS, func / shift (ps)
+     - Hold at FF, func / shift (ps)
+     - Placed cells
+     - IR drop
+     - Power
+     - Mutants (all / control)
+     - Verdict
+   * - lane
+     - 952 ps
+     - +30.4 / +3,187.3
+     - +3.8 / +3.8
+     - 45,377
+     - 0.84%
+     - 110.0 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago
+     - 952 ps
+     - +45.5 / +3,031.2
+     - +8.5 / +8.5
+     - 25,468
+     - 1.53%
+     - 783.0 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago_eco
+     - 952 ps
+     - +25.6 / +3,031.0
+     - +8.5 / +8.5
+     - 25,468
+     - 1.53%
+     - 783.0 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - lane_fast
+     - 869 ps
+     - +23.5 / +3,027.7
+     - +6.5 / +6.5
+     - 46,045
+     - 0.92%
+     - 120.4 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago_fast
+     - 869 ps
+     - +8.9 / +2,788.4
+     - +3.3 / +3.6
+     - 26,136
+     - 1.67%
+     - 857.3 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - lane_b0
+     - 952 ps
+     - +43.2 / +3,060.5
+     - +3.2 / +3.2
+     - 46,504
+     - 0.84%
+     - 110.0 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago_b0
+     - 952 ps
+     - +44.7 / +2,834.5
+     - +7.7 / +7.7
+     - 26,724
+     - 1.53%
+     - 783.8 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago_b1
+     - 952 ps
+     - +45.0 / +2,832.7
+     - +7.5 / +7.7
+     - 26,724
+     - 1.53%
+     - 783.8 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago8
+     - 952 ps
+     - +40.1 / +3,033.9
+     - +4.1 / +4.2
+     - 27,380
+     - 1.53%
+     - 894.3 mW
+     - 97 / 100%
+     - SIGNOFF PASS
+
+Run 22 took 196 minutes of sign-off runs on the present machine (15
+cores, 47 GB), after CI's dry run of the same checkout (36 minutes). The
+own checks, proofs and flat timing of the release are those of that dry run
+(run 22's record). Release 1.4 changes no target, outline, pin or clock of
+releases 1.0 to 1.3; the faster top's and the eight-lane top's ready paths
+take the ready ECO of run 21.
 
 Pictures
 --------

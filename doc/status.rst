@@ -1,12 +1,13 @@
 Plumbago-BSD status
 ===================
 
-All four releases are signed off. Release 1.0 holds the lane, the base top
+All five releases are signed off. Release 1.0 holds the lane, the base top
 and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
 and ``plumbago_fast``) at 1.15 GHz beside it, release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
 register change on B0's spares on metal layers alone), and release 1.3 adds
-the eight-lane derivative ``plumbago8``.
+the eight-lane derivative ``plumbago8``. Release 1.4 holds all nine levels
+again with the mended lane.
 
 After release 1.3 the lane was mended for two faults that every level of
 every release shares (*Releases*, and section Mended lane below). All nine
@@ -15,7 +16,7 @@ off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco``
 again and found ``plumbago_fast`` and ``plumbago8`` short of hold at
 ``m_axis_tready``. Run 21 mended the ready ECO of those two tops and signed
 off ``plumbago_fast``, ``plumbago_b0``, ``plumbago_b1`` and ``plumbago8``.
-No release holds the mended lane yet.
+Run 22 signed off all nine with the release bars, as release 1.4.
 Apart from the mend and the derivative's lane-count define, the RTL is that of
 commit c971f57. The measured lane schedule (*Plumbago-BSD specification*,
 section Lane schedule) showed one phase, the table enumerator, that the RTL
@@ -107,12 +108,9 @@ banks' clocks within 20 ps, and the faster top's ready ECO adds a hold cell
 only where setup can pay for it and otherwise picks the skid register's scan
 flop variant (run 21).
 
-These items are open:
+Release 1.4 (run 22) holds the mended lane at all nine levels. These items
+are open:
 
-* Runs 20 and 21 signed off all nine levels with ``--record``, without the
-  release bars, since sign-off writes the record only in a run of its own. A
-  release needs a second whole run of each level with ``--release``, about
-  five hours for nine levels.
 * The ready's hold at ``plumbago_fast`` and ``plumbago8`` rests on the ready
   ECO's margins, 6 ps and 10 ps at FF in the flow, since sign-off's
   extraction reads these paths 2 to 7 ps lower: it takes a long straight

@@ -562,6 +562,16 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - PASS at plumbago_fast, plumbago_b0, plumbago_b1, plumbago8 (+4.1 ps hold at FF)
+   * - 22
+     - all nine levels
+     - 06671eb
+     - release sign-off, PASS at all nine, one level at a time (its record)
+     - as runs 20 and 21
+     - 0
+     - as runs 20 and 21
+     - none
+     - 0
+     - release 1.4, the mended lane; GDS as the working build of runs 20 and 21
 
 Run times
 ---------

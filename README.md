@@ -18,52 +18,49 @@ shared: a cancel of a lane's newest block could take the memories of an older
 kept block, and a block whose end code lay in the last word that its lane held
 looked as if it ran past the next marker, so that block was dropped. The
 bench now has a stream for each case, and every level was laid out again
-around the mended lane (run 19). Apart from the mend and the derivative's
-lane-count define, the RTL is that of commit c971f57.
+around the mended lane (run 19). Release 1.4 (run 22) holds the mended lane
+at all nine levels. Apart from the mend and the derivative's lane-count
+define, the RTL is that of commit c971f57.
 
 ![Top level, routed: seven lanes in two rows around the spine](doc/images/plumbago_small.png)
 
 ## Levels
 
-The figures come from whole sign-off runs with `--record`, one level at a
-time: run 20 for `lane`, `plumbago`, `plumbago_eco`, `lane_fast` and
-`lane_b0`, on the layouts that commit 57871c1 builds, and run 21 for
-`plumbago_fast`, `plumbago_b0`, `plumbago_b1` and `plumbago8`, on the
-layouts that commit 6e0e7fb builds (the first five levels build unchanged
-there). Sign-off refuses to write the record and apply the release bars in
-one run, so these runs are without the release bars, and no release holds the
-mended lane yet. Setup is at SS (0.63 V, 100 C, 5% derates, 10% on the SRAMs,
+The figures come from run 22, release 1.4: one whole sign-off run of each
+level with the release bars (`--release`), one at a time, in a clean
+checkout of commit 06671eb, whose nine layouts are those that commit 6e0e7fb
+builds. They equal those of the recording runs 20 and 21 on the same
+layouts. Setup is at SS (0.63 V, 100 C, 5% derates, 10% on the SRAMs,
 30 ps of setup uncertainty), hold at FF, power at TT on the workload. Shift
 mode has a 10 ns scan clock. SRAM timing and power are estimates, since the
 kit's SRAM views are typical only.
 
 | Level | Clock | Setup WNS, SS, func / shift | Hold WNS, FF, func / shift | Placed cells | IR drop | Power | Verdict | Run |
 |---|---|---|---|---|---|---|---|---|
-| `lane` | 952 ps | +30.4 / +3,187.3 ps | +3.8 / +3.8 ps | 45,377 | 0.84% | 110.0 mW | SIGNOFF PASS | 20 |
-| `plumbago` | 952 ps | +45.5 / +3,031.2 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
-| `plumbago_eco` | 952 ps | +25.6 / +3,031.0 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 20 |
-| `lane_fast` | 869 ps | +23.5 / +3,027.7 ps | +6.5 / +6.5 ps | 46,045 | 0.92% | 120.4 mW | SIGNOFF PASS | 20 |
-| `plumbago_fast` | 869 ps | +8.9 / +2,788.4 ps | +3.3 / +3.6 ps | 26,136 | 1.67% | 857.3 mW | SIGNOFF PASS | 21 |
-| `lane_b0` | 952 ps | +43.2 / +3,060.5 ps | +3.2 / +3.2 ps | 46,504 | 0.84% | 110.0 mW | SIGNOFF PASS | 20 |
-| `plumbago_b0` | 952 ps | +44.7 / +2,834.5 ps | +7.7 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 21 |
-| `plumbago_b1` | 952 ps | +45.0 / +2,832.7 ps | +7.5 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 21 |
-| `plumbago8` | 952 ps | +40.1 / +3,033.9 ps | +4.1 / +4.2 ps | 27,380 | 1.53% | 894.3 mW | SIGNOFF PASS | 21 |
+| `lane` | 952 ps | +30.4 / +3,187.3 ps | +3.8 / +3.8 ps | 45,377 | 0.84% | 110.0 mW | SIGNOFF PASS | 22 |
+| `plumbago` | 952 ps | +45.5 / +3,031.2 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 22 |
+| `plumbago_eco` | 952 ps | +25.6 / +3,031.0 ps | +8.5 / +8.5 ps | 25,468 | 1.53% | 783.0 mW | SIGNOFF PASS | 22 |
+| `lane_fast` | 869 ps | +23.5 / +3,027.7 ps | +6.5 / +6.5 ps | 46,045 | 0.92% | 120.4 mW | SIGNOFF PASS | 22 |
+| `plumbago_fast` | 869 ps | +8.9 / +2,788.4 ps | +3.3 / +3.6 ps | 26,136 | 1.67% | 857.3 mW | SIGNOFF PASS | 22 |
+| `lane_b0` | 952 ps | +43.2 / +3,060.5 ps | +3.2 / +3.2 ps | 46,504 | 0.84% | 110.0 mW | SIGNOFF PASS | 22 |
+| `plumbago_b0` | 952 ps | +44.7 / +2,834.5 ps | +7.7 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 22 |
+| `plumbago_b1` | 952 ps | +45.0 / +2,832.7 ps | +7.5 / +7.7 ps | 26,724 | 1.53% | 783.8 mW | SIGNOFF PASS | 22 |
+| `plumbago8` | 952 ps | +40.1 / +3,033.9 ps | +4.1 / +4.2 ps | 27,380 | 1.53% | 894.3 mW | SIGNOFF PASS | 22 |
 
 Placed cells are sign-off's count at the level, without its lanes for a top.
-[Releases](doc/releases.rst) gives every target of releases 1.0 to 1.3 with
-its figure and check; their GDS are of the lane before the mend.
+[Releases](doc/releases.rst) gives every release's targets, figures, checks
+and GDS sums; the GDS of releases 1.0 to 1.3 are of the lane before the
+mend.
 
 ## Targets not met, and open items
 
-* No release holds the mended lane: a release run with the release bars, a
-  second whole sign-off of each level after the recording one, is still to
-  do (about five hours for nine levels). Releases 1.0 to 1.3 carry the
-  lane's two faults.
+* Releases 1.0 to 1.3 carry the lane's two faults; release 1.4 replaces them.
 * The ready's hold at the two fast-reading tops rests on ECO margins of 6 ps
   (`plumbago_fast`) and 10 ps (`plumbago8`) against sign-off's extraction,
   which reads these paths 2 to 7 ps below the flow's (run 21).
 * Cells at all levels: 345,952 in release 1.0, 8% over the estimate of about
-  320,000; the eight-lane derivative has 393,656 and 112 macros.
+  320,000; the eight-lane derivative has 390,752 (CI's dry run of 06671eb) and 112
+  macros.
 * Incompressible data: 278.3 bytes per 1,000 cycles a lane at seven lanes and
   248.6 at eight (run 19), below the estimate; it has no target.
 * Five mutants survive sign-off's draw (three in the lane, two at the top),
@@ -103,7 +100,7 @@ to a folder outside the checkout.
 | `make LEVEL-final` | one level to GDS; `LEVEL-STAGE` stops at a stage (`synth floorplan pdn place cts route final`); `lane-views`, `lane_fast-views`, `lane_b0-views` give a lane's views |
 | `make checks`, `checks-fast`, `checks-b0`, `checks-b1`, `checks-8` | own checks: scan shift, four-state reset, targets, flat timing, the ECO's pins and clock nets, B1's GDS against B0's, the derivative's logic channel |
 | `make formal` | proofs: the faster grade's output buffer equals release 1.0's at its ports; the lane mutant at `pointer_chase.sv:78` equals the RTL; B1's register rules on the patched RTL; each with a bad copy that must fail. `tests/formal/lane_equiv.sh`, which proved the old bank owner mutant (`lane.sv:199`) equal to the lane before the mend, is outside make and CI; it runs as `make formal-lane` at commit 56d85c1 |
-| `make release-check RELEASE=1.3` | the GDS under `build/` against a release's sums; releases 1.0 to 1.3 match only a build of commit 56d85c1, the last before the lane's mend, where `make formal` also runs the proof of the old bank owner mutant |
+| `make release-check RELEASE=1.3` | the GDS under `build/` against a release's sums; release 1.4 matches a build of commit 06671eb and later, releases 1.0 to 1.3 only a build of commit 56d85c1, the last before the lane's mend, where `make formal` also runs the proof of the old bank owner mutant |
 | `make handoff` | hand-off views of every level, with `build/handoff/MANIFEST.csv` |
 | `make worst-paths`, `phases`, `spare-maps`, `model`, `cases` | worst paths of each level, mode and corner, with the lane views that the level was laid out around (last sign-off's parasitics); the lane's cycles per phase on the RTL (`DESIGN=designs/plumbago8.json` for eight lanes); maps of B0's spares from the final DEFs; the Murphi protocol model; regenerates `tests/cases` |
 
