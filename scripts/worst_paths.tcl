@@ -46,10 +46,10 @@ foreach lib $::env(BLOCK_LIBS) {
 }
 
 # Layout, parasitics and constraints. The parasitics come first: the SDC's
-# port budgets count from a register near the mean clock arrival, which the
-# helper picks when the SDC is read, so it must see the extracted clock tree,
-# as sign-off's timing does (read before the SDC, the ready's hold at the
-# faster top read 6.0 ps here against sign-off's 3.3 ps).
+# port budgets count from a register near the mean clock arrival, which
+# sign-off's SDC procedure picks when the SDC is read, so it must see the
+# extracted clock tree, as sign-off's timing does (read before the SDC, the
+# ready's hold at the faster top read 6.0 ps here against sign-off's 3.3 ps).
 read_def $::env(DEF)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
