@@ -44,6 +44,20 @@ Each figure equals that of the recording run of the same level (runs 20 and
 21), compared in the reports: setup and hold slack in both modes, placed
 cells, IR drop, power, mutants and line coverage.
 
+Excerpts of the two tops' timing reports in this run (worst path at each
+corner that limits them, func mode, slack in ns)::
+
+    plumbago_fast  hold FF   +0.0033  m_axis_tready -> u_output_path.u_output_skid.out_data[44]
+    plumbago_fast  setup SS  +0.0089  m_axis_tready -> u_output_path.u_output_skid.out_data[41]
+    plumbago8      hold FF   +0.0041  m_axis_tready -> u_output_path.u_output_skid.read_pointer
+    plumbago8      setup SS  +0.0401  m_axis_tready -> u_output_path.u_output_skid.count[1]
+
+and from ``plumbago8``'s log::
+
+    PASS  slack        36 of 36 items passed, 115 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
 Own checks and proofs
 ---------------------
 
