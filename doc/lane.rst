@@ -106,7 +106,10 @@ cancel clears the front end, and the middle too unless it holds an older block.
 The pointer banks and the 256x128 then stay with the older block in its chase or
 drain. Once the newest block is past the front end, the lane holds no other, so
 the cancel clears the middle and the back end and gives both macros back to the
-front end.
+front end. The block is past the front end from the cycle in which the middle
+takes its end-of-block symbol, which is two cycles before the front end reports
+itself idle; in those two cycles the cancel clears the front end as well, and
+its owner reset wins over the hand-over of the pointer banks to the middle.
 
 
 Front end to middle

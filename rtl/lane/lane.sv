@@ -179,23 +179,36 @@ module lane (
   logic   big_owner_back;
   logic   middle_holds_older;
   logic   symbol_end_taken;
+  logic   front_handed;
+  logic   past_front;
   logic   cancel_front;
   logic   cancel_middle;
   logic   cancel_back;
 
   assign symbol_end_taken = symbol_valid && symbol_end && symbol_ready;
 
+  // The newest block is past the front end from the cycle in which its end
+  // symbol is taken, two cycles before the front end reports idle
+  assign past_front = front_idle || front_handed || symbol_end_taken;
+
   // A cancel is for the newest block, and only one past the front end frees the macros
   assign cancel_front  = cancel && !front_idle;
-  assign cancel_middle = cancel && (front_idle || !middle_holds_older);
-  assign cancel_back   = cancel && front_idle;
+  assign cancel_middle = cancel && (past_front || !middle_holds_older);
+  assign cancel_back   = cancel && past_front;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       banks_owner        <= OWNER_FRONT;
       big_owner_back     <= 1'b0;
       middle_holds_older <= 1'b0;
+      front_handed       <= 1'b0;
     end else begin
+      if (cancel || front_idle) begin
+        front_handed <= 1'b0;
+      end else if (symbol_end_taken) begin
+        front_handed <= 1'b1;
+      end
+
       if (cancel_back) begin
         banks_owner <= OWNER_FRONT;
       end else if (symbol_end_taken) begin
