@@ -94,8 +94,9 @@ after a core reset and carries on from one stream to the next.
 
 The first block must start at stream bit 32. Each block that decodes gives the
 bit just after its end-of-block code, and the next block must start exactly
-there. A candidate that starts before that bit lies inside the block and is
-discarded (``CANDIDATES_DISCARDED``). A candidate that starts after it shows that a
+there. A candidate that starts before that bit lies inside the block, or before
+bit 32 while the first block is expected, and is discarded
+(``CANDIDATES_DISCARDED``). A candidate that starts after it shows that a
 block is missing. The end marker must start where the last block ended and,
 together with its CRC and pad, end exactly at the packet's last byte.
 
@@ -169,8 +170,9 @@ Offset   Name                      Access  Contents
 0x034    ``DECODE_ERRORS``         RO      blocks that failed to decode
 0x038    ``FORMAT_ERRORS``         RO      stream header, missing block and end marker errors
 0x03C    ``CANDIDATES_DISCARDED``  RO      candidates that passed the dispatch checks and
-                                           lay inside a block that decoded, none after a
-                                           format or decode error of the stream
+                                           lay inside a block that decoded or before bit
+                                           32, none after a format or decode error of the
+                                           stream
 0x040    ``BYTES_OUT``             RO      output bytes, counted as the output path takes
                                            them from a lane, at most 24 bytes ahead of
                                            ``m_axis``, modulo 2^32
