@@ -75,7 +75,7 @@ $(1)_HANDOFF_SDCS := $$($(1)_HANDOFF_FUNC) $$(sort $(FLOW_DIR)/plumbago/shift.sd
 $(1)_HANDOFF_SETTINGS := $$(sort $(FLOW_DIR)/plumbago/settings.tcl $(FLOW_DIR)/$(1)/settings.tcl)
 $(1)_HANDOFF_STAGE := $$($(1)_BUILD)/7_final.odb $$($(1)_BUILD)/7_final.spef
 $(1)_HANDOFF_LEFS := $($(handoff_blocks.$(1))_BLOCK_LEFS)
-$(1)_HANDOFF_LIBS := $($(handoff_blocks.$(1))_BLOCK_LIBS)
+$(1)_HANDOFF_LIBS := $($(handoff_blocks.$(1))_LANE_LIBS)
 
 $(HANDOFF_WORK)/$(1)/views.hash: FORCE
 	$$(call handoff_hash,$$($(1)_HANDOFF_STAGE) $$($(1)_HANDOFF_LEFS) $$($(1)_HANDOFF_LIBS) \

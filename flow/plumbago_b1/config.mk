@@ -7,4 +7,5 @@ plumbago_b1_RTL := $(patsubst $(ROOT_DIR)/%,$(plumbago_b1_SOURCE)/%,$(plumbago_R
 plumbago_b1_BLACKBOXES :=
 plumbago_b1_BLOCK_LEFS := $(plumbago_b0_BLOCK_LEFS)
 plumbago_b1_BLOCK_LIBS := $(plumbago_b0_BLOCK_LIBS)
+plumbago_b1_LANE_LIBS := $(plumbago_b0_LANE_LIBS)
 plumbago_b1_BLOCK_GDS := $(plumbago_b0_BLOCK_GDS)

@@ -58,4 +58,5 @@ plumbago_eco-check: $(plumbago_eco_BUILD)/7_final.odb
 # Equivalence with the frozen RTL, from the base's synthesis hints
 plumbago_eco_RTL := $(plumbago_RTL)
 plumbago_eco_BLOCK_LIBS := $(plumbago_BLOCK_LIBS)
+plumbago_eco_LANE_LIBS := $(plumbago_LANE_LIBS)
 plumbago_eco_SYNTH_STAGES := $(plumbago_BUILD)/synth_stages

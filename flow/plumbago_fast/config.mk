@@ -6,7 +6,8 @@ plumbago_fast_RTL := $(filter-out %/rtl/top/axis_output_buffer.sv,$(plumbago_RTL
   $(sort $(wildcard $(ROOT_DIR)/rtl/fast/*.sv))
 plumbago_fast_BLACKBOXES :=
 plumbago_fast_BLOCK_LEFS := $(BUILD_ROOT)/lane_fast/views/lane.lef
-plumbago_fast_BLOCK_LIBS := $(foreach corner,ss tt ff,$(BUILD_ROOT)/lane_fast/views/lane_$(corner).lib)
+plumbago_fast_BLOCK_LIBS := $(foreach corner,ss tt ff,$(ROOT_DIR)/flow/lane_fast/views/lane_$(corner).lib)
+plumbago_fast_LANE_LIBS := $(foreach corner,ss tt ff,$(BUILD_ROOT)/lane_fast/views/lane_$(corner).lib)
 plumbago_fast_BLOCK_GDS := $(BUILD_ROOT)/lane_fast/7_final.gds
 # The base top's pins, and its floorplan and settings, which this level's own
 # files source
