@@ -1,10 +1,13 @@
 # ECO on the routed lane: the counts bank's clock branch
 #
-# The tree builder hung the counts bank one level deeper than the pointer
-# banks, behind BUFx3 branch buffers, and its clock then arrived 20.3 ps after
-# the earliest pointer bank's (run 19), where all nine 128x64 banks should sit
-# within 20 ps. Each branch buffer that drives only the counts bank's leaves is
-# sized up to the pointer banks' branch size, and its nets are routed again.
+# The tree builder hangs the counts bank one level deeper than the pointer
+# banks: each of its two leaves sits behind a branch buffer that drives that
+# leaf alone. With the mended lane its clock arrived 26.5 ps after the
+# earliest pointer bank's even with those buffers sized up, where all nine
+# 128x64 banks should sit within 20 ps. Each such branch buffer comes out,
+# its leaf hangs on the net that drove the buffer, and those nets are routed
+# again. (Release 1.4's layout sized the buffers up instead, by
+# routed_1_4.tcl, which the build no longer runs.)
 
 set block [ord::get_db_block]
 set counts_bank [get_cells -filter "ref_name == fakeregfile_128x64" *counts_bank*]
@@ -24,27 +27,32 @@ foreach clock_pin [get_pins -of_objects $counts_bank -filter "is_clock"] {
     -filter "direction == input"]
   puts "counts bank clock: [get_full_name $clock_pin] from [get_full_name $leaf], branch [get_full_name $branch]\
     ([get_property $branch ref_name], [llength $loads] loads)"
-  if {[get_property $branch ref_name] eq "BUFx3_ASAP7_75t_L" && [llength $loads] == 1} {
-    lappend branches [get_full_name $branch]
+  if {[string match BUF* [get_property $branch ref_name]] && [llength $loads] == 1} {
+    dict set branches [get_full_name $branch] [get_full_name $leaf]
   }
 }
 
-if {[llength $branches]} {
+if {[dict size $branches]} {
   global_route -start_incremental
-  foreach name [lsort -unique $branches] {
-    replace_cell [get_cells $name] BUFx12f_ASAP7_75t_L
-  }
-  detailed_placement
-  foreach name [lsort -unique $branches] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  dict for {name leaf_name} $branches {
+    set branch [$block findInst $name]
+    set leaf [$block findInst $leaf_name]
+    set feed [[$branch findITerm A] getNet]
+    set stub [[$branch findITerm Y] getNet]
+    set leaf_input [$leaf findITerm A]
+    foreach net [list $feed $stub] {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    $leaf_input disconnect
+    odb::dbInst_destroy $branch
+    odb::dbNet_destroy $stub
+    $leaf_input connect $feed
+    puts "counts bank clock: $leaf_name now on [$feed getName], $name taken out"
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $build/reports/6_route_eco_drc.rpt -droute_end_iter 64
 }
-puts "counts bank clock: [llength [lsort -unique $branches]] branch buffers sized up"
+puts "counts bank clock: [dict size $branches] branch buffers taken out"
