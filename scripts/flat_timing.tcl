@@ -58,7 +58,48 @@ if {[info exists ::env(LANES)] && [llength $lanes] != $::env(LANES)} {
 # Clock trees exist from the clock tree stage on
 set tree [expr {![string match 4_* $top_stage] && ![string match 4_* $lane_stage]}]
 set ::clock_tree_built $tree
-read_sdc $flow_dir/$level/$mode.sdc
+
+# Port budgets count from the register that the top's own timing takes, named
+# in REFERENCE (scripts/budget_reference.tcl): the register nearest the mean
+# clock arrival of the top's registers, as the interface defines the budgets.
+# Read as written, the SDC would take that mean over this flat netlist, the
+# lanes' registers included. Without REFERENCE the SDC is read as written.
+set sdc $flow_dir/$level/$mode.sdc
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  if {![file exists $::env(REFERENCE)]} {
+    fail "$::env(REFERENCE) is missing"
+  }
+  set references {}
+  set channel [open $::env(REFERENCE)]
+  foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+      dict set references {*}$line
+    } elseif {[string trim $line] ne ""} {
+      close $channel
+      fail "$::env(REFERENCE): unread line '$line'"
+    }
+  }
+  close $channel
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  foreach {match clock} [regexp -all -inline {\[at_mean_arrival\s+(\S+?)\]} $text] {
+    if {![dict exists $references $clock]} {
+      fail "$::env(REFERENCE) names no reference register for $clock"
+    }
+    set pin [string map {\[ \\[ \] \\]} [dict get $references $clock]]
+    if {![llength [get_pins -quiet $pin]]} {
+      fail "reference register pin [dict get $references $clock] is not in the flat netlist"
+    }
+    set text [string map [list $match "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+    puts "FLAT budgets of $clock count from [dict get $references $clock]"
+  }
+  set sdc $out_dir/flat_${mode}_budgets.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_sdc $sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }

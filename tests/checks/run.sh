@@ -89,6 +89,13 @@ expect flat_setup_into_lane "FLAT FAIL: setup in func at slow" \
   "${flat_env[@]}" LANE_STAGE=4_place $PNR_RUN scripts/flat_timing.tcl
 expect flat_missing_lane "FLAT FAIL: .* is missing" \
   "${flat_env[@]}" LANE_STAGE=6_route $PNR_RUN scripts/flat_timing.tcl
+# The budget reference: a register that the flat netlist lacks, and a line without a register
+expect flat_reference_missing_register "FLAT FAIL: reference register pin no_such_register/CLK is not in the flat netlist" \
+  "${flat_env[@]}" FLOW_DIR="$here/flat_budget" LANE_STAGE=4_place REFERENCE="$here/flat_budget/missing_register.txt" \
+  $PNR_RUN scripts/flat_timing.tcl
+expect flat_reference_unread_line "FLAT FAIL: .*unread_line.txt: unread line 'core_clk'" \
+  "${flat_env[@]}" FLOW_DIR="$here/flat_budget" LANE_STAGE=4_place REFERENCE="$here/flat_budget/unread_line.txt" \
+  $PNR_RUN scripts/flat_timing.tcl
 
 # Targets: macros, pin edge and SLVT share of a two-cell lane
 mkdir -p "$out/targets/lane"
