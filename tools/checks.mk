@@ -41,14 +41,21 @@ check-targets-plumbago check-targets-plumbago_eco: check-targets-lane
 check-targets-plumbago_fast: check-targets-lane_fast
 check-targets-plumbago_b0 check-targets-plumbago_b1 check-targets-plumbago8: check-targets-lane_b0
 
-# Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session
+# Flat timing reads both levels' netlists and the lane's parasitics for each copy, one mode a session.
+# Its port budgets count from the register that the top's own timing takes, with the lanes' views as
+# built: flat_reference writes it for a top ($(1)) and the shell's $$mode to $(2), its log to $(3).
+flat_reference = rm -f $(2) && $($(1)_ENV) $(CHECK_ENV) BLOCK_LIBS="$($(1)_LANE_LIBS)" CORNERS="ss ff" MODE=$$mode \
+  TOP_STAGE=$(call check_stage,$(1)) REFERENCE_OUT=$(2) $(PNR_RUN) $(ROOT_DIR)/scripts/budget_reference.tcl > $(3) 2>&1
+
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(call flat_reference,plumbago,$(abspath $(CHECKS_BUILD))/reference_plumbago_$$mode.txt,$(CHECKS_BUILD)/reference_plumbago_$$mode.log)) || status=1; \
 	  (cd $(ROOT_DIR) && $(plumbago_ENV) $(CHECK_ENV) LANE_BUILD=$(abspath $(BUILD_ROOT)/lane) MODE=$$mode \
 	    TOP_STAGE=$(call check_stage,plumbago) LANE_STAGE=$(call check_stage,lane) \
+	    REFERENCE=$(abspath $(CHECKS_BUILD))/reference_plumbago_$$mode.txt \
 	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$mode.log 2>&1) || status=1; \
-	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
+	  grep -E '^REFERENCE' $(CHECKS_BUILD)/reference_plumbago_$$mode.log; grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$$mode.log; \
 	done; exit $$status
 
 # Faster grade, with the faster top's SDC. Its reports go to a folder of their
@@ -56,11 +63,13 @@ check-flat-timing:
 check-flat-timing-fast:
 	@mkdir -p $(CHECKS_BUILD)/fast
 	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(call flat_reference,plumbago_fast,$(abspath $(CHECKS_BUILD))/reference_plumbago_fast_$$mode.txt,$(CHECKS_BUILD)/reference_plumbago_fast_$$mode.log)) || status=1; \
 	  (cd $(ROOT_DIR) && $(plumbago_fast_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/fast \
 	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_fast) MODE=$$mode \
 	    TOP_STAGE=$(call check_stage,plumbago_fast) LANE_STAGE=$(call check_stage,lane_fast) \
+	    REFERENCE=$(abspath $(CHECKS_BUILD))/reference_plumbago_fast_$$mode.txt \
 	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_fast_$$mode.log 2>&1) || status=1; \
-	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_fast_$$mode.log; \
+	  grep -E '^REFERENCE' $(CHECKS_BUILD)/reference_plumbago_fast_$$mode.log; grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_fast_$$mode.log; \
 	done; exit $$status
 
 # Revision B1: its own synthesized netlist and the patched RTL, with the
@@ -78,11 +87,13 @@ check-xcheck-b1:
 check-flat-timing-b0 check-flat-timing-b1: check-flat-timing-%:
 	@mkdir -p $(CHECKS_BUILD)/$*
 	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(call flat_reference,plumbago_$*,$(abspath $(CHECKS_BUILD))/reference_plumbago_$*_$$mode.txt,$(CHECKS_BUILD)/reference_plumbago_$*_$$mode.log)) || status=1; \
 	  (cd $(ROOT_DIR) && $(plumbago_$*_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/$* \
 	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_b0) MODE=$$mode \
 	    TOP_STAGE=$(call check_stage,plumbago_$*) LANE_STAGE=$(call check_stage,lane_b0) \
+	    REFERENCE=$(abspath $(CHECKS_BUILD))/reference_plumbago_$*_$$mode.txt \
 	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$*_$$mode.log 2>&1) || status=1; \
-	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$*_$$mode.log; \
+	  grep -E '^REFERENCE' $(CHECKS_BUILD)/reference_plumbago_$*_$$mode.log; grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_$*_$$mode.log; \
 	done; exit $$status
 
 # Eight-lane derivative: its own synthesized netlist with the B0 lane's, and
@@ -98,11 +109,13 @@ check-xcheck-8:
 check-flat-timing-8:
 	@mkdir -p $(CHECKS_BUILD)/plumbago8
 	@status=0; for mode in func shift; do \
+	  (cd $(ROOT_DIR) && $(call flat_reference,plumbago8,$(abspath $(CHECKS_BUILD))/reference_plumbago8_$$mode.txt,$(CHECKS_BUILD)/reference_plumbago8_$$mode.log)) || status=1; \
 	  (cd $(ROOT_DIR) && $(plumbago8_ENV) $(CHECK_ENV) CHECKS_BUILD=$(abspath $(CHECKS_BUILD))/plumbago8 \
 	    LANE_BUILD=$(abspath $(BUILD_ROOT)/lane_b0) MODE=$$mode LANES=8 \
 	    TOP_STAGE=$(call check_stage,plumbago8) LANE_STAGE=$(call check_stage,lane_b0) \
+	    REFERENCE=$(abspath $(CHECKS_BUILD))/reference_plumbago8_$$mode.txt \
 	    $(PNR_RUN) $(ROOT_DIR)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_8_$$mode.log 2>&1) || status=1; \
-	  grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_8_$$mode.log; \
+	  grep -E '^REFERENCE' $(CHECKS_BUILD)/reference_plumbago8_$$mode.log; grep -E '^FLAT|^FIGURE' $(CHECKS_BUILD)/flat_timing_8_$$mode.log; \
 	done; exit $$status
 
 # B1's GDS against B0's layer by layer, which fails where a layer below M1 differs
