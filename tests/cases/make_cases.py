@@ -160,7 +160,7 @@ def chance_markers(text, late_text, late_rng):
     return case
 
 
-def errors(text, late_rng, chase_text, chase_rng):
+def errors(text, late_rng, chase_text, chase_rng, handover_text, handover_rng):
     case = Case("errors")
     case.add(failure_in_chase(chase_text, chase_rng), "format")
     for stream, expect in failure_after_kept_blocks(late_rng):
@@ -202,6 +202,10 @@ def errors(text, late_rng, chase_text, chase_rng):
 
     data = text.text(1000)
     case.add(bsd_encode.encode(data, block_limit=600), source=data)
+
+    case.handover_first = len(case.packets)
+    for stream, expect, output in handover_cancels(handover_text, handover_rng):
+        case.add(stream, expect, output)
     return case
 
 
@@ -270,6 +274,84 @@ def failure_after_kept_blocks(rng):
             block = bsd_model.decode_block(bsd_model.bit_string(stream), damage_at)
             stream = put_bits(stream, block.table_count_at, 3, 7)
             streams.append((stream, ("decode", bsd_model.TABLE_COUNT)))
+    return streams
+
+
+def one_bit_tables(rng, alpha_size):
+    """Two complete tables in which symbol 2 has the one-bit code.
+
+    The other symbols take codes of 2 to 15 bits and four of 17 bits.
+    """
+    tables = []
+    for _ in range(2):
+        rest = list(range(2, 16)) + [bsd_model.MAX_CODE_LENGTH] * 4
+        assert len(rest) == alpha_size - 1
+        rng.shuffle(rest)
+        tables.append(rest[:2] + [1] + rest[2:])
+    return tables
+
+
+def one_bit_block(used, size, rng):
+    """orig_ptr, selectors, symbols and output of a block of `size` symbols 2."""
+    symbols = [2] * size + [len(used) + 1]
+    selectors = [group % 2 for group in range(-(-len(symbols) // GROUP_SIZE))]
+    block = bsd_encode.symbols_to_block(symbols, used)
+    orig_ptr = rng.randrange(len(block))
+    output = bytes(bsd_model.expand_runs(bsd_model.unsort(block, orig_ptr)))
+    return orig_ptr, selectors, symbols, output
+
+
+def write_one_bit_block(writer, used, tables, parts, combined):
+    orig_ptr, selectors, symbols, output = parts
+    crc = bsd_model.block_crc(output)
+    bsd_encode.write_block_header(writer, crc, orig_ptr, used, tables, selectors)
+    bsd_encode.write_symbols(writer, tables, selectors, symbols)
+    return bsd_model.combine_crc(combined, crc)
+
+
+HANDOVER_GAPS = range(24, 28)
+SETTLE_WORDS = 2500
+SPREAD_BLOCKS = 11
+
+
+def handover_cancels(text, rng):
+    """Sets of three streams in which a block is cancelled around its lane's hand-over.
+
+    The failing stream of each set has a block of 328 symbols at bit 32, then
+    2 + 64 * gap zero bits and a block of 300 symbols. Every symbol is 2 with a
+    one-bit code, so both lanes decode in a fixed number of cycles, and the
+    second block is missing once the first ends. Each word of gap moves the
+    second block's hand-over a cycle later against its cancel. The stream of
+    zero words before it fails at bit 32 and lets the lanes and the output go
+    idle, and the valid stream after it takes every lane.
+    """
+    used = sorted(rng.sample(range(256), 17))
+    tables = one_bit_tables(rng, len(used) + 2)
+    first = one_bit_block(used, 328, rng)
+    second = one_bit_block(used, 300, rng)
+    streams = []
+    for gap in HANDOVER_GAPS:
+        streams.append((b"BZh9" + bytes(8 * SETTLE_WORDS), "format", b""))
+
+        writer = bsd_encode.BitWriter()
+        bsd_encode.write_stream_header(writer, 9)
+        combined = write_one_bit_block(writer, used, tables, first, 0)
+        writer.write(2 + 64 * gap, 0)
+        combined = write_one_bit_block(writer, used, tables, second, combined)
+        bsd_encode.write_stream_end(writer, combined)
+        streams.append((writer.to_bytes(), "format", first[3]))
+
+        writer = bsd_encode.BitWriter()
+        bsd_encode.write_stream_header(writer, 9)
+        combined = 0
+        output = b""
+        for _ in range(SPREAD_BLOCKS):
+            data = text.text(rng.randint(240, 300))
+            assert len(bsd_encode.first_stage(data, FULL_BLOCK)) == 1
+            combined = bsd_encode.encode_blocks(writer, data, FULL_BLOCK, None, False, combined)
+            output += data
+        bsd_encode.write_stream_end(writer, combined)
+        streams.append((writer.to_bytes(), "ok", output))
     return streams
 
 
@@ -628,7 +710,8 @@ def check_case(case, model):
         check_markers(case, model)
         assert counters["candidates_discarded"] == 7 + 8 + 2
     if case.name == "errors":
-        assert counters["streams_ok"] == 2
+        assert counters["streams_ok"] == 2 + len(HANDOVER_GAPS)
+        check_handover(case, model)
         chase = model.results[0]
         assert [len(block.sorted_block) for block in chase.blocks] == [4000, 4000, 300]
         assert len(chase.blocks[1].used) == 256
@@ -651,6 +734,36 @@ def check_case(case, model):
     if case.name == "open_codes":
         assert len(blocks) == 8
         assert all(block.longest_code == 17 for block in blocks)
+
+
+def check_handover(case, model):
+    first = case.handover_first
+    assert len(case.packets) == first + 3 * len(HANDOVER_GAPS)
+    for index, gap in zip(range(first, len(case.packets), 3), HANDOVER_GAPS):
+        settle, failing, spread = model.results[index:index + 3]
+        assert settle.failure == "format_errors" and not settle.blocks
+        assert len(case.packets[index]) == 4 + 8 * SETTLE_WORDS
+
+        # the first block, stray zeros, then the missing block
+        bits = bsd_model.bit_string(case.packets[index + 1])
+        assert failing.failure == "format_errors", gap
+        [kept] = failing.blocks
+        assert kept.start == bsd_model.STREAM_HEADER_BITS and len(kept.sorted_block) == 328
+        assert failing.output == case.sources[index + 1]
+        missing_at = kept.end + 2 + 64 * gap
+        assert bits[kept.end:missing_at] == "0" * (missing_at - kept.end)
+        assert missing_at in bsd_model.find_candidates(bits)
+        missing = bsd_model.decode_block(bits, missing_at)
+        assert len(missing.sorted_block) == 300
+        assert failing.counters["candidates_discarded"] == 0
+        for block, size in ((kept, 328), (missing, 300)):
+            assert bits[block.data_at:block.data_at + size] == "0" * size, gap
+            assert block.used == kept.used and len(block.used) == 17
+            assert block.table_count == 2 and block.longest_code == bsd_model.MAX_CODE_LENGTH
+
+        assert spread.failure is None and spread.counters["streams_ok"] == 1
+        assert len(spread.blocks) == SPREAD_BLOCKS
+        assert all(len(block.output) <= 300 for block in spread.blocks)
 
 
 def check_near(case, model):
@@ -736,11 +849,13 @@ def main(arguments):
     late_rng = random.Random(SEED + 3)
     chase_text = TextSource(SEED + 4)
     chase_rng = random.Random(SEED + 4)
+    handover_text = TextSource(SEED + 5)
+    handover_rng = random.Random(SEED + 5)
     cases = [
         small(text),
         tables(text, rng),
         chance_markers(text, late_text, late_rng),
-        errors(text, late_rng, chase_text, chase_rng),
+        errors(text, late_rng, chase_text, chase_rng, handover_text, handover_rng),
         incompressible(rng),
         workload(text),
     ]
