@@ -267,6 +267,15 @@ the top's cells (3,885 um2) at 32% along the row, which is 19.98 um or 74 rows.
 Two lane rows, the spine and the margins give 325.62 um, so the die is 621.22 by
 325.62 um (1.91:1), 202,282 um2, inside the top's outline goal of 206,000 um2.
 
+The lane keeps the outline of 148.77 um and the pins of release 1.3
+(``flow/lane/pins.def``), whatever its cell area, so its abstract stays line
+for line the same. Every top is laid out against the lanes' timing views of
+release 1.4 (``flow/lane/views``, ``flow/lane_fast/views`` and
+``flow/lane_b0/views``), not against the views of the lane as built: a change
+inside the lane that keeps its pins then leaves each top's layout as it is,
+and the top takes the new lane's layout in its GDS. Sign-off, our flat timing
+and the hand-off views time each top with the lane as built.
+
 At seven lanes the south-east place (22,133 um2, about 11% of the die) stays
 empty. It gets no rows, so it holds no cells and the top's logic stays in the
 spine. The faster grade's top is the one exception: it keeps rows in a pocket
