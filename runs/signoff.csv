@@ -3,50 +3,50 @@ lane,bench_block_bytes_per_kcycle,2402
 lane,bench_cycles,113797
 lane,bench_incompressible_bytes_per_kcycle,1458.1
 lane,bench_lanes,7
-lane,cell_area_um2,7932.31
+lane,cell_area_um2,7951.65
 lane,core_area_um2,21494.5
 lane,die_area_um2,22132.5
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.003826
+lane,hold_slack_ns,0.004945
 lane,period_ns,0.952
-lane,power_mw,109.966
-lane,setup_slack_ns,0.030438
-lane,synth_cells,41355
-lane,timed_endpoints,67123
-lane,wire_length_um,323936
+lane,power_mw,110.32
+lane,setup_slack_ns,0.033207
+lane,synth_cells,41255
+lane,timed_endpoints,67128
+lane,wire_length_um,322839
 lane_b0,bench_block_bytes_per_kcycle,2402
 lane_b0,bench_cycles,113797
 lane_b0,bench_incompressible_bytes_per_kcycle,1458.1
 lane_b0,bench_lanes,7
-lane_b0,cell_area_um2,8047.46
+lane_b0,cell_area_um2,8106.04
 lane_b0,core_area_um2,21494.5
 lane_b0,die_area_um2,22132.5
 lane_b0,excepted_endpoints,0
 lane_b0,exceptions,1
-lane_b0,hold_slack_ns,0.003247
+lane_b0,hold_slack_ns,0.005543
 lane_b0,period_ns,0.952
-lane_b0,power_mw,110.042
-lane_b0,setup_slack_ns,0.043164
-lane_b0,synth_cells,41355
-lane_b0,timed_endpoints,67261
-lane_b0,wire_length_um,329953
+lane_b0,power_mw,110.654
+lane_b0,setup_slack_ns,0.025248
+lane_b0,synth_cells,41255
+lane_b0,timed_endpoints,67269
+lane_b0,wire_length_um,327826
 lane_fast,bench_block_bytes_per_kcycle,2402
 lane_fast,bench_cycles,113797
 lane_fast,bench_incompressible_bytes_per_kcycle,1458.1
 lane_fast,bench_lanes,7
-lane_fast,cell_area_um2,7992.23
+lane_fast,cell_area_um2,7950.71
 lane_fast,core_area_um2,21494.5
 lane_fast,die_area_um2,22132.5
 lane_fast,excepted_endpoints,0
 lane_fast,exceptions,1
-lane_fast,hold_slack_ns,0.006452
+lane_fast,hold_slack_ns,0.006324
 lane_fast,period_ns,0.869
-lane_fast,power_mw,120.403
-lane_fast,setup_slack_ns,0.023513
-lane_fast,synth_cells,41355
-lane_fast,timed_endpoints,67123
-lane_fast,wire_length_um,331736
+lane_fast,power_mw,120.209
+lane_fast,setup_slack_ns,0.033124
+lane_fast,synth_cells,41255
+lane_fast,timed_endpoints,67128
+lane_fast,wire_length_um,326424
 plumbago,bench_block_bytes_per_kcycle,2402
 plumbago,bench_cycles,113797
 plumbago,bench_incompressible_bytes_per_kcycle,1458.1
