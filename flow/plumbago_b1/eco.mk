@@ -8,9 +8,9 @@ B1_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(B1_DIR)/config.mk
 ECO_PATCHES := eco/rtl.patch eco/plumbago_tb.patch eco/model.patch
 
-# Patched copies
+# Patched copies of the whole RTL, the lane's included, which B1's bench reads
 $(plumbago_b1_SOURCE)/source.hash: FORCE
-	$(call update_hash,$(ECO_PATCHES) $(plumbago_RTL) tb/plumbago_tb.sv model/bsd_model.py model/test_model.py)
+	$(call update_hash,$(ECO_PATCHES) $(plumbago_RTL) $(lane_RTL) tb/plumbago_tb.sv model/bsd_model.py model/test_model.py)
 
 $(plumbago_b1_RTL) $(plumbago_b1_SOURCE)/tb/plumbago_tb.sv $(plumbago_b1_SOURCE)/model/bsd_model.py &: $(plumbago_b1_SOURCE)/source.hash
 	rm -rf $(plumbago_b1_SOURCE)/rtl $(plumbago_b1_SOURCE)/tb $(plumbago_b1_SOURCE)/model
