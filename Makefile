@@ -72,9 +72,9 @@ ci:
 # whole sign-off run of each, the project's own checks and the proofs. Runs
 # outside CI; its failures are the next work. Every step runs even after a
 # failure, and the target fails if any step did. SIGNOFF_ARGS=--release holds
-# every run to the release bars. The GDS sums of releases 1.0 to 1.3 come from
-# the lane before its cancel and bit window mend, so make release-check
-# matches them only in a checkout of that RTL (doc/releases.rst).
+# every run to the release bars. The GDS sums of releases 1.0 to 1.4 come from
+# the lane before its later mends, so make release-check matches them only in
+# a checkout of that RTL (doc/releases.rst).
 #
 # Sign-off runs go one at a time, each lane before its tops, whose levels
 # check reads the lane's verdict. Two runs side by side don't fit in memory

@@ -282,10 +282,12 @@ lane's port budgets against the spine paths, and power and IR drop at
        and the plan said otherwise; on the layout of the time it left
        ``out_data[39]`` at -8.8 ps of hold with 25 ps of setup to spare.
      - medium
-     - The plan states the rule as the script has it. The pocket removed the
-       late leaf, and the ECO then needed no delay cell. Since run 21 the rule
-       is a setup bound of 35 ps at SS through the pin, which also covers a
-       long path through it.
+     - The plan states the rule as the script has it: a delay cell goes on
+       a load pin only where setup at SS through that pin is at least 35 ps,
+       a bound that also covers a long path through the pin, and a register
+       still short of the margin takes the scan flop variant with the largest
+       least slack. The output pocket keeps the output registers on few
+       clock leaves.
      - run 12
    * - F5
      - No power or IR drop figure at 1.15 GHz; the lane's drop is 0.92%

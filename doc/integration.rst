@@ -18,6 +18,15 @@ revision and grade has the cell name ``plumbago`` and Liberty libraries named
 ``plumbago_ss``, ``plumbago_tt`` and ``plumbago_ff``, so the controller loads
 the views of one of them only.
 
+Release 1.5 holds every revision and grade with the lane of *Lane design*,
+section Phases. Its tops keep release 1.4's layouts, pins and clock trees, and
+the lanes keep their outline and pins, so the pins, clocks, budgets and grid
+below hold for it. The figures of power, IR drop, clock arrival and slack
+below were measured on the layouts of earlier releases (from the runs that
+they name, where they name one) and not again for releases 1.4 and 1.5;
+release 1.5's sign-off figures are in *Releases*, section Release 1.5, and
+the hand-off views (``make handoff``) are written from its layouts.
+
 
 Pins
 ----

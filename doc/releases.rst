@@ -24,17 +24,27 @@ Every release carries the erratum of *Plumbago-BSD interface*, section
 Resets: a write to ``IRQ_STATUS`` taken at edge 0 or 1 of a register bus reset
 is carried out.
 
-Releases 1.0 to 1.3 also carry two faults of the lane, which every level of
-them shares. A cancel of a lane's newest block could take the pointer banks
-or the 256x128 from an older kept block of the same lane, whose bytes then
-came out wrong. And a block whose end-of-block code lay in the last input word
-that its lane held was taken as running past the next marker when no lane was
-free, so the next block was dropped and a valid stream failed. The lane was
-mended after release 1.3 (*Lane design*, section Phases, and run 19), and
-release 1.4 holds the mended lane at all nine levels. The GDS sums of
-releases 1.0 to 1.3 are of the lane before the mend, so ``make
-release-check`` matches them in a checkout of commit 56d85c1, and release
-1.4's from commit 06671eb on.
+Releases 1.0 to 1.4 also carry faults of the lane, which every level of
+them shares:
+
+* In releases 1.0 to 1.3, a cancel of a lane's newest block could take the
+  pointer banks or the 256x128 from an older kept block of the same lane,
+  whose bytes then came out wrong. And a block whose end-of-block code lay in
+  the last input word that its lane held was taken as running past the next
+  marker when no lane was free, so the next block was dropped and a valid
+  stream failed.
+* In releases 1.0 to 1.4, a cancel that reaches a lane in the cycle after its
+  front end hands its newest block to the middle leaves the middle and the
+  back end with the cancelled block and the 256x128 held, and in release 1.4
+  a cancel in the cycle of the hand-over leaves the pointer banks with the
+  cleared middle. Either way the lane never decodes its next block, and the
+  stream that reaches it hangs.
+
+Release 1.5 holds the lane of *Lane design*, section Phases, at all nine
+levels, and replaces every earlier release. The GDS sums of releases 1.0 to
+1.3 are of the lane before both mends, so ``make release-check`` matches them
+in a checkout of commit 56d85c1, release 1.4's in a checkout from commit
+06671eb to 8b77fea, and release 1.5's from the commit that it names on.
 
 Release 1.0
 -----------
@@ -732,6 +742,158 @@ own checks, proofs and flat timing of the release are those of that dry run
 (run 22's record). Release 1.4 changes no target, outline, pin or clock of
 releases 1.0 to 1.3; the faster top's and the eight-lane top's ready paths
 take the ready ECO of run 21.
+
+Release 1.5
+-----------
+
+:Layouts and sign-off runs: commit d0bddc0, and cfd686a for B1's run (the
+   layouts that commit cc578f1 builds; the commits between change test cases,
+   documents, pictures, the record, the flat timing check and the B1 source
+   copy's hash)
+:Records: the commit that adds run 23's record (``runs/023_release_1_5.rst``),
+   README and this list
+:Run: run 23 (``runs/023_release_1_5.rst``): one whole sign-off run of each
+   level with ``--release``, one at a time, on the working build of d0bddc0,
+   after sign-off's record of the three lanes' figure checks
+:Delivers: the nine levels of release 1.4 with the lane of *Lane design*,
+   section Phases: the same functions, outlines, pins and clocks, the tops'
+   layouts of release 1.4 with the new lanes merged in, and the lane's
+   hand-over fault gone
+
+.. list-table:: Release 1.5, GDS of each level
+   :header-rows: 1
+
+   * - Level
+     - GDS
+     - SHA-256
+   * - lane
+     - build/lane/7_final.gds
+     - b196e1f37c45263e674e1cf2e6b3c79af91ba1dc56d6b9ae0157e5894eb3a95b
+   * - plumbago
+     - build/plumbago/7_final.gds
+     - 7bde998feb633cf87b5c8dd328979c3ae7194e848667c025aada5a71ccf06f45
+   * - plumbago_eco
+     - build/plumbago_eco/7_final.gds
+     - 23fcd78e0d6bc1c040f635cb684a8289a281f85b489b5298d1a40db70b1ef835
+   * - lane_fast
+     - build/lane_fast/7_final.gds
+     - e5cb5f7bdbbe06ce7c1437683722a32ef16df48dcc47be9c48d40134d42a1eae
+   * - plumbago_fast
+     - build/plumbago_fast/7_final.gds
+     - b961a2ad0eaebeeb3ad6bb972b586ec5de7af0c90e9ef605d7a69d58a7df1ae9
+   * - lane_b0
+     - build/lane_b0/7_final.gds
+     - f046645e792b9e29229cb1b81105cb7df4cd3ba96458f04342e2aafb43f1aa2a
+   * - plumbago_b0
+     - build/plumbago_b0/7_final.gds
+     - 985c8779e898b536c9a579f022153ce6698ace05bbb235191bd1708963011fcd
+   * - plumbago_b1
+     - build/plumbago_b1/7_final.gds
+     - aa9f16e4377c0f826974626f8a254dc7fbf8245912d0ccaaa6618dd31f4ac4e2
+   * - plumbago8
+     - build/plumbago8/7_final.gds
+     - 21db562a113f20a72adee260b31f469008552fe74ba21ed2eb3a72e5451cf0cd
+
+.. list-table:: Release 1.5, sign-off of each level (run 23)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Setup at SS, func / shift (ps)
+     - Hold at FF, func / shift (ps)
+     - Placed cells
+     - IR drop
+     - Power
+     - Mutants (all / control)
+     - Verdict
+   * - lane
+     - 952 ps
+     - +33.2 / +3,298.4
+     - +4.9 / +4.9
+     - 45,363
+     - 0.84%
+     - 110.3 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago
+     - 952 ps
+     - +45.5 / +3,031.2
+     - +8.5 / +8.5
+     - 25,468
+     - 1.53%
+     - 785.4 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago_eco
+     - 952 ps
+     - +25.6 / +3,031.0
+     - +8.5 / +8.5
+     - 25,468
+     - 1.53%
+     - 785.5 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - lane_fast
+     - 869 ps
+     - +33.1 / +3,236.1
+     - +6.3 / +6.3
+     - 45,387
+     - 0.92%
+     - 120.2 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago_fast
+     - 869 ps
+     - +8.9 / +2,788.4
+     - +3.3 / +3.6
+     - 26,136
+     - 1.67%
+     - 856.0 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - lane_b0
+     - 952 ps
+     - +25.2 / +3,148.9
+     - +5.5 / +5.5
+     - 46,563
+     - 0.84%
+     - 110.7 mW
+     - 100 / 85%
+     - SIGNOFF PASS
+   * - plumbago_b0
+     - 952 ps
+     - +44.7 / +2,834.4
+     - +7.7 / +7.7
+     - 26,724
+     - 1.54%
+     - 788.0 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago_b1
+     - 952 ps
+     - +45.0 / +2,832.6
+     - +7.5 / +7.7
+     - 26,724
+     - 1.54%
+     - 788.0 mW
+     - 93 / 100%
+     - SIGNOFF PASS
+   * - plumbago8
+     - 952 ps
+     - +40.1 / +3,033.9
+     - +4.1 / +4.2
+     - 27,380
+     - 1.54%
+     - 899.2 mW
+     - 97 / 100%
+     - SIGNOFF PASS
+
+Run 23 took 233 minutes of sign-off runs on the present machine (15
+cores, 47 GB), and 28 more for B1's first run, which failed on a stale copy
+of the RTL in the working build (run 23's record). Release 1.5 changes no target, outline, pin or clock of the
+earlier releases; the tops are laid out against the lanes' timing views of
+release 1.4 (*Plumbago-BSD specification*, section Floorplan), and sign-off
+times them with the lanes as built.
 
 Pictures
 --------

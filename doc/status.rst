@@ -1,27 +1,20 @@
 Plumbago-BSD status
 ===================
 
-All five releases are signed off. Release 1.0 holds the lane, the base top
+All six releases are signed off. Release 1.0 holds the lane, the base top
 and the ECO top at 1.05 GHz, release 1.1 adds the faster grade (``lane_fast``
 and ``plumbago_fast``) at 1.15 GHz beside it, release 1.2 adds revision B
 (``lane_b0`` and ``plumbago_b0`` with spare cells, and ``plumbago_b1``, a
 register change on B0's spares on metal layers alone), and release 1.3 adds
-the eight-lane derivative ``plumbago8``. Release 1.4 holds all nine levels
-again with the mended lane.
-
-After release 1.3 the lane was mended for two faults that every level of
-every release shares (*Releases*, and section Mended lane below). All nine
-levels were laid out again around the mended lane (run 19). Run 20 signed
-off ``lane``, ``plumbago``, ``lane_fast``, ``lane_b0`` and ``plumbago_eco``
-again and found ``plumbago_fast`` and ``plumbago8`` short of hold at
-``m_axis_tready``. Run 21 mended the ready ECO of those two tops and signed
-off ``plumbago_fast``, ``plumbago_b0``, ``plumbago_b1`` and ``plumbago8``.
-Run 22 signed off all nine with the release bars, as release 1.4.
-Apart from the mend and the derivative's lane-count define, the RTL is that of
-commit c971f57. The measured lane schedule (*Plumbago-BSD specification*,
-section Lane schedule) showed one phase, the table enumerator, that the RTL
-could bring closer to the plan. It would help only incompressible data, which
-has no target, so it is not changed.
+the eight-lane derivative ``plumbago8``. Releases 1.4 and 1.5 hold the same
+nine levels with a mended lane, and release 1.5 replaces every earlier one:
+releases 1.0 to 1.4 carry lane faults that *Releases* lists, and release 1.5's
+lane is that of *Lane design*, section Phases (section Lane below). Apart from
+the lane and the derivative's lane-count define, the RTL is that of commit
+c971f57. The measured lane schedule (*Plumbago-BSD specification*, section
+Lane schedule) showed one phase, the table enumerator, that the RTL could bring
+closer to the plan. It would help only incompressible data, which has no
+target, so it is not changed.
 
 Where the figures come from
 ---------------------------
@@ -42,6 +35,12 @@ run 12.
 Revision B's figures come from runs 14 and 15 (records of both), and run 16,
 the same command in a clean checkout of commit 2656bbb, gave every figure of
 all eight levels again to the last digit shown, with SIGNOFF PASS at each.
+
+Release 1.5's figures come from run 23: one whole sign-off run of each of
+the nine levels with ``--release``, one at a time, on the working build of
+commit d0bddc0, and from the own checks, proofs and flow gate on that build
+(run 23's record). A clean clone of commit cfd686a built the same nine GDS;
+no whole CI dry run was made of release 1.5 (README).
 
 Closed
 ------
@@ -82,6 +81,9 @@ Closed
   (release 1.0's three unchanged).
 * Revision B: the spare plan and its review, B0 at both levels, and the B1
   change on B0's spares with its proof, bench and model.
+* Release 1.5 (run 23): SIGNOFF PASS with the release bars at all nine
+  levels around the lane's hand-over mend, every own check, proof and the
+  flow gate passing on the same build.
 * Release 1.2. One clean-checkout ``make signoff
   SIGNOFF_ARGS=--release`` of all eight levels (run 16) gave SIGNOFF PASS with
   the release bars at each, every own check and proof passed, and the GDS
@@ -93,38 +95,57 @@ Closed
 Open
 ----
 
-Mended lane
-~~~~~~~~~~~
+Lane
+~~~~
 
-The lane's mend (run 19) clears the pointer banks' and the 256x128's owners
-only on a cancel that reaches the back end, and lets the header parser and
-the decoder use the bit window down to its last held bit, so a lane reports
-itself starved only when its next step needs a bit past the words that it
-holds. Five streams in the ``errors`` and ``chance_markers`` cases fail the
-bench on the old lane at seven and eight lanes and pass on the mended one.
-Every level was laid out again. The lane keeps its released outline and pins
-(``flow/lane/pins.def``), the faster lane has a routed ECO that brings its
-banks' clocks within 20 ps, and the faster top's ready ECO adds a hold cell
-only where setup can pay for it and otherwise picks the skid register's scan
-flop variant (run 21).
+The lane of release 1.5 (*Lane design*, section Phases) resets the pointer
+banks' and the 256x128's owners only on a cancel that reaches the back end,
+and takes its newest block as past the front end from the cycle in which the
+middle takes that block's end-of-block symbol, two cycles before the front
+end reports idle, so that a cancel in those cycles clears the middle and the
+back end and frees both macros. Its header parser and decoder use the bit
+window down to its last held bit, so a lane reports itself starved only when
+its next step needs a bit past the words that it holds. The ``errors`` and
+``chance_markers`` cases hold streams that hang or corrupt the lanes of the
+earlier releases (``tests/cases/README.rst``); the bench fails on each with
+the lane before its mend and passes at seven and eight lanes, at the faster
+top and at B1.
 
-Release 1.4 (run 22) holds the mended lane at all nine levels. These items
-are open:
+The three lanes are laid out from the present RTL with the released outline
+and pins (``flow/lane/pins.def``), so their abstract is line for line that
+of release 1.4. The tops keep release 1.4's layouts: they are laid out
+against the lanes' timing views of release 1.4 (``flow/*/views``, written by
+``scripts/freeze_lane_views.sh``), and take the new lanes' layouts in their
+GDS. Sign-off, our flat timing and the hand-off views time them with the
+lanes as built.
+
+These items are open:
 
 * The ready's hold at ``plumbago_fast`` and ``plumbago8`` rests on the ready
   ECO's margins, 6 ps and 10 ps at FF in the flow, since sign-off's
   extraction reads these paths 2 to 7 ps lower: it takes a long straight
   wire as one resistor with its capacitance at the ends (run 21's record).
-  Sign-off gives +3.3 ps (``plumbago_fast``) and +4.1 ps (``plumbago8``).
-* Our flat timing of the faster levels reads +7.3 ps of setup at SS and
-  +4.2 ps of hold at FF (CI's dry run of commit 06671eb).
-* Releases 1.0 to 1.3 carry the lane's two faults (*Releases*).
+  Sign-off gives +3.3 ps (``plumbago_fast``) and +4.1 ps
+  (``plumbago8``) in run 23.
+* The tops' layouts follow the lanes' views of release 1.4, not those of the
+  lanes as built. The faster lane's clock now reaches its registers 7.4 ps
+  later on average at SS than in release 1.4 (220.9 against 213.5 ps,
+  ``make checks-fast``), which moves the paths into and out of the lanes;
+  our flat timing of the faster grade reads 156 ps or more of setup at SS on
+  them. A lane change that moves its port timing further would call for new
+  views and new top layouts.
+* The hand-over streams reach their two cycles only with the present cycle
+  timing of the lane, the spine and the resolver and the streams ahead of
+  them in ``errors``; the bench does not check that they still do, and its
+  back-to-back run, whose input pauses and output stalls put every cancel
+  ahead of the hand-over, reaches neither cycle.
+* Releases 1.0 to 1.4 carry the lane faults that *Releases* lists.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Three lane mutants and two top mutants survive sign-off's draw on the mended
-lane (runs 19 and 20). Each is argued equivalent in writing below, with no
+Three lane mutants and two top mutants survive sign-off's draw on the lane
+of release 1.5 (run 23). Each is argued equivalent in writing below, with no
 formal proof. Sign-off's own attempt at the top ran out of memory, and the
 equivalence checker refused the mutated netlist.
 
@@ -163,9 +184,10 @@ equivalence checker refused the mutated netlist.
        step's bits and the lane is not waiting, and the mutant's ``drained``
        never reaches ``status_starved``.
 
-The bank owner mutant at ``lane.sv:199`` that ``make formal`` proved equal to
-the lane before the mend is now the fault itself, and the bench's new cases
-kill it (run 19). ``pointer_chase.sv:78`` is still proved by ``make formal``.
+The owner reset on ``cancel_middle`` (``lane.sv:199`` at commit 56d85c1),
+a mutant that ``make formal`` proved equal to the lane of releases 1.0 to 1.3,
+is one of the faults that the lane no longer has, and the ``errors`` case
+kills it. ``pointer_chase.sv:78`` is still proved by ``make formal``.
 
 Incompressible data
 ~~~~~~~~~~~~~~~~~~~
@@ -204,8 +226,11 @@ Faster grade
 
 * The faster lane has a routed ECO of its own (``flow/lane_fast/routed.tcl``):
   the tree builder hangs the counts bank a level deeper than the pointer
-  banks, and the ECO sizes that branch's two buffers up so that the nine
-  128x64 banks' clocks sit within 20 ps (18.3 ps, run 19).
+  banks, behind two branch buffers that each drive one leaf, and the ECO
+  takes those buffers out so that the nine 128x64 banks' clocks sit within
+  20 ps (17.1 ps, ``make checks-fast`` on the build of run 23). Release 1.4's
+  layout sized the two buffers up instead (``flow/lane_fast/routed_1_4.tcl``,
+  which runs at commit 8b77fea and which the build no longer sources).
 * The faster top's ready ECO puts a hold delay cell on a load pin only where
   that pin's own setup at SS can pay for it (35 ps), and gives the skid
   registers still short of its 6 ps margin the scan flop variant with the
@@ -296,10 +321,9 @@ Scripts and run times
 * ``tests/unit/*_run.sh`` list their RTL files by hand, and
   ``flow/register_clock.tcl`` tells the register clock mux's inputs apart by
   the tree builder's net names.
-* In run 20 a whole sign-off run took 23 to 32 minutes a level and 50 for
-  ``plumbago8``, since the bench's new streams lengthen gate-level
-  simulation and mutants; in run 21 the tops took 20 to 23 minutes each
-  (``plumbago8`` 21), with nothing else running beside them.
+* In run 23 a whole sign-off run with ``--release`` took 21 to 31 minutes a
+  level, 233 minutes for the nine, one at a time; light own checks ran
+  beside some of them.
 * A whole ``make signoff`` of all eight levels took 157 minutes in run 15 and
   155 in run 16, one sign-off at a time (13 minutes a lane, about 20 a top, in
   run 15). Two sign-off runs

@@ -572,6 +572,19 @@ the last recording sign-off run of each level; it is written by
      - none
      - 0
      - release 1.4, the mended lane; GDS as the working build of runs 20 and 21
+   * - 23
+     - all nine levels
+     - d0bddc0
+     - layout around the hand-over mend, tops against release 1.4's lane
+       views; release sign-off, PASS at all nine, one level at a time (its
+       record)
+     - +8.9 (plumbago_fast) to +45.5 (plumbago)
+     - 0
+     - +3.3 (plumbago_fast, FF) to +8.5 (plumbago, FF)
+     - three edges at plumbago_eco's ECO, free tracks
+     - 0
+     - release 1.5; B1 passed in a second run after its source copy was made
+       again
 
 Run times
 ---------
