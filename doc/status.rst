@@ -81,9 +81,6 @@ Closed
   (release 1.0's three unchanged).
 * Revision B: the spare plan and its review, B0 at both levels, and the B1
   change on B0's spares with its proof, bench and model.
-* Release 1.5 (run 23): SIGNOFF PASS with the release bars at all nine
-  levels around the lane's hand-over mend, every own check, proof and the
-  flow gate passing on the same build.
 * Release 1.2. One clean-checkout ``make signoff
   SIGNOFF_ARGS=--release`` of all eight levels (run 16) gave SIGNOFF PASS with
   the release bars at each, every own check and proof passed, and the GDS
@@ -91,6 +88,9 @@ Closed
   RELEASE=1.2``: 8 of 8). B1 changes no cell and no
   layer below M1, and its final netlist is proved equal to the patched RTL by
   sign-off and by the equivalence checker.
+* Release 1.5 (run 23): SIGNOFF PASS with the release bars at all nine
+  levels around the lane's hand-over mend, every own check, proof and the
+  flow gate passing on the same build.
 
 Open
 ----
