@@ -39,8 +39,8 @@ all eight levels again to the last digit shown, with SIGNOFF PASS at each.
 Release 1.5's figures come from run 23: one whole sign-off run of each of
 the nine levels with ``--release``, one at a time, on the working build of
 commit d0bddc0, and from the own checks, proofs and flow gate on that build
-(run 23's record). A clean clone of commit cfd686a built the same nine GDS;
-no whole CI dry run was made of release 1.5 (README).
+(run 23's record). CI's whole dry run of commit 3c0ed24 passed 41 of 41
+steps and built the same nine GDS.
 
 Closed
 ------

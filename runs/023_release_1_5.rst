@@ -134,4 +134,7 @@ equal those that this run signed off (``make release-check RELEASE=1.5``: 9
 of 9) and its flow gate passes (197 met, one pending). Every level's early
 sign-off (``--early`` on the placed DEF, or the final DEF of the two ECO
 levels) passed, seven in the clone and lane and plumbago on the working
-build. No whole ``.ci/run`` dry run was made of this commit.
+build. Then ``.ci/run`` in a clean clone of commit 3c0ed24 with an empty
+HOME, alone on the machine, passed 41 of 41 steps in 44 minutes (flows of
+all nine levels 304 s), and its nine GDS files equal release 1.5's (``make
+release-check RELEASE=1.5``: 9 of 9).

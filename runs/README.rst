@@ -589,6 +589,10 @@ the last recording sign-off run of each level; it is written by
 Run times
 ---------
 
+``.ci/run`` in a clean clone of commit 3c0ed24 with an empty HOME passed on
+the present machine in 44 minutes, with 41 passed and 0 failed; its flows
+of all nine levels took 304 s, and the nine GDS files equal release 1.5's.
+
 ``.ci/run`` in a clean clone of commit 06671eb with an empty HOME passed on
 the present machine in 36 minutes, with 41 passed and 0 failed; its flows
 of all nine levels took 248 s, and the nine GDS files equal those of the
