@@ -90,7 +90,7 @@ mends.
 * A W1C write taken in the first two edges of a register bus reset is
   carried out: an erratum of every revision
   ([interface](doc/interface.rst), section Resets).
-* A whole sign-off run takes 21 to 28 minutes a level, one at a time for
+* A whole sign-off run takes 21 to 31 minutes a level, one at a time for
   memory (run 23), so nine levels take about three and a half hours.
 * CI's whole dry run of commit 3c0ed24 (`.ci/run` in a clean clone, empty
   HOME) passed 41 of 41 steps in 44 minutes, and the nine GDS files that it
